@@ -1,0 +1,147 @@
+Azalea-CPR interface
+====================
+
+Azalea-CPR sits between the MIMO equalizer and the FEC of one polarization.
+It takes a vector of 64 symbols per ``clk`` cycle from the west edge, the
+pilot sideband from the frame synchronizer across the notch, and delivers
+derotated symbols, quadrants and a slip likelihood on the south edge. A
+32-bit APB4 port on the southern arm's east edge carries the thresholds and
+the slip counters. The function behind the ports is defined in the
+specification (doc/plan.rst).
+
+Top ports
+---------
+
+=========================  ===  =====  ============  ===========================
+Port                       Dir  Width  Clock         Use
+=========================  ===  =====  ============  ===========================
+``clk``                    in   1                    Core clock, 1.0 GHz
+``rst_n``                  in   1      async         Core reset, active low
+``eq_valid``               in   1      ``clk``       A vector is present
+``eq_symbol_i``            in   512    ``clk``       Lane ``l`` at ``8l+7:8l``
+``eq_symbol_q``            in   512    ``clk``       Lane ``l`` at ``8l+7:8l``
+``fs_pilot_valid``         in   1      ``clk``       The vector holds a pilot
+``fs_pilot_lane``          in   6      ``clk``       Its lane
+``fs_pilot_quadrant``      in   2      ``clk``       Its transmitted quadrant
+``fec_valid``              out  1      ``clk``       A real vector is delivered
+``fec_symbol_i``           out  512    ``clk``       Derotated, lane ``l`` at
+                                                     ``8l+7:8l``
+``fec_symbol_q``           out  512    ``clk``       Derotated
+``fec_quadrant``           out  128    ``clk``       Decoded quadrant, lane
+                                                     ``l`` at ``2l+1:2l``
+``fec_slip_likelihood``    out  4      ``clk``       Likelihood ``L``
+``fec_differential``       out  1      ``clk``       Differential decoding
+``fec_pilot``              out  1      ``clk``       A valid pilot was seen
+``fec_slip``               out  1      ``clk``       A slip was detected
+``apb_pclk``               in   1                    APB clock, 100 MHz
+``apb_presetn``            in   1      async         APB reset, active low
+``apb_psel``               in   1      ``apb_clk``   APB4
+``apb_penable``            in   1      ``apb_clk``   APB4
+``apb_pwrite``             in   1      ``apb_clk``   APB4
+``apb_paddr``              in   12     ``apb_clk``   Byte address
+``apb_pwdata``             in   32     ``apb_clk``   APB4
+``apb_pstrb``              in   4      ``apb_clk``   Byte strobes of a write
+``apb_pprot``              in   3      ``apb_clk``   Ignored
+``apb_prdata``             out  32     ``apb_clk``   APB4
+``apb_pready``             out  1      ``apb_clk``   APB4
+``apb_pslverr``            out  1      ``apb_clk``   APB4
+``scan_en``                in   1      ``clk``       Scan shift
+``scan_in``                in   17     ``clk``       Chain ``c`` at bit ``c``;
+                                                     chain 16 on ``apb_clk``
+``scan_out``               out  17     ``clk``       As ``scan_in``
+=========================  ===  =====  ============  ===========================
+
+The sideband comes in the same cycle as its vector and is ignored when
+``eq_valid`` is low. Every output is driven from a register. While
+``fec_valid`` is low the data outputs hold the last real vector, or zero
+after a reset. ``fec_valid`` is high for exactly one cycle per real vector.
+
+Tile ports
+----------
+
+All eight tiles are one module, ``cpr_tile``, with ``NUM_PHASES`` = ``N``.
+Every input is registered inside the tile on the advance signal, and every
+output comes from a register.
+
+=========================  ===  =====  ===========================================
+Port                       Dir  Width  Use
+=========================  ===  =====  ===========================================
+``clk``                    in   1      Core clock
+``rst_n``                  in   1      Synchronous reset from the top's tree
+``feed_advance``           in   1      Registered advance for this tile
+``feed_test_i``            in   12     Test symbols, 6 bits each, lane ``8t`` low
+``feed_test_q``            in   12     As ``feed_test_i``
+``cost_out``               out  10N    Cost of phase ``b`` at ``10b+9:10b``
+``phase_index``            in   5      Fine index ``k[t]``
+``phase_quadrant``         in   2      Count ``Q[t]``
+``phase_differential``     in   1      Mode of the vector
+``phase_pilot``            in   1      The pilot lane falls in this group
+``phase_pilot_lane``       in   3      Its lane within the group
+``delay_symbol_i``         in   64     Raw lanes ``8t`` to ``8t+7``
+``delay_symbol_q``         in   64     As ``delay_symbol_i``
+``link_quadrant_in``       in   2      Quadrant of the last data lane before
+                                       the group
+``link_quadrant_out``      out  2      Quadrant of the group's last data lane
+``out_symbol_i``           out  64     Derotated lanes
+``out_symbol_q``           out  64     As ``out_symbol_i``
+``out_quadrant``           out  16     Decoded quadrants
+``scan_en``                in   1      Scan shift
+``scan_in``                in   2      Two chains
+``scan_out``               out  2      Two chains
+=========================  ===  =====  ===========================================
+
+``cost_out`` leaves at R7 for the vector whose test symbols entered at R4.
+``phase_*`` and ``delay_*`` enter at R16 together. ``link_quadrant_out``
+comes from the register of R18 and ``link_quadrant_in`` is registered at R19.
+Tile ``t`` takes ``link_quadrant_in`` from tile ``t-1``; tile 0 takes it from
+the top's reference register, corrected by the vector's ``delta``.
+
+APB registers
+-------------
+
+The port is an APB4 slave with a 12-bit byte address. Only word accesses
+are decoded (``apb_paddr[1:0]`` ignored).
+
+=======  ===========================  ======  ===========================================
+Offset   Register                     Access  Fields (reset value)
+=======  ===========================  ======  ===========================================
+0x000    ``ID``                       RO      ``[31:8]`` 0x435052, ``[7:0]`` ``N``
+0x004    ``STATUS``                   RO      ``[0]`` core in reset or start-up,
+                                              ``[1]`` threshold load in flight
+0x008    ``THRESHOLD``                RW      ``[3:0]`` threshold (8),
+                                              ``[7:4]`` slip_weight (8),
+                                              ``[11:8]`` ambiguity_band (1),
+                                              ``[13:12]`` leak (1)
+0x010    ``SLIP_COUNT``               RO      ``[15:0]`` detected slips
+0x014    ``MISSING_PILOT_COUNT``      RO      ``[15:0]`` missing pilots
+0x018    ``AMBIGUOUS_COUNT``          RO      ``[15:0]`` ambiguous steps
+=======  ===========================  ======  ===========================================
+
+Unused bits read as zero and ignore writes.
+
+Access rules
+~~~~~~~~~~~~
+
+============================================  ====================================================
+Access                                        Outcome
+============================================  ====================================================
+Read of ``ID``, ``STATUS``, ``THRESHOLD``     No wait state
+Write of ``THRESHOLD``, no load in flight     No wait state. The bytes named by ``apb_pstrb``
+                                              are written and a load into the core starts.
+Write of ``THRESHOLD`` during a load          Wait states until the previous load is
+                                              acknowledged, then as above. The register
+                                              reads back the new value from then on.
+Read of a counter, core running               Wait states while a snapshot of all three counters
+                                              is taken (about 3 APB cycles), then its value
+Read of a counter, core in reset or start-up  Completes at once with ``apb_pslverr`` and zero data
+Core enters reset during a counter read       Completes at the next APB cycle with
+                                              ``apb_pslverr`` and zero data
+Write of a read-only register                 No wait state, ``apb_pslverr``, no effect
+Any unmapped offset                           No wait state, ``apb_pslverr``, zero data
+Any access while the APB domain is in reset   ``apb_pready`` low until the reset has ended
+============================================  ====================================================
+
+A threshold write during a core reset is kept in the APB register and loaded
+when the core leaves reset. Counters clear only on a core reset. The order of
+accesses is free: a counter read never waits for a threshold load, and a
+threshold write never waits for a snapshot.

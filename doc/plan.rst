@@ -1,0 +1,406 @@
+Azalea-CPR specification
+========================
+
+Azalea-CPR recovers the carrier phase of one polarization of a 400ZR
+coherent receiver. Every clock cycle it can take one vector of 64 equalized
+16QAM symbols, estimate the phase by blind phase search (BPS) over eight lane
+groups, resolve the quadrant with the pilots, derotate the raw symbols that an
+SRAM delay line has held meanwhile, and hand the FEC the derotated symbols
+with their quadrant bits. The block runs at 1.0 GHz on ASAP7 and is hardened
+once as an L-shaped macro, which the DSP places once for each polarization.
+
+This document is the specification. The ports and registers are tabulated in
+the interface description (doc/interface.rst), and the reference model in
+model/ follows this document bit for bit.
+
+Terms and numbers
+-----------------
+
+=========================  =====================================================
+Term                       Meaning
+=========================  =====================================================
+vector                     The 64 symbols that arrive together with
+                           ``eq_valid`` high. Lane ``l`` uses bits
+                           ``8l+7:8l`` of ``eq_symbol_i`` and ``eq_symbol_q``.
+real vector                A vector that entered while the core was out of
+                           reset. Only real vectors change state or reach the
+                           outputs.
+lane group ``t``           Lanes ``8t`` to ``8t+7``, owned by tile ``t``
+                           (``u_tile_t``), ``t`` = 0 to 7.
+previous, next             The neighboring real vector. Invalid cycles in
+                           between do not count.
+``N``                      ``NUM_PHASES``, test phases per quadrant: 16.
+pilot lane                 Lane ``fs_pilot_lane`` of a vector that comes with
+                           ``fs_pilot_valid`` high.
+valid pilot                A pilot lane whose derotated symbol is not the
+                           origin.
+=========================  =====================================================
+
+Symbols are two's complement. The 16QAM levels are ±16 and ±48 on each axis.
+Throughout this document ``>>>`` is an arithmetic shift right (rounding toward
+minus infinity), ``mod 4`` gives 0 to 3, and ``sat(x, lo, hi)`` clips ``x``
+to the range.
+
+Function
+--------
+
+The function is defined per real vector. Cycle timing follows in
+`Pipeline`_.
+
+Phase table
+~~~~~~~~~~~
+
+The test phases are ``phi(b) = b * (pi/2) / N`` for ``b`` = 0 to ``N-1``,
+evenly spread over one quadrant. Two integer tables hold them, one for the
+search and one for derotation::
+
+    Cs(b) = rnd(cos(phi(b)) * 64)     Ss(b) = rnd(sin(phi(b)) * 64)
+    Cd(b) = rnd(cos(phi(b)) * 256)    Sd(b) = rnd(sin(phi(b)) * 256)
+
+where ``rnd`` rounds to the nearest integer with ties away from zero, computed
+in IEEE double precision. At ``N`` = 16, ``Cs`` runs 64, 64, 63, 61, 59, ...
+and ``Cd`` runs 256, 255, 251, 245, 237, ... The tables are generated into
+``rtl/cpr_phase_table_pkg.sv`` by ``scripts/gen_phase_table.py`` for every
+``N`` from 12 to 20.
+
+Blind phase search in the tiles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lanes ``8t`` and ``8t+4`` are tile ``t``'s two test symbols. Each is
+truncated to 6 bits, ``x = I >>> 2`` and ``y = Q >>> 2`` (-32 to 31), and
+rotated back by every test phase::
+
+    rx(b) = (x * Cs(b) + y * Ss(b)) >>> 6
+    ry(b) = (y * Cs(b) - x * Ss(b)) >>> 6
+
+In this 6-bit scale the 16QAM levels are ±4 and ±12. Each rotated coordinate
+``r`` is compared with its nearest level::
+
+    level(r) = 12 if r >= 8;  4 if 0 <= r < 8;  -4 if -8 <= r < 0;  -12 if r < -8
+    cost(b)  = (rx - level(rx))^2 + (ry - level(ry))^2
+
+A coordinate of exactly 8 or -8 is equally far from both levels, so the choice
+of level does not change the cost. The rotated coordinates lie within -46 to
+45, so one symbol's cost fits 12 bits. The tile adds its two symbols' costs at
+each phase and saturates the sum at 10 bits::
+
+    c[t][b] = min(1023, cost0(b) + cost1(b))
+
+Each tile therefore sends ``N`` x 10 = 160 cost bits to the center.
+
+Window sums and minimum
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The central network adds each group's costs to those of its neighbors::
+
+    W[t][b] = c[t-1][b] + c[t][b] + c[t+1][b]
+
+Group 0's left neighbor is group 7 of the previous vector, and group 7's
+right neighbor is group 0 of the next vector. The network therefore waits one
+vector for the right neighbor of group 7. Before the first real vector after
+reset the previous costs are all zero. A window sum is at most 3 x 1023 =
+3069 and fits 12 bits, with no saturation.
+
+The fine index of group ``t`` is the phase with the smallest window sum,
+ties going to the lower index::
+
+    k[t] = min { b : W[t][b] = min over b' of W[t][b'] }
+
+A window is flat when all ``N`` sums are equal. Its index is then 0.
+
+Unwrap and quadrant carry
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The index jumps by almost ``N`` when the phase crosses a quadrant boundary.
+For each group the step from the previous group is::
+
+    d[t] = k[t] - k[t-1]              (k[-1] is k[7] of the previous vector)
+    s[t] = -1 if d[t] >  N/2
+           +1 if d[t] < -N/2
+            0 otherwise
+
+A step of exactly ``N/2`` in either direction is no quadrant step. Before the
+first real vector ``k[7]`` of the previous vector is 0 and its window counts
+as not flat.
+
+The quadrant count of group ``t`` before any pilot correction is::
+
+    S[t] = (s[0] + ... + s[t]) mod 4
+    U[t] = (Qc + S[t]) mod 4
+
+where ``Qc`` is the carried count, 0 after reset. The steps within a vector
+are summed ahead of time, so the only loop from one vector to the next is the
+2-bit carry, which closes in one cycle (see below).
+
+Pilot check and anchoring
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pilot lane ``p`` lies in group ``g = p / 8``. Its raw symbol is derotated
+by ``phi(k[g])`` alone (quadrant count 0) with the derotation arithmetic
+below, and its quadrant ``qp`` is decided. A pilot that derotates to (0, 0)
+is missing: it is counted, and the vector is treated as having no pilot
+(no anchor, no estimator update). Otherwise it is a valid pilot, and the
+count that group ``g`` must take is::
+
+    A = (qp - fs_pilot_quadrant) mod 4
+
+The correction and the counts of the vector are::
+
+    delta = (A - U[g]) mod 4      for a valid pilot, else 0
+    Q[t]  = (U[t] + delta) mod 4
+    slip  = valid pilot and delta != 0
+
+and the carry for the next vector is ``Qc' = Q[7]``. Since
+``Q[7] = A - S[g] + S[7]`` with a valid pilot and ``Qc + S[7]`` without one,
+the carried count with its pilot correction is a 2-bit select and add, closed
+in one cycle. A slip re-anchors the whole vector.
+
+Slip estimator and decoding mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A step ``t`` is ambiguous when ``N/2 - band <= |d[t]| <= N/2 + band``, or when
+the window of group ``t`` or of group ``t-1`` (group 7 of the previous vector
+for ``t`` = 0) is flat. ``band`` is the register field ``ambiguity_band``.
+``a`` is the number of ambiguous steps in the vector, 0 to 8.
+
+The estimator keeps a 4-bit likelihood ``L``, a 4-bit ambiguity count ``M``
+and the decoding mode, all zero (coherent) after reset. With a valid pilot::
+
+    m    = min(15, M + a)
+    L'   = min(15, max(0, L - leak) + (slip ? weight : 0) + m)
+    M'   = 0
+    mode = differential if L' >= threshold, else coherent
+
+Without a valid pilot ``L`` and the mode are kept, and ``M' = min(15, M + a)``.
+``threshold``, ``weight`` (``slip_weight``) and ``leak`` are register fields.
+The mode applies to the vector whose pilot updated it and to every vector up
+to the next valid pilot. With one pilot in every 64 symbols a pilot interval
+is one vector.
+
+Derotation, rounding and decision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Tile ``t`` derotates each of its eight delayed raw symbols (8-bit ``I``,
+``Q``) by ``phi(k[t]) + Q[t] * pi/2``. First the fine part, at full
+precision (17-bit products)::
+
+    u = I * Cd(k) + Q * Sd(k)
+    v = Q * Cd(k) - I * Sd(k)
+
+then the quadrant part, an exact swap and negation before rounding::
+
+    Q[t] = 0: (u, v)       1: (v, -u)       2: (-u, -v)       3: (-v, u)
+
+Each coordinate ``w`` is then rounded to nearest with ties away from zero and
+saturated::
+
+    out = sat(sign(w) * ((|w| + 128) >> 8), -128, 127)
+
+The quadrant of an output symbol ``(i, q)`` is decided on half-open quadrants
+that map onto each other under a quarter turn:
+
+========  ========================
+Quadrant  Region
+========  ========================
+0         ``i > 0`` and ``q >= 0``
+1         ``i <= 0`` and ``q > 0``
+2         ``i < 0`` and ``q <= 0``
+3         ``i >= 0`` and ``q < 0``
+========  ========================
+
+The origin is given quadrant 0. Because the quarter turn is applied before
+rounding and the regions turn into each other, the pilot check and the tile
+always decide a pilot alike: the tile's pilot lane comes out in quadrant
+``(qp - Q[g]) mod 4``, which is ``fs_pilot_quadrant`` after an anchor.
+
+Differential decoding
+~~~~~~~~~~~~~~~~~~~~~
+
+Data is differentially encoded per quadrant, and the pilots are known symbols
+outside that chain. The decoded quadrant of lane ``l`` is:
+
+* the pilot lane: its quadrant ``q[l]``, in both modes;
+* a data lane in coherent mode: ``q[l]``;
+* a data lane in differential mode: ``(q[l] - q[r]) mod 4``, where ``r`` is
+  the previous data lane, skipping the pilot lane, across tile and vector
+  boundaries.
+
+The reference of lane 0 (or lane 1 when lane 0 is the pilot) is the last data
+lane of the previous real vector, held in a register of the top on the link
+from tile 7 to tile 0. A re-anchor corrects that reference by the same
+``delta``, so a slip costs one symbol. After reset the reference is 0. The
+pilot lane is skipped whenever ``fs_pilot_valid`` is high, valid pilot or
+missing, because it never carries data.
+
+Outputs
+~~~~~~~
+
+Every real vector leaves with:
+
+==========================  ================================================
+Output                      Value
+==========================  ================================================
+``fec_symbol_i``, ``_q``    The derotated symbols, 8 bits a lane
+``fec_quadrant``            The decoded quadrants, 2 bits a lane
+``fec_slip_likelihood``     ``L`` after this vector's update
+``fec_differential``        The mode applied to this vector
+``fec_pilot``               1 when the vector had a valid pilot
+``fec_slip``                1 when this vector's pilot detected a slip
+==========================  ================================================
+
+Slip counters
+~~~~~~~~~~~~~
+
+Three 16-bit counters in the core domain saturate at 65535 and clear only on
+a core reset: detected slips, missing pilots, and ambiguous steps (``a``
+added for each real vector). APB reads them through a snapshot.
+
+Pipeline
+--------
+
+The pipeline moves only on real vectors. Two free-running input stages carry
+a valid bit, replicated once for each tile and each unit of the top, and that
+registered copy is the unit's advance signal. Every later register is behind
+a clock gate whose enable is the advance signal or the core reset, so a
+synchronous reset reaches every gated register. When an invalid cycle reaches
+the second stage, every later stage holds for that cycle.
+
+The table counts register stages from the input pins. Stage ``Rn`` is loaded
+at the ``n``-th rising edge after the vector was presented, at full rate.
+
+=======  ========================  =======  ==================================
+Stage    Unit                      Level    Work
+=======  ========================  =======  ==================================
+R1       ``cpr_input_stage``       top      Input and sideband registers, free
+R2       ``cpr_input_stage``       top      Valid replication, pilot lane select,
+                                            free
+R3       ``cpr_feeder``            top      Test symbols to the tiles, raw vector
+                                            to the SRAM write registers
+R4-R7    ``cpr_bps_cost``          tile     Input register, rotate, cost, add and
+                                            saturate (registered ``cost_`` port)
+R8       ``cpr_phase_network``     top      Costs at the center
+R9       ``cpr_phase_network``     top      Wait for the right neighbor
+R10      ``cpr_phase_network``     top      Window sums
+R11      ``cpr_phase_network``     top      Minimum, first half
+R12      ``cpr_phase_network``,    top      Minimum and index; pilot derotated
+         ``cpr_pilot_check``                by every test phase meanwhile
+R13      ``cpr_phase_network``,    top      Steps, prefix sums, ambiguity; pilot
+         ``cpr_pilot_check``                quadrant picked by the index
+R14      ``cpr_phase_network``,    top      Anchor and carry, likelihood, mode,
+         ``cpr_slip_estimator``             counters
+R15      ``cpr_phase_network``     top      Phases and modes to the tiles, with
+                                            the delayed lanes
+R16-R20  ``cpr_derotator``,        tile     Input register, products, sum, turn,
+         ``cpr_decider``                    round, saturate and decide, neighbor
+                                            link, decode (registered ``out_``)
+R21      ``cpr_output_stage``      top      Output registers at the south edge
+=======  ========================  =======  ==================================
+
+A vector presented in cycle 0 therefore leaves in cycle 21 at full rate.
+Each invalid cycle that reaches R2 while the vector is at R2 to R20 adds one
+cycle. At the line rate (59.84 of 64 cycles valid) invalid cycles come singly
+and at least 15 cycles apart, so a vector meets at most two of them and its
+latency is at most 23 cycles, against the limit of 24. The bench assumes
+this pattern at the line rate.
+
+The delay line writes a vector into the SRAMs at edge 4, from the write
+registers of R3, and reads it back 9 advances later, at edge 13, so that the
+SRAM output stands in for R13. The bank multiplexer feeds R14, and R15 carries
+the lanes to the tiles. Since 9 is odd, one bank writes while the other reads
+in every advancing cycle (even vectors in bank 0, odd ones in bank 1). The
+SRAMs are clocked through the advance gate, so a held cycle gives them no edge
+and the read data waits with the rest of the pipeline.
+
+While ``fec_valid`` is low the data outputs hold the last real vector, or
+zero after a reset.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` is the core clock, 1.0 GHz in the functional mode. ``apb_pclk``
+(SDC name ``apb_clk``) runs at 100 MHz and is asynchronous to ``clk``. Every
+flip-flop has a synchronous reset or none, and only the reset synchronizers
+see the raw pins.
+
+=================  ===========================================================
+Reset              Path
+=================  ===========================================================
+``rst_n``          Two-stage ``cpr_sync`` in the ``clk`` domain, then a root
+                   register and one register for each unit and tile
+``apb_presetn``    Two-stage ``cpr_sync`` in the ``apb_clk`` domain, then one
+                   register
+=================  ===========================================================
+
+Each reset is also synchronized into the other domain, and both ends of every
+handshake stay in reset while either domain is.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+``rst_n`` low clears the whole core: the pipeline with its vectors in flight,
+the carry, the likelihood and mode, the tile-0 reference, the slip counters
+and the core's copy of the thresholds. ``fec_valid`` falls at most 5 cycles
+after ``rst_n`` is sampled low. Vectors already in flight may leave in those
+cycles, and each that does is correct. The data outputs then read zero.
+
+When ``rst_n`` rises, the core stays in a start-up state for a fixed time in
+which it reloads every threshold from the APB registers. Let E be the first
+rising edge of ``clk`` at which ``rst_n`` is sampled high. The first vector
+accepted is the one sampled at edge E + 72. Vectors presented before that are
+dropped, since no port accepts a transfer while the logic behind it is in
+reset. The reload takes at most about 45 ``clk`` cycles at the stated APB
+clock, well inside the start-up time. If the APB domain is in reset, the core
+starts with the defaults.
+
+APB reset alone
+~~~~~~~~~~~~~~~
+
+``apb_presetn`` low returns every APB register to its default. The core keeps
+running. Its copy of the thresholds returns to the defaults within 4 ``clk``
+cycles of the APB domain entering reset, as if written, and the counters are
+kept. ``apb_pready`` stays low while the APB domain is in reset, including
+the start-up cycles after ``apb_presetn`` rises, so a transfer started then
+completes once the logic is out of reset.
+
+Crossings
+~~~~~~~~~
+
+=====================  =======================================  ==============
+Crossing               Scheme                                   Delay
+=====================  =======================================  ==============
+Thresholds to ``clk``  Toggle request through ``cpr_sync``,     2 to 4 ``clk``
+                       data held until acknowledged             cycles
+Counter snapshot       Toggle request into ``clk``, counters    about 3 APB
+                       copied and held, acknowledge back        cycles
+Resets                 ``cpr_sync`` of each reset into the      2 to 3 cycles
+                       other domain                             of the
+                                                                receiver
+=====================  =======================================  ==============
+
+A new threshold applies to the vectors that reach the estimator (R14) once it
+has landed. Counted at the input, a vector that enters at or after the APB
+edge that completes the write sees the new value, one that enters more than
+20 ``clk`` cycles before it sees the old value, and one in between may see
+either. A counter read returns the counts as they stood at some edge between
+the read's setup and its completion, so it includes every vector that entered
+more than 20 ``clk`` cycles before the setup edge and none that entered after
+the completing edge.
+
+Modes
+~~~~~
+
+==========  ======================================================  =========
+Mode        Setting                                                 Clocks
+==========  ======================================================  =========
+``func``    ``scan_en`` = 0                                         ``clk``
+                                                                    1.0 GHz,
+                                                                    ``apb_clk``
+                                                                    100 MHz
+``shift``   ``scan_en`` = 1, every clock gate forced open by its    both
+            test enable, SRAM chip enables held off                 100 MHz
+==========  ======================================================  =========
+
+Scan is full scan with ``SDFH`` flip-flops, inserted after the floorplan. Each
+tile has two chains. The top has 16 ``clk`` chains, chains ``2t`` and
+``2t+1`` passing through tile ``t``, and chain 16 for the APB domain. The scan
+ports are declared in the RTL and tied low until stitching.

@@ -1,0 +1,24 @@
+kind = "block"
+kit = "asap7"
+# Ceiling: twice the planned 24,000 cells of a tile
+cells = 48000
+
+# The 3% static drop per rail is shared: 1.5% here, 1.5% in the top
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
