@@ -107,7 +107,8 @@ Offset   Register                     Access  Fields (reset value)
 =======  ===========================  ======  ===========================================
 0x000    ``ID``                       RO      ``[31:8]`` 0x435052, ``[7:0]`` ``N``
 0x004    ``STATUS``                   RO      ``[0]`` core in reset or start-up,
-                                              ``[1]`` threshold load in flight
+                                              ``[1]`` threshold load or reload
+                                              in flight
 0x008    ``THRESHOLD``                RW      ``[3:0]`` threshold (8),
                                               ``[7:4]`` slip_weight (8),
                                               ``[11:8]`` ambiguity_band (1),
@@ -131,11 +132,13 @@ Write of ``THRESHOLD``, no load in flight     No wait state. The bytes named by 
 Write of ``THRESHOLD`` during a load          Wait states until the previous load is
                                               acknowledged, then as above. The register
                                               reads back the new value from then on.
-Read of a counter, core running               Wait states while a snapshot of all three counters
-                                              is taken (about 3 APB cycles), then its value
+Read of a counter, core running               3 wait states while a snapshot of all three
+                                              counters is taken, then its value
 Read of a counter, core in reset or start-up  Completes at once with ``apb_pslverr`` and zero data
-Core enters reset during a counter read       Completes at the next APB cycle with
-                                              ``apb_pslverr`` and zero data
+Core enters reset during a counter read       Completes after 1 to 3 wait states with
+                                              ``apb_pslverr`` and zero data, or with
+                                              the count if the snapshot landed
+                                              before the reset was seen
 Write of a read-only register                 No wait state, ``apb_pslverr``, no effect
 Any unmapped offset                           No wait state, ``apb_pslverr``, zero data
 Any access while the APB domain is in reset   ``apb_pready`` low until the reset has ended

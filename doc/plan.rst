@@ -227,8 +227,10 @@ outside that chain. The decoded quadrant of lane ``l`` is:
 
 The reference of lane 0 (or lane 1 when lane 0 is the pilot) is the last data
 lane of the previous real vector, held in a register of the top on the link
-from tile 7 to tile 0. A re-anchor corrects that reference by the same
-``delta``, so a slip costs one symbol. After reset the reference is 0. The
+from tile 7 to tile 0. A re-anchor adds ``delta`` to every count of the
+vector, which turns each decided quadrant by ``-delta``. The reference is
+turned alike, to ``(reference - delta) mod 4``, so a slip costs one symbol.
+After reset the reference is 0. The
 pilot lane is skipped whenever ``fs_pilot_valid`` is high, valid pilot or
 missing, because it never carries data.
 
@@ -331,8 +333,13 @@ Reset              Path
                    register
 =================  ===========================================================
 
-Each reset is also synchronized into the other domain, and both ends of every
-handshake stay in reset while either domain is.
+Each reset is also synchronized into the other domain. The core's end of
+both handshakes is cleared by the APB reset as the core sees it. The APB end
+is not reset by a core reset, because the core's end may already be live when
+the APB side sees the reset late. Instead the APB side ends a waiting counter
+read with ``apb_pslverr`` and keeps a reload pending until it has seen the
+core leave reset. The core reset as the APB side sees it lasts at least 14
+``clk`` cycles, so even a one-cycle ``rst_n`` pulse reaches it.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -348,9 +355,9 @@ which it reloads every threshold from the APB registers. Let E be the first
 rising edge of ``clk`` at which ``rst_n`` is sampled high. The first vector
 accepted is the one sampled at edge E + 72. Vectors presented before that are
 dropped, since no port accepts a transfer while the logic behind it is in
-reset. The reload takes at most about 45 ``clk`` cycles at the stated APB
-clock, well inside the start-up time. If the APB domain is in reset, the core
-starts with the defaults.
+reset. At the stated APB clock the reload lands between E + 39 and E + 60,
+inside the start-up time. If the APB domain is in reset, the core starts with
+the defaults.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
@@ -368,17 +375,20 @@ Crossings
 =====================  =======================================  ==============
 Crossing               Scheme                                   Delay
 =====================  =======================================  ==============
-Thresholds to ``clk``  Toggle request through ``cpr_sync``,     2 to 4 ``clk``
-                       data held until acknowledged             cycles
-Counter snapshot       Toggle request into ``clk``, counters    about 3 APB
-                       copied and held, acknowledge back        cycles
+Thresholds to ``clk``  Toggle request through ``cpr_sync``,     3 to 4 ``clk``
+                       data held until acknowledged             edges
+Counter snapshot       Toggle request into ``clk``, counters    3 APB wait
+                       copied and held, acknowledge back        states
 Resets                 ``cpr_sync`` of each reset into the      2 to 3 cycles
                        other domain                             of the
                                                                 receiver
 =====================  =======================================  ==============
 
+The threshold delay counts from the ``apb_pclk`` edge that writes the
+register, which is also the edge that raises ``apb_pready`` for the write.
 A new threshold applies to the vectors that reach the estimator (R14) once it
-has landed. Counted at the input, a vector that enters at or after the APB
+has landed, and a new ambiguity band one cycle earlier, since the band is
+used at R13. Counted at the input, a vector that enters at or after the APB
 edge that completes the write sees the new value, one that enters more than
 20 ``clk`` cycles before it sees the old value, and one in between may see
 either. A counter read returns the counts as they stood at some edge between
@@ -404,3 +414,60 @@ Scan is full scan with ``SDFH`` flip-flops, inserted after the floorplan. Each
 tile has two chains. The top has 16 ``clk`` chains, chains ``2t`` and
 ``2t+1`` passing through tile ``t``, and chain 16 for the APB domain. The scan
 ports are declared in the RTL and tied low until stitching.
+
+Tile port budgets
+-----------------
+
+Every tile port has a register on each side of the tile boundary. An input is
+launched by a register of the top (or of the neighbor tile, for
+``link_quadrant_in``) and captured by the tile's input register, and an output
+leaves a tile register and is captured in the top. Each such path is one
+``clk`` cycle shared by two partitions, and we split it 60/40 in favor of the
+top. The top's side holds the long wire from the hub or the center across the
+spine and a 12 um channel, up to about 350 um with repeaters, while the
+tile's side is only the pin, a port buffer and the wire to a register placed
+next to the pin.
+
+=====================  ==========================  =============================
+Direction              Top (outside the tile)      Tile
+=====================  ==========================  =============================
+Input, ``func``        600 ps: clock to output,    400 ps, less 30 ps of
+                       wire and repeaters          uncertainty: port buffer,
+                                                   wire, setup
+Output, ``func``       600 ps: wire, repeaters,    400 ps, less 30 ps: clock to
+                       setup at the top register   output, wire, port buffer
+Either, ``shift``      6000 ps                     4000 ps
+=====================  ==========================  =============================
+
+So the tile's constraints carry an input delay of 600 ps and an output delay of
+600 ps on every port, and 6000 ps in scan shift. Minimum delays are 0, so the
+tile meets hold at its input registers for data that changes right at the
+clock edge. The delays count from the mean arrival of the clock at the tile's
+registers (the sign-off helper ``at_mean_arrival``), so the tile's own clock
+insertion delay is not charged to either side. Inputs are driven by a
+``BUFx4_ASAP7_75t_L`` and outputs carry 4 fF, as at the top's ports.
+
+``scan_en`` is held by case analysis, at 0 in ``func`` and at 1 in ``shift``,
+and has no delay. The scan ports keep the functional budgets too: their flops
+still time ``SI`` and drive ``scan_out`` in ``func``, and an input without a
+delay would leave that path unconstrained.
+
+The tightest tile input is ``feed_advance``, which reaches the enable of the
+tile's clock gate through an OR with the reset. The gate sits ahead of the
+registers in the clock tree, so that path loses the gate's share of the
+insertion delay once the tree is built. At placement it needed 59 ps of its
+370 ps besides the gate's 45 ps setup, and the slowest output (``cost_out``)
+needed 156 ps.
+
+Known limitations
+-----------------
+
+A clipped burst can saturate every cost of a group. Its window is then flat,
+the tie rule gives index 0, and the step from a neighbor at index 9 looks like
+a quadrant step. We keep the tie rule as it is and count every step into or
+out of a flat window as ambiguous, so the estimator raises the slip
+likelihood and, past the threshold, the following pilot intervals are decoded
+differentially. A false step that a pilot then re-anchors costs one symbol.
+
+A pilot that derotates to the origin carries no quadrant. It is counted as
+missing, and the vector keeps the last anchor and mode.

@@ -1,0 +1,122 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+the faults they could show. Every finding below changed the plan, and the
+specification carries the fix. The last column names the test or run that
+must show the fix holding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Two threshold writes leave the toggle request at 0. A core reset alone
+       then returns the core's copy to the default and nothing reloads it, so
+       the core decides with the default while APB reads back the written
+       value. A counter read during a core reset held ``apb_pready`` low for
+       the whole reset.
+     - high
+     - Each reset is synchronized into the other domain. An APB reset clears
+       the core's end of both handshakes, and a core reset makes the APB side
+       end a waiting counter read with ``apb_pslverr`` and reload every
+       threshold during the core's fixed start-up time. A counter read during
+       a core reset completes at once with ``apb_pslverr``.
+     - Bench runs of the core reset and the APB reset (one and two prior
+       writes, reads during and right after each reset)
+   * - DR-2
+     - During reset no vector is valid, so every advance clock gate stays
+       closed and a gated register never sees its synchronous reset. The
+       carry, likelihood and mode stay unknown after reset.
+     - high
+     - A gate's enable is the advance signal or the unit's reset.
+     - Four-state simulation with ``eq_valid`` low through reset, and the
+       bench's core reset in traffic with a non-zero carry and the
+       likelihood above the threshold
+   * - DR-3
+     - At the line rate an invalid cycle can follow an SRAM read. The SRAM
+       sees another edge before the tiles capture, and its output is lost.
+     - high
+     - The SRAMs are clocked through the advance gate, and the project's SRAM
+       model leaves the output unknown after an edge without a read.
+     - Bench line-rate run, with invalid cycles after reads of both banks, on
+       RTL and netlists
+   * - DR-4
+     - With the pilot inside the differential chain, the symbol after a pilot
+       was decoded against the pilot (pilot at lane 20 in quadrant 0, lane 19
+       in quadrant 1, data 2 at lane 21 came out as 3).
+     - high
+     - The chain skips the pilot lane, tiles are told whether and where the
+       pilot falls in their group, and the link carries the last data lane.
+     - Bench slips run with pilots at lanes 0, 7, 8, 20 and 63
+   * - DR-5
+     - Tile 0 took lane 63 of the same vector as its reference, and a
+       re-anchor cost a second symbol at lane 0.
+     - medium
+     - A register of the top holds the last data lane of the previous real
+       vector and is corrected by the vector's anchor change.
+     - Bench slips run (lane 63 changing every vector, gaps between vectors,
+       one wrong symbol per slip)
+   * - DR-6
+     - Four SRAMs facing their tiles needed 187.2 um on a 180 um hub side, two
+       rows claimed the corner of the center, and turned SRAMs leave M4 pins
+       that the V4 pitch cannot all reach.
+     - high
+     - SRAMs only in R0, MY, MX or R180, as back-to-back bank pairs around a
+       shared pin channel, with the hub redrawn.
+     - Floorplan check in CI, global route of the placed top with no
+       overflow at the SRAM channels
+   * - DR-7
+     - Group B's 640 cost bits, the phases and the sideband need about 690
+       tracks west of the notch at 16 phases (850 at 20) against 660 to 770
+       in a 16 um band.
+     - medium
+     - The spine band is at least 25 um beside each tile group and sized by
+       track count at 20 phases.
+     - Global route of the top with a congestion report over the spine
+   * - DR-8
+     - With registered tile ports, the right-neighbor wait and the pilot
+       derotation the pipeline is 21 cycles at full rate, not 19.
+     - medium
+     - The pipeline table is restated at 21 cycles, and full-rate depth stays
+       at 22 or fewer.
+     - Bench line-rate run, ``FIGURE latency_cycles`` against the limit of 24
+   * - DR-9
+     - About 10,000 flip-flops in the top's stages alone put it nearer 25,000
+       cells than 18,000.
+     - medium
+     - The first synthesis gives the real figure and the plan's sizes follow
+       it. Nothing is cut or padded.
+     - First synthesis of each level, recorded in runs/
+   * - DR-10
+     - A clipped burst over lanes 16 to 39 saturates group 3's costs. Its
+       window is flat, the tie rule gives index 0, and the step from index 9
+       looks like a quadrant step.
+     - medium
+     - The tie rule stays, any step into or out of a flat window counts as
+       ambiguous for the estimator, and the specification lists the case as a
+       known limitation.
+     - Bench clipped run with neighbor indices 7, 8 and 9
+   * - DR-11
+     - A threshold write or a counter snapshot lands two or three core cycles
+       after the APB edge, so a precomputed file can't know which vector sees
+       it.
+     - medium
+     - The specification states the crossing window, and the bench accepts
+       either outcome inside it and only the new one after it.
+     - Bench threshold run at several ``apb_pclk`` phase offsets
+   * - DR-12
+     - A pilot derotated to (20.3, -0.4) rounds to (20, 0), quadrant 0.
+       Turned by a quarter it is (0, 20), which sign-bit quadrants also call
+       0, so the center and a tile disagree.
+     - low
+     - Half-open quadrants that map onto each other under a quarter turn, the
+       turn applied before rounding, and a pilot at the origin counts as
+       missing.
+     - Bench clipped run with pilots on each axis and at the origin
