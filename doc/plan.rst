@@ -70,9 +70,12 @@ Lanes ``8t`` and ``8t+4`` are tile ``t``'s two test symbols. Each is
 truncated to 6 bits, ``x = I >>> 2`` and ``y = Q >>> 2`` (-32 to 31), and
 rotated back by every test phase::
 
-    rx(b) = (x * Cs(b) + y * Ss(b)) >>> 6
-    ry(b) = (y * Cs(b) - x * Ss(b)) >>> 6
+    rx(b) = (x * Cs(b) + y * Ss(b) + 32) >>> 6
+    ry(b) = (y * Cs(b) - x * Ss(b) + 32) >>> 6
 
+The rotated coordinates are rounded (half up) rather than truncated. With
+truncation every phase but 0 loses half a unit on average, and the search
+then picks index 0 about twice as often as any other.
 In this 6-bit scale the 16QAM levels are ±4 and ±12. Each rotated coordinate
 ``r`` is compared with its nearest level::
 
@@ -80,8 +83,8 @@ In this 6-bit scale the 16QAM levels are ±4 and ±12. Each rotated coordinate
     cost(b)  = (rx - level(rx))^2 + (ry - level(ry))^2
 
 A coordinate of exactly 8 or -8 is equally far from both levels, so the choice
-of level does not change the cost. The rotated coordinates lie within -46 to
-45, so one symbol's cost fits 12 bits. The tile adds its two symbols' costs at
+of level does not change the cost. The rotated coordinates lie within -45 to
+45, and one symbol's cost is at most 1105 at every ``N`` from 12 to 20. The tile adds its two symbols' costs at
 each phase and saturates the sum at 10 bits::
 
     c[t][b] = min(1023, cost0(b) + cost1(b))
@@ -119,7 +122,8 @@ For each group the step from the previous group is::
            +1 if d[t] < -N/2
             0 otherwise
 
-A step of exactly ``N/2`` in either direction is no quadrant step. Before the
+A step of exactly ``N/2`` in either direction is no quadrant step. ``N/2``
+is an integer division wherever it appears. Before the
 first real vector ``k[7]`` of the previous vector is 0 and its window counts
 as not flat.
 
@@ -148,12 +152,14 @@ The correction and the counts of the vector are::
 
     delta = (A - U[g]) mod 4      for a valid pilot, else 0
     Q[t]  = (U[t] + delta) mod 4
-    slip  = valid pilot and delta != 0
+    slip  = valid pilot and delta != 0 and an earlier valid pilot since reset
 
 and the carry for the next vector is ``Qc' = Q[7]``. Since
 ``Q[7] = A - S[g] + S[7]`` with a valid pilot and ``Qc + S[7]`` without one,
 the carried count with its pilot correction is a 2-bit select and add, closed
-in one cycle. A slip re-anchors the whole vector.
+in one cycle. A slip re-anchors the whole vector. The carry starts at 0 after
+reset, so the first valid pilot acquires the count rather than correcting it,
+and it never counts as a slip.
 
 Slip estimator and decoding mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,7 @@
 // Blind phase search cost of one test symbol at every test phase.
 // We rotate the 6-bit symbol back by each phase with constant coefficients, so every
-// product becomes a small shift-add network, and register the rotated pair (R5). The
+// product becomes a small shift-add network, round to the nearest integer and register
+// the rotated pair (R5). The
 // distance of each coordinate to its nearest 16QAM level is then squared and summed
 // into the per-phase cost (R6).
 module cpr_bps_cost #(
@@ -20,8 +21,8 @@ module cpr_bps_cost #(
     logic signed [12:0] sum_i;
     logic signed [12:0] sum_q;
 
-    assign sum_i = 13'(test_i * Cosine + test_q * Sine);
-    assign sum_q = 13'(test_q * Cosine - test_i * Sine);
+    assign sum_i = 13'(test_i * Cosine + test_q * Sine + 13'sd32);
+    assign sum_q = 13'(test_q * Cosine - test_i * Sine + 13'sd32);
 
     logic signed [6:0] rotated_i;
     logic signed [6:0] rotated_q;
@@ -45,7 +46,7 @@ module cpr_bps_cost #(
     assign square_i = 11'(error_i * error_i);
     assign square_q = 11'(error_q * error_q);
 
-    // A symbol cost is at most 1160 at every phase count from 12 to 20, so 11 bits hold it.
+    // A symbol cost is at most 1105 at every phase count from 12 to 20, so 11 bits hold it.
     always_ff @(posedge clk) begin
       cost[b] <= square_i + square_q;
     end

@@ -1,7 +1,7 @@
 package cpr_pkg;
 
   // Test phases per quadrant, chosen from the first synthesis (12 to 20)
-  localparam int NUM_PHASES = 16;
+  localparam int NUM_PHASES = 20;
 
   localparam int INDEX_BITS = 5;
   localparam int COST_BITS = 10;
