@@ -29,7 +29,9 @@ lane group ``t``           Lanes ``8t`` to ``8t+7``, owned by tile ``t``
                            (``u_tile_t``), ``t`` = 0 to 7.
 previous, next             The neighboring real vector. Invalid cycles in
                            between do not count.
-``N``                      ``NUM_PHASES``, test phases per quadrant: 16.
+``N``                      ``NUM_PHASES``, test phases per quadrant: 20,
+                           chosen from the first synthesis (12 to 20
+                           allowed).
 pilot lane                 Lane ``fs_pilot_lane`` of a vector that comes with
                            ``fs_pilot_valid`` high.
 valid pilot                A pilot lane whose derotated symbol is not the
@@ -58,8 +60,8 @@ search and one for derotation::
     Cd(b) = rnd(cos(phi(b)) * 256)    Sd(b) = rnd(sin(phi(b)) * 256)
 
 where ``rnd`` rounds to the nearest integer with ties away from zero, computed
-in IEEE double precision. At ``N`` = 16, ``Cs`` runs 64, 64, 63, 61, 59, ...
-and ``Cd`` runs 256, 255, 251, 245, 237, ... The tables are generated into
+in IEEE double precision. At ``N`` = 20, ``Cs`` runs 64, 64, 63, 62, 61, ...
+and ``Cd`` runs 256, 255, 253, 249, 243, ... The tables are generated into
 ``rtl/cpr_phase_table_pkg.sv`` by ``scripts/gen_phase_table.py`` for every
 ``N`` from 12 to 20.
 
@@ -89,7 +91,7 @@ each phase and saturates the sum at 10 bits::
 
     c[t][b] = min(1023, cost0(b) + cost1(b))
 
-Each tile therefore sends ``N`` x 10 = 160 cost bits to the center.
+Each tile therefore sends ``N`` x 10 = 200 cost bits to the center.
 
 Window sums and minimum
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -319,6 +321,12 @@ in every advancing cycle (even vectors in bank 0, odd ones in bank 1). The
 SRAMs are clocked through the advance gate, so a held cycle gives them no edge
 and the read data waits with the rest of the pipeline.
 
+Because the pipeline moves only on real vectors, a vector leaves once 18
+later vectors have been accepted. The line never stops in operation, so there
+is no flush. At a core reset the vectors still inside are lost, and the last
+real vector before the reset never leaves, since the right neighbor of its
+group 7 never arrives.
+
 While ``fec_valid`` is low the data outputs hold the last real vector, or
 zero after a reset.
 
@@ -461,9 +469,9 @@ delay would leave that path unconstrained.
 The tightest tile input is ``feed_advance``, which reaches the enable of the
 tile's clock gate through an OR with the reset. The gate sits ahead of the
 registers in the clock tree, so that path loses the gate's share of the
-insertion delay once the tree is built. At placement it needed 59 ps of its
-370 ps besides the gate's 45 ps setup, and the slowest output (``cost_out``)
-needed 156 ps.
+insertion delay once the tree is built. At placement (20 phases) it needed
+60 ps of its 370 ps besides the gate's 45 ps setup, and the slowest output
+(``cost_out``) needed 167 ps.
 
 Known limitations
 -----------------

@@ -1,0 +1,463 @@
+#!/usr/bin/env python3
+"""Self-check of the model, the encoder and the committed test cases."""
+
+import itertools
+import pathlib
+import re
+import sys
+import tempfile
+
+import numpy as np
+
+import cpr_model as model
+import encoder
+import gen_cases
+import gen_phase_table
+
+failures = []
+
+
+def report(name, passed, detail=""):
+    print(f"{'PASS' if passed else 'FAIL'}  {name}{'  ' + detail if detail else ''}")
+    if not passed:
+        failures.append(name)
+
+
+# Arithmetic
+
+def check_phase_count():
+    package = (model.ROOT / "rtl" / "cpr_pkg.sv").read_text()
+    match = re.search(r"localparam\s+int\s+NUM_PHASES\s*=\s*(\d+)\s*;", package)
+    rtl_phases = int(match.group(1)) if match else None
+    report("NUM_PHASES agrees with the RTL package", rtl_phases == model.NUM_PHASES and 12 <= model.NUM_PHASES <= 20,
+           f"model {model.NUM_PHASES}, cpr_pkg {rtl_phases}")
+
+
+def rounded_table(phases, scale, function):
+    value = function(np.arange(phases) * (np.pi / 2) / phases) * scale
+    return (np.sign(value) * np.floor(np.abs(value) + 0.5)).astype(np.int64)
+
+
+def check_tables():
+    """Tables against the formula, the quadrant symmetry and the worked example at 16 phases."""
+    phases = model.NUM_PHASES
+    table = model.PhaseTable()
+    passed = True
+    for scale, cos, sin in ((64, table.search_cos, table.search_sin), (256, table.derotate_cos, table.derotate_sin)):
+        passed &= np.array_equal(cos, rounded_table(phases, scale, np.cos))
+        passed &= np.array_equal(sin, rounded_table(phases, scale, np.sin))
+        passed &= cos[0] == scale and sin[0] == 0 and bool(np.all(np.diff(cos) <= 0))
+        passed &= np.array_equal(cos[1:], sin[:0:-1])
+
+    # Worked example of the specification
+    example = model.PhaseTable(16)
+    passed &= (example.search_cos[:5].tolist() == [64, 64, 63, 61, 59]
+               and example.derotate_cos[:5].tolist() == [256, 255, 251, 245, 237])
+    report("phase tables", passed, f"N {phases}, Cs {table.search_cos[:5].tolist()}, "
+           f"Cd {table.derotate_cos[:5].tolist()}")
+
+
+def check_symbol_cost_range():
+    """Every 8-bit symbol at every phase count the tables cover."""
+    axis = np.arange(-128, 128)
+    raw_i, raw_q = np.meshgrid(axis, axis)
+    x = raw_i[..., None] >> 2
+    y = raw_q[..., None] >> 2
+    largest = 0
+    low = high = 0
+    for phases in gen_phase_table.PHASE_COUNTS:
+        table = model.PhaseTable(phases)
+        largest = max(largest, int(model.symbol_costs(raw_i, raw_q, table).max()))
+        rx = (x * table.search_cos + y * table.search_sin + 32) >> 6
+        ry = (y * table.search_cos - x * table.search_sin + 32) >> 6
+        low = min(low, int(rx.min()), int(ry.min()))
+        high = max(high, int(rx.max()), int(ry.max()))
+    report("symbol cost range", largest <= 1105 and low >= -45 and high <= 45,
+           f"N {gen_phase_table.PHASE_COUNTS.start} to {gen_phase_table.PHASE_COUNTS.stop - 1}, "
+           f"largest cost {largest}, rotated coordinates {low} to {high}")
+
+
+def check_quarter_turns():
+    """A quarter turn before rounding turns the decided quadrant, on the axes and at saturation too."""
+    values = np.concatenate([np.arange(-600, 601, 7), [-32896, -32768, -128, -127, 0, 127, 128, 32768, 40000]])
+    u, v = (grid.ravel() for grid in np.meshgrid(values, values))
+    plain = model.decide_quadrant(model.round_saturate(u), model.round_saturate(v))
+    origin = (model.round_saturate(u) == 0) & (model.round_saturate(v) == 0)
+    passed = True
+    for count in range(4):
+        turned_u, turned_v = model.quarter_turn(u, v, count)
+        turned = model.decide_quadrant(model.round_saturate(turned_u), model.round_saturate(turned_v))
+        passed &= bool(np.all(np.where(origin, turned == 0, turned == (plain - count) % 4)))
+    report("quarter turns commute with the decision", passed, f"{u.size} points, counts 0 to 3")
+
+
+# Clean channel
+
+def clean_channel(seed, vectors, turns=(), drift=4e-4, offset=0.5, erased=()):
+    rng = np.random.default_rng(seed)
+    schedule = encoder.Schedule()
+    schedule.idle(16, rst_n=False)
+    schedule.idle(model.STARTUP_CYCLES)
+    schedule.full_rate(vectors)
+    schedule.idle(8)
+    lanes = rng.integers(0, model.LANES, vectors)
+    lanes[::7] = 0
+    lanes[3::7] = 63
+    frame = encoder.transmit(rng, lanes, rng.integers(0, 4, vectors))
+    phase = encoder.phase_track(rng, vectors, offset=offset, drift=drift, turns=turns)
+    received = encoder.receive(rng, frame, phase, erased=erased)
+    return encoder.assemble(rng, schedule, frame, *received), frame, phase
+
+
+def search_misses(results, stimulus, phase):
+    """Vectors in which a fine index is more than 1.5 steps from the channel phase, and the vectors after them.
+
+    With only six test symbols in a window, blind phase search on 16QAM can settle about 37 degrees
+    away when the test symbols are edge points of one kind. Random data does that in about one
+    window of 700 even without noise, so the decoding checks leave those vectors out.
+    """
+    missed = set()
+    for result in results:
+        vector = int(stimulus.vector[result.cycle])
+        fine = phase[vector, 4::model.TILE_LANES] % gen_cases.QUARTER / gen_cases.INDEX_STEP
+        distance = np.abs((result.index - fine + model.NUM_PHASES / 2) % model.NUM_PHASES - model.NUM_PHASES / 2)
+        if np.any(distance > 1.5):
+            missed |= {vector, vector + 1}
+    return missed
+
+
+def wrong_symbols(results, stimulus, frame, after_reset=True, skip=()):
+    """(vector, lane) of every decoded quadrant that differs from what was sent.
+
+    A differential vector should return the information, a coherent one the sent quadrant. The first
+    data lane after reset is left out, since its reference is not the transmitter's.
+    """
+    wrong = []
+    for position, result in enumerate(results):
+        vector = stimulus.vector[result.cycle]
+        if vector in skip:
+            continue
+        data = frame.info[vector] >= 0
+        sent = np.where(data, frame.info[vector], frame.quadrant[vector]) if result.differential else frame.quadrant[vector]
+        mismatch = result.quadrant != sent
+        if after_reset and position == 0:
+            mismatch[np.flatnonzero(data)[0]] = False
+        wrong += [(int(vector), int(lane)) for lane in np.flatnonzero(mismatch)]
+    return wrong
+
+
+def check_clean_channel():
+    stimulus, frame, phase = clean_channel(11, 1000)
+    for word, mode in ((0x1188, "default"), (0x1180, "differential"), (0x100F, "coherent")):
+        results = model.expected_vectors(model.run(stimulus, model.Thresholds.from_word(word)))
+        missed = search_misses(results, stimulus, phase)
+        wrong = wrong_symbols(results, stimulus, frame, skip=missed)
+        differential = sum(result.differential for result in results)
+        report(f"clean channel, {mode} thresholds", not wrong and len(missed) < len(results) // 20,
+               f"{len(results)} vectors, {differential} differential, {len(missed)} left out after a search miss, "
+               f"{len(wrong)} wrong symbols")
+
+    kept = [result for result in results if stimulus.vector[result.cycle] not in missed]
+    vector = stimulus.vector[[result.cycle for result in kept]]
+    error = max(np.abs(np.array([result.symbol_i for result in kept]) - frame.symbol_i[vector]).max(),
+                np.abs(np.array([result.symbol_q for result in kept]) - frame.symbol_q[vector]).max())
+    report("clean channel, derotated symbols", error <= 10, f"largest error {error} LSB")
+
+
+def first_data_at_or_after(frame, vector, lane):
+    while True:
+        if frame.info[vector, lane] >= 0:
+            return vector, lane
+        vector, lane = (vector, lane + 1) if lane < model.LANES - 1 else (vector + 1, 0)
+
+
+def check_slip_cost():
+    """A sudden quarter turn costs exactly the symbol where it happens, wherever the pilot is."""
+    rng = np.random.default_rng(12)
+    vectors = 600
+    turns = []
+    for vector in range(20, vectors - 40, 9):
+        lane = int(rng.choice([0, 1, 7, 8, 31, 62, 63, int(rng.integers(0, 64))]))
+        turns.append((vector, lane, int(rng.choice([-1, 1, 2]))))
+    stimulus, frame, phase = clean_channel(13, vectors, turns=turns, drift=1e-4)
+    results = model.expected_vectors(model.run(stimulus, model.Thresholds.from_word(0x1180)))
+    missed = search_misses(results, stimulus, phase)
+    wrong = wrong_symbols(results, stimulus, frame, skip=missed)
+    expected = [first_data_at_or_after(frame, vector, lane) for vector, lane, _ in turns]
+    expected = [(vector, lane) for vector, lane in expected if vector not in missed]
+    report("slip costs one symbol in differential mode", wrong == expected and len(expected) > 50,
+           f"{len(expected)} slips, {len(wrong)} wrong symbols, {len(missed)} vectors left out after a search miss")
+
+
+def check_acquisition():
+    """The first valid pilot after reset takes the channel's quadrant count, also behind missing pilots."""
+    passed = True
+    acquired = []
+    for count in (1, 2, 3):
+        stimulus, frame, phase = clean_channel(20 + count, 200, offset=0.5 + count * gen_cases.QUARTER,
+                                               erased=range(count))
+        results = model.expected_vectors(model.run(stimulus))
+        first = results[count]
+        slips = sum(result.slip for result in results)
+        missed = search_misses(results, stimulus, phase)
+        passed &= all(result.missing and not result.pilot for result in results[:count])
+        passed &= first.pilot and first.delta == count and slips == 0
+        passed &= not wrong_symbols(results[count:], stimulus, frame, after_reset=False, skip=missed)
+        acquired.append(f"correction {first.delta} after {count} missing, {slips} slips")
+    report("first valid pilot acquires without a slip", passed, "; ".join(acquired))
+
+
+# Cycle rules
+
+def check_acceptance():
+    rng = np.random.default_rng(14)
+    schedule = encoder.Schedule()
+    schedule.full_rate(10, rst_n=False)
+    rise = schedule.cycles
+    schedule.full_rate(model.STARTUP_CYCLES + 120)
+    fall = schedule.cycles
+    schedule.full_rate(3, rst_n=False)
+    second_rise = schedule.cycles
+    schedule.full_rate(model.STARTUP_CYCLES + 60)
+    frame = encoder.transmit(rng, rng.integers(0, 64, schedule.vectors), rng.integers(0, 4, schedule.vectors))
+
+    # Slips and missing pilots in both periods, and a quadrant count of 2 when the reset comes
+    turns = [[(100, 30, 1), (130, 5, 1), (160, 60, -1)], [(290, 12, 2), (315, 41, -1)]]
+    erased = [[110, 111], [300]]
+    phase = encoder.phase_track(rng, schedule.vectors, offset=2.0, turns=turns[0] + turns[1])
+    received = encoder.receive(rng, frame, phase, noise=1.0, erased=erased[0] + erased[1])
+    stimulus = encoder.assemble(rng, schedule, frame, *received)
+    segments = model.run(stimulus)
+
+    first, second = segments
+    passed = (first.cycles[0] == rise + model.STARTUP_CYCLES and first.cycles[-1] == fall - 1
+              and second.cycles[0] == second_rise + model.STARTUP_CYCLES and first.fall == fall)
+    report("acceptance after reset", passed,
+           f"first vectors at cycles {first.cycles[0]} and {second.cycles[0]}, core reset at {fall}")
+
+    listed = model.expected_vectors(segments)
+    droppable = [result.cycle for result in listed if result.droppable]
+    latency = {result.leave_cycle - result.cycle for result in listed if result.leave_cycle >= 0}
+    passed = (droppable == list(range(fall - model.DROP_WINDOW, fall - 1)) and latency == {21}
+              and listed[-1].cycle == second.cycles[-1 - model.LEAVE_ADVANCES])
+    report("droppable and leaving vectors", passed,
+           f"droppable cycles {droppable[0]} to {droppable[-1]}, latency {sorted(latency)}")
+
+    # After the reset the model must behave as if the second period were the whole case
+    alone = encoder.Stimulus(**{name: np.array(value) for name, value in vars(stimulus).items()})
+    alone.rst_n[:second_rise] = 0
+    repeated = model.run(alone)[0].results
+    same = all(np.array_equal(a.quadrant, b.quadrant) and np.array_equal(a.symbol_i, b.symbol_i)
+               and a.likelihood == b.likelihood and a.differential == b.differential
+               for a, b in zip(second.results, repeated))
+    report("core reset clears the state", same and len(repeated) == len(second.results))
+
+    totals = [tuple(int(sum(values)) for values in zip(*[(result.slip, result.missing, result.ambiguous)
+                                                          for result in segment.results]))
+              for segment in segments]
+    injected = [(len(period_turns), len(period_erased)) for period_turns, period_erased in zip(turns, erased)]
+    report("counters restart at a core reset", totals == [segment.counters for segment in segments]
+           and [total[:2] for total in totals] == injected,
+           f"slips, missing pilots and ambiguous steps per period {totals}")
+
+    # The carry is 0 after the reset while the channel is not, and the first pilot must not count that
+    first_pilots = [next(result for result in segment.results if result.pilot) for segment in segments]
+    report("first pilot of each period acquires",
+           all(result.delta != 0 and not result.slip for result in first_pilots),
+           f"corrections {[result.delta for result in first_pilots]}, "
+           f"counted as slips {[int(result.slip) for result in first_pilots]}")
+
+
+# Cases
+
+def check_case_sizes(generated):
+    cycles = {name: len(case.stimulus.rst_n) for name, (case, _, _) in generated.items()}
+    report("case sizes", max(cycles.values()) < 3000 and sum(cycles.values()) < 20000,
+           f"total {sum(cycles.values())} cycles, largest {max(cycles.values())}")
+
+
+def check_pilot_agreement(generated):
+    """Every valid pilot leaves in the quadrant that the frame synchronizer named."""
+    checked = 0
+    passed = True
+    for case, expected, _ in generated.values():
+        stimulus = case.stimulus
+        for result in expected:
+            if result.pilot:
+                lane = stimulus.fs_pilot_lane[result.cycle]
+                passed &= result.quadrant[lane] == stimulus.fs_pilot_quadrant[result.cycle]
+                checked += 1
+    report("pilot check and tile agree", passed, f"{checked} valid pilots")
+
+
+def check_workload(case, expected):
+    passed = len(expected) == 2000 and all(result.pilot for result in expected) and sum(case.stimulus.eq_valid) > 2000
+    indices = np.concatenate([result.index for result in expected])
+    report("workload", passed, f"{len(expected)} vectors, {sum(result.slip for result in expected)} slips, "
+           f"indices {np.bincount(indices, minlength=model.NUM_PHASES).tolist()}")
+
+
+def check_linerate(case, expected):
+    valid = case.stimulus.eq_valid.astype(bool)
+    first, last = np.flatnonzero(valid)[[0, -1]]
+    invalid = np.flatnonzero(~valid[first:last + 1]) + first
+    spacing = set(np.diff(invalid).tolist())
+    first_real = case.stimulus.vector[gen_cases.FIRST_ACCEPTED]
+    parity = {int(case.stimulus.vector[cycle - 1] - first_real) % 2 for cycle in invalid}
+    latency = max(result.leave_cycle - result.cycle for result in expected)
+    rate = valid[first:last + 1].mean() * 64
+    report("line rate", spacing == {15, 16} and len(parity) == 2 and latency <= 23 and len(expected) == 1500,
+           f"{len(expected)} vectors, {rate:.2f} of 64 valid, spacing {sorted(spacing)}, "
+           f"latency at most {latency}")
+
+
+def check_slips(case, expected):
+    stimulus = case.stimulus
+    frame = case.frame
+    by_vector = {int(stimulus.vector[result.cycle]): result for result in expected}
+    results = [by_vector[vector] for vector in sorted(by_vector)]
+
+    modes = set()
+    for result in results:
+        if result.pilot:
+            modes.add((int(stimulus.fs_pilot_lane[result.cycle]), bool(result.differential)))
+    lanes_covered = all((lane, mode) in modes for lane in (0, 7, 8, 20, 63) for mode in (False, True))
+    changes = sum(a.differential != b.differential for a, b in zip(results, results[1:]))
+    no_pilot = sum(not stimulus.fs_pilot_valid[result.cycle] for result in results)
+    wrong_reported = sum(frame.reported_quadrant[vector] != frame.pilot_quadrant[vector] for vector in by_vector)
+    report("slips: pilots and modes", lanes_covered and changes >= 10,
+           f"{sum(result.slip for result in results)} slips, {sum(result.missing for result in results)} "
+           f"missing pilots, {no_pilot} vectors without a pilot, {wrong_reported} wrong pilots, "
+           f"{changes} mode changes, pilot lanes 0 7 8 20 63 in both modes")
+
+    dr4 = [by_vector[vector] for vector in case.notes["dr4_vectors"]]
+    differential = [result for result in dr4 if result.differential]
+    sent = all(frame.quadrant[vector, 19] == 1 and frame.info[vector, 21] == 2 and frame.quadrant[vector, 20] == 0
+               for vector in case.notes["dr4_vectors"])
+    decoded = all(result.quadrant[21] == 2 for result in differential)
+    report("slips: DR-4", sent and decoded and len(differential) >= 4,
+           f"{len(differential)} differential vectors with the pilot at lane 20 decode lane 21 as 2")
+
+    dr5 = case.notes["dr5_vectors"]
+    section = [by_vector[vector] for vector in dr5]
+    wrong = wrong_symbols(section, stimulus, frame, after_reset=False)
+    steps = [first_data_at_or_after(frame, vector, lane) for vector, lane in case.notes["dr5_steps"]]
+    turns = [first_data_at_or_after(frame, vector, lane) for vector, lane in case.notes["dr5_turns"]]
+    jumps = [int(by_vector[vector].step[lane // model.TILE_LANES]) for vector, lane in case.notes["dr5_steps"]]
+    lane_63 = np.diff(frame.quadrant[dr5, 63])
+    cycles = [section[0].cycle] + [result.cycle for result in section]
+    gaps = sum(b - a > 1 for a, b in zip(cycles, cycles[1:]))
+    passed = (all(result.differential for result in section) and sorted(wrong) == sorted(steps + turns)
+              and np.all(lane_63 != 0) and all(abs(jump) > model.NUM_PHASES // 2 for jump in jumps))
+    report("slips: DR-5", passed, f"{len(steps)} false steps (index steps {jumps}) and {len(turns)} quarter turns, "
+           f"{len(wrong)} wrong symbols, lane 63 changes in every vector, {gaps} gaps between vectors")
+
+
+def check_clipped(case, expected):
+    stimulus = case.stimulus
+    by_vector = {int(stimulus.vector[result.cycle]): result for result in expected}
+    valid = stimulus.eq_valid.astype(bool)
+    extremes = all(np.any(axis[valid] == value) for axis in (stimulus.eq_symbol_i, stimulus.eq_symbol_q)
+                   for value in (-128, 127))
+    report("clipped: extreme values", extremes, "-128 and 127 on both axes")
+
+    middle = model.NUM_PHASES // 2
+    combinations = set()
+    passed = True
+    for vector, _, _ in case.notes["dr10"]:
+        result = by_vector[vector]
+        passed &= bool(result.flat[3]) and result.index[3] == 0 and result.ambiguous >= 2
+        combinations.add((int(result.index[2]), int(result.index[4])))
+    wanted = set(itertools.product((middle - 1, middle, middle + 1), repeat=2))
+    report("clipped: DR-10", passed and combinations == wanted,
+           f"{len(case.notes['dr10'])} vectors, flat window at group 3, neighbour indices "
+           f"{sorted(combinations)}")
+
+    seen = {}
+    for vector, axis, count in case.notes["dr12"]:
+        result = by_vector[vector]
+        group = stimulus.fs_pilot_lane[result.cycle] // model.TILE_LANES
+        on_axis = 0 in result.pilot_symbol
+        if axis == 4:
+            ok = result.missing
+        else:
+            ok = result.pilot and on_axis and model.decide_quadrant(*result.pilot_symbol) == axis
+        if ok:
+            key = (int(result.counts[group]), axis)
+            seen[key] = seen.get(key, 0) + 1
+    wanted = set(itertools.product(range(4), range(5)))
+    counts = {count: sum(number for (key_count, _), number in seen.items() if key_count == count) for count in range(4)}
+    report("clipped: DR-12", set(seen) == wanted,
+           f"pilots on +I, +Q, -I, -Q and the origin at quadrant counts 0 to 3, per count {counts}")
+
+
+def check_reset_core(case, expected, segments):
+    thresholds = model.Thresholds.from_word(case.word)
+    passed = case.word != model.DEFAULT_THRESHOLD_WORD and len(segments) == 3
+    details = []
+    for segment in segments[:-1]:
+        last = segment.results[-20:]
+        passed &= all(result.counts[-1] != 0 and result.likelihood >= thresholds.threshold for result in last)
+        details.append(f"carry {last[-1].counts[-1]}, likelihood {last[-1].likelihood}")
+    for number, segment in enumerate(segments[1:]):
+        first_pilot = next(result for result in segment.results if result.pilot)
+        passed &= segment.results[0].carry == 0 and first_pilot.delta != 0 and not first_pilot.slip
+        details[number] += f", then acquired with a correction of {first_pilot.delta}"
+    report("reset_core", passed, f"THRESHOLD 0x{case.word:04x}, at the two resets: {'; '.join(details)}")
+
+
+def check_alternatives(name, case, expected, alternative):
+    """The two files differ only in the mode and the data quadrants that it changes."""
+    passed = len(expected) == len(alternative) and all(result.pilot for result in expected)
+    differing = 0
+    for result, other in zip(expected, alternative):
+        passed &= (np.array_equal(result.symbol_i, other.symbol_i) and result.likelihood == other.likelihood
+                   and result.slip == other.slip and np.array_equal(result.absolute, other.absolute))
+        differing += result.differential != other.differential
+    likelihoods = sorted({result.likelihood for result in expected})
+    if name == "thresholds":
+        passed &= likelihoods == list(range(16))
+    report(name, passed and differing > 50,
+           f"THRESHOLD 0x{case.word:04x} and 0x{case.alternative_word:04x}, modes differ in {differing} vectors, "
+           f"likelihoods {likelihoods[0]} to {likelihoods[-1]} ({len(likelihoods)} values)")
+
+
+def check_cases():
+    with tempfile.TemporaryDirectory() as scratch:
+        target = pathlib.Path(scratch)
+        try:
+            generated = gen_cases.generate(target, quiet=True)
+        except ValueError as error:
+            report("cases can be generated", False, str(error))
+            return
+        differences = gen_cases.compare(target, gen_cases.CASES_DIR)
+    report("committed cases are up to date", not differences, ", ".join(differences[:5]))
+
+    check_case_sizes(generated)
+    check_pilot_agreement(generated)
+    check_workload(*generated["workload"][:2])
+    check_linerate(*generated["linerate"][:2])
+    check_slips(*generated["slips"][:2])
+    check_clipped(*generated["clipped"][:2])
+    case, expected, _ = generated["reset_core"]
+    check_reset_core(case, expected, model.run(case.stimulus, model.Thresholds.from_word(case.word)))
+    for name in ("reset_apb", "thresholds"):
+        check_alternatives(name, *generated[name])
+
+
+def main():
+    check_phase_count()
+    check_tables()
+    check_symbol_cost_range()
+    check_quarter_turns()
+    check_clean_channel()
+    check_slip_cost()
+    check_acquisition()
+    check_acceptance()
+    check_cases()
+    print(f"{len(failures)} checks failed" if failures else "all checks passed")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
