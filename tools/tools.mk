@@ -1,0 +1,80 @@
+# Tool commands and their recipes for the Makefile
+
+GATESYN ?= gatesyn
+LAYPNR  ?= laypnr
+EQCHECK ?= eqcheck
+POPPY   ?= poppy
+
+# Output files carry no version stamp, so that equal inputs give equal files
+export EDA_NO_STAMP := 1
+
+# Synthesis of design $*, into $(@D)/synth
+define run_synth
+	@mkdir -p $(@D)/synth $(@D)/logs
+	DESIGN_TOP=$* DESIGN_FILES="$(call design_files,$*)" SDC_FUNC=$($*_SDC_FUNC) \
+	SYNTH_DIR=$(@D)/synth EXTRA_LIBS="$($*_EXTRA_LIBS)" BLACKBOXES="$($*_BLACKBOXES)" THREADS=$(THREADS) \
+	$(GATESYN) tools/synth.tcl > $(@D)/logs/synth.log 2>&1 \
+	    || { tail -n 30 $(@D)/logs/synth.log; exit 1; }
+	@grep -E 'FLOW-040|FLOW-042' $(@D)/logs/synth.log || true
+	cp $(@D)/synth/$*.v $@
+endef
+
+# Layout stage $(1) of design $*, from flow/<level>/$(1).tcl, at corner $(2) (SS if none)
+define run_stage
+	@mkdir -p $(@D)/logs
+	$(LEVEL_ENV) CORNER=$(or $(2),SS) $(LAYPNR) -threads $(THREADS) -no_splash -exit flow/$($*_LEVEL)/$(1).tcl \
+	    > $(@D)/logs/$(1)$(if $(2),_$(2)).log 2>&1 || { tail -n 30 $(@D)/logs/$(1)$(if $(2),_$(2)).log; exit 1; }
+endef
+
+# One of the project's own layout scripts, on design $*
+define run_layout_script
+	@mkdir -p $(@D)/logs
+	$(LEVEL_ENV) $(LAYPNR) -threads $(THREADS) -no_splash -exit $(1) \
+	    > $(2) 2>&1 || { cat $(2); exit 1; }
+endef
+
+# Equivalence of the placed netlist of design $* with its RTL
+# The checker refuses inputs in its working folder and paths through links, so it
+# runs in the real build folder with its inputs one folder down. Scan is compared
+# in functional mode: scan_en is held low, and scan_out, which the RTL ties low,
+# is taken off both sides. With several clocks the control rule is off, so
+# glitches and crossings are left to the sign-off.
+EQ_DIR = $(realpath $(@D))/eq
+
+define run_equivalence
+	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top $* $(addprefix --lib ,$(LIBS_SS) $($*_EXTRA_LIBS)) --remove-port scan_out \
+	    --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(call design_files,$*) \
+	    > $(EQ_DIR)/ref.log 2>&1 || { cat $(EQ_DIR)/ref.log; exit 1; }
+	perl -0pe 's/,\s*scan_out\s*\)/)/; s/\(\s*scan_out\s*,/(/; s/\boutput(\s*\[[^]]*\])?\s*scan_out;/wire$$1 scan_out;/' \
+	    $(@D)/4_place.v > $(EQ_DIR)/in/net.v
+	cp -r $(@D)/synth/stages $(EQ_DIR)/in/stages
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	    "  - ['in/net.v', 'in/ref.v.boxes']" \
+	    "verilog_design1_top: '$*'" \
+	    "verilog_design2_top: '$*'" \
+	    "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(LIBS_SS) $($*_EXTRA_LIBS)))]" \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: [$(subst $(space),$(comma)$(space),$(strip $(or $($*_CLOCKS),clk)))]" \
+	    $(if $(word 2,$($*_CLOCKS)),"control_rule: off") \
+	    "constants: {scan_en: 0}" \
+	    "hints: ['in/stages']" \
+	    "threads: $(THREADS)" \
+	    "budget_wall_s: 1200" \
+	    "report_json: eqcheck.json" \
+	    > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
+	    || { tail -n 30 eqcheck.log; exit 1; }
+	@tail -n 3 $(EQ_DIR)/eqcheck.log
+endef
+
+# Version lines for tools/README.rst
+tool-versions:
+	@$(GATESYN) --version | head -n 1
+	@$(LAYPNR) -version
+	@$(EQCHECK) --version | head -n 1
+	@$(POPPY) --version | head -n 1
