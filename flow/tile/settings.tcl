@@ -1,0 +1,49 @@
+# cpr_tile layout settings
+
+# Floorplan
+set core_utilization 0.58
+set max_utilization 0.70
+set max_aspect_error 0.05
+set core_margin 1.08
+# Die steps that keep mirrored copies on the top's tracks: 1.728 um is the
+# least common step of the vertical tracks and sites, 2.16 um that of the rows and M4.
+set die_step_x 1.728
+set die_step_y 2.16
+set signal_layers M2-M6
+set clock_layers M4-M6
+set macro_orientations {}
+
+# Taps
+set tap_distance 25
+
+# Pins
+# Each entry is an edge, the stretch of that edge as shares of its length (from
+# the left or the bottom), and the ports placed there.
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_corner_keepout 2.0
+set pin_regions {
+    {bottom 0.03 0.45 {delay_symbol_i[0:31] delay_symbol_q[0:31]}}
+    {bottom 0.52 0.97 {out_symbol_i out_symbol_q out_quadrant}}
+    {left   0.03 0.22 {delay_symbol_i[32:63] delay_symbol_q[32:63]}}
+    {left   0.25 0.29 {link_quadrant_in}}
+    {left   0.31 0.34 {scan_in}}
+    {left   0.48 0.52 {clk}}
+    {left   0.55 0.60 {rst_n scan_en}}
+    {right  0.25 0.29 {link_quadrant_out}}
+    {right  0.31 0.34 {scan_out}}
+    {right  0.38 0.48 {phase_index phase_quadrant phase_differential phase_pilot phase_pilot_lane}}
+    {right  0.52 0.97 {cost_out[upper]}}
+    {top    0.30 0.48 {feed_advance feed_test_i feed_test_q}}
+    {top    0.52 0.97 {cost_out[lower]}}
+}
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+
+# Placement
+set place_density 0.65
+set scan_chains 2
