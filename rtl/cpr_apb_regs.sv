@@ -187,12 +187,14 @@ module cpr_apb_regs #(
     end
   end
 
-  assign respond = (setup && !(apb_pwrite ? select_threshold : select_counter))
+  // A transfer whose setup phase fell in the APB start-up is answered from its
+  // access phase, so the immediate registers answer in either phase.
+  assign respond = (active && !(apb_pwrite ? select_threshold : select_counter))
                 || write_threshold
                 || counter_error
                 || counter_done;
-  assign respond_error = (setup && !select_mapped)
-                      || (setup && apb_pwrite && select_mapped && !select_threshold)
+  assign respond_error = (active && !select_mapped)
+                      || (active && apb_pwrite && select_mapped && !select_threshold)
                       || counter_error;
   assign respond_data = apb_pwrite || respond_error ? 32'h0 : read_data;
 
