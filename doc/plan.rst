@@ -402,13 +402,16 @@ The threshold delay counts from the ``apb_pclk`` edge that writes the
 register, which is also the edge that raises ``apb_pready`` for the write.
 A new threshold applies to the vectors that reach the estimator (R14) once it
 has landed, and a new ambiguity band one cycle earlier, since the band is
-used at R13. Counted at the input, a vector that enters at or after the APB
-edge that completes the write sees the new value, one that enters more than
-20 ``clk`` cycles before it sees the old value, and one in between may see
-either. A counter read returns the counts as they stood at some edge between
-the read's setup and its completion, so it includes every vector that entered
-more than 20 ``clk`` cycles before the setup edge and none that entered after
-the completing edge.
+used at R13. The register is written one APB cycle before the write
+completes, and a vector reaches R14 13 cycles after it enters, later when
+the pipeline holds. Counted at the input, a vector that enters at or after
+the APB edge that completes the write sees the new value, one that enters
+more than 40 ``clk`` cycles before it sees the old value, and one in between
+may see either. A counter read returns the counts as they stood at some edge
+between the read's setup and its completion, so it includes every vector that
+entered more than 40 ``clk`` cycles before the setup edge and none that
+entered after the completing edge. Both bounds assume the vector meets no more
+than 10 invalid cycles on its way.
 
 Modes
 ~~~~~
@@ -485,3 +488,215 @@ differentially. A false step that a pilot then re-anchors costs one symbol.
 
 A pilot that derotates to the origin carries no quadrant. It is counted as
 missing, and the vector keeps the last anchor and mode.
+
+Floorplan
+---------
+
+The block is an L inside a square bounding box. The frame synchronizer of the
+DSP sits in the north-east quarter, which we call the notch, and drives the
+pilot sideband across its edges. The die is the full square. The notch gets
+no rows and no power grid, and it carries a placement blockage and a routing
+blockage on every metal layer, so the integrator can place the synchronizer
+there. The square with these blockages is how the L is handed over, since the
+kit's technology LEF has no OVERLAP layer.
+
+Tile group A (tiles 0 to 3) stands against the west edge under the north
+strip, and tile group B (tiles 4 to 7) stands against the south edge. The
+south-west quarter is the hub. It holds the eight SRAMs, the input registers of
+lanes 32 to 63 along the west edge, the output registers of lanes 0 to 31
+along the south edge, and the center (phase network, pilot check and slip
+estimator) at the inner corner of the L. Between each tile group and the notch
+runs a spine band that carries the costs to the center and the phases back.
+
+================  ==========================================================  ==============
+Part              Place                                                       Orientation
+================  ==========================================================  ==============
+Tiles 0, 1        Group A's west column, tile 0 to the north                  per tile
+Tiles 2, 3        Group A's east column, tile 2 to the north                  per tile
+Tiles 4, 5        Group B's north row, tile 4 to the west                     per tile
+Tiles 6, 7        Group B's south row, tile 6 to the west                     per tile
+SRAM columns 0,1  A row of two pairs under group A, from the west edge        bank 0 MY,
+                                                                              bank 1 R0
+SRAM columns 2,3  A column of two pairs west of group B, each pair level      bank 0 MY,
+                  with the row of tiles it serves                             bank 1 R0
+Center            A square at the inner corner, kept free of macros
+Notch             North and east of the inner corner                          blocked
+================  ==========================================================  ==============
+
+SRAM column ``c`` serves tiles ``2c`` and ``2c+1``, which is why tiles 0 and 1
+share a column of group A and tiles 4 and 5 share a row of group B. The two
+banks of a column form a back-to-back pair. Bank 0 is mirrored so that both
+pin edges face the channel between them, which holds the bank multiplexer and
+the SRAM registers. An SRAM is never turned by 90 degrees, because its pins
+are M4 stubs 48 nm apart that only a vertical edge can reach.
+
+The floorplan script finds the tiles and SRAMs by their master and instance
+names, and picks each tile's orientation (R0, MX, MY or R180) so that its pin
+groups face where their wires go. Costs and phases should face the inner
+corner, delayed lanes and test symbols the tile's SRAM pair, and derotated
+lanes the south edge. Only the main direction of each target counts, because
+a wire leaves a tile group along a spine or across a channel and never
+slantwise. With the tile's present pin plan every tile stands in R0.
+
+Sizes
+~~~~~
+
+The sizes follow from the tile, the SRAM pairs and the center. At 20 test
+phases and 58% starting utilization the tile is 63.94 by 66.96 um. Tile
+positions step by 1.728 um across and 2.16 um up, the common steps of the
+sites, rows and tracks, so that every tile pin lands on a track of its layer.
+Rounding the tile pitch down to these steps keeps the channels within 12 um.
+
+==========================  =======================================  ==========
+Size                        Derivation                               um
+==========================  =======================================  ==========
+Channel between columns     63.94 + 12 rounded down to 1.728 steps,  10.37
+                            less 63.94
+Channel between rows        66.96 + 12 rounded down to 2.16 steps,   10.80
+                            less 66.96
+Tile group                  tile pitch plus one tile                 138.24 by
+                                                                     144.72
+SRAM pair                   2 x 33.25 + 15 (channel)                 81.50 by
+                                                                     46.80
+SRAM row                    2 pairs + 2.16                           165.16
+Center                      see below                                84
+Inner corner                largest of the constraints below,        250.56
+                            rounded up to 8.64
+Die side                    largest of the constraints below,        414.72
+                            rounded up to 8.64
+==========================  =======================================  ==========
+
+The inner corner must clear four things. Group A with the west strip (12 um)
+and a spine of at least 30 um needs 180.2 um, and group B with the south strip
+and its spine needs 186.7 um. The SRAM row with the center beside it needs
+1.08 + 165.16 + 84 = 250.2 um, and the SRAM column with the center above it
+191.8 um. The SRAM row sets the corner. Its top is level with the corner, and
+group A stands 10 um above it. The die side is then the larger of the corner
+plus group B and the east strip (400.8 um) and the corner plus the 10 um gap,
+group A and the north strip (413.3 um). So
+the bounding box is 414.72 um, close to the first cut of 400 um, and the
+spines come out wider than they need to be (100.2 um beside group A, 92.9 um
+beside group B).
+
+The strips hold what must sit next to an edge. The west strip (12 um) holds the
+input registers of lanes 0 to 31, the south strip (12 um) the output registers
+of lanes 32 to 63, and the east strip (12 um) the APB unit. The north strip
+(8 um) leaves room for the wires from the pins on the top edge of tiles 0 and
+2, which run east to the spine.
+
+The center square comes from the center's cells. At 20 phases the network,
+pilot check and estimator hold about 7,300 flip-flops (2,670 um² as ``SDFH``).
+With their adders and compare trees we take about 4,300 um² of cells, and at
+a density of 60% that is 7,100 um², a square of 84 um.
+
+The SRAM channel is 15 um. Its cells (bank multiplexer and R14 of one column,
+about 125 um²) fill less than a fifth of it. The width is set by routing: each
+SRAM has 521 pins on the channel edge, and 512 nets leave the channel's ends
+(256 write bits in and 256 delayed lanes out), against 813 vertical tracks in
+15 um (see Spine below).
+
+Spine
+~~~~~
+
+Only M7 crosses a tile, and it runs north-south, so group B's traffic to the
+center runs west on M2, M4 and M6 in the band between group B and the notch.
+Group A's band runs south on M3, M5 and M7. The band is sized by its track
+count at 20 phases. A tile sends 10 bits of cost per phase, and takes 12 bits
+of phase and mode and 25 bits of test symbols and advance. Each band also
+carries about 20 bits of sideband, reset, scan and link.
+
+=========================  =========  =========
+Group B's band             16 phases  20 phases
+=========================  =========  =========
+Costs, 4 tiles             640        800
+Phases, test symbols       148        148
+Sideband and control       20         20
+Tracks needed              808        968
+Band width at 45.8 per um  17.6 um    21.1 um
+=========================  =========  =========
+
+The routable tracks per um of band are counted on each layer. M2 has 7 tracks
+in a 0.27 um row, one of them under the rail, and the router keeps 70% of the
+rest (15.6 per um). M4 has 20.8 per um and keeps 90% (18.7). M6 has 15.6 per
+um, loses 13% under the straps and keeps 85% (11.5). That gives 45.8 tracks
+per um, so a 25 um band carries 1,145 tracks (85% full at 20 phases) and our
+30 um minimum carries 1,374 (70% full). The vertical layers of group A's band
+give 54.2 tracks per um for the same traffic. The bands that the corner leaves
+are about three times the minimum.
+
+At placement a trial global route is made, and its overflow markers are
+counted in each band (reports/place_spine.rpt). Both bands must show none.
+
+Pins
+~~~~
+
+Every pin lies on a track of its layer, M4 on the west, east and notch-west
+edges and M5 on the south and notch-south edges. Within a stretch the pins are
+spread evenly, lane by lane, with the I bits, the Q bits and, at the FEC, the
+quadrant bits of a lane together.
+
+=================================  ============  =================================
+Ports                              Edge          Stretch
+=================================  ============  =================================
+``eq_`` lanes of tiles 0 and 2     west          Beside group A's north row, lane
+                                                 0 northmost
+``eq_`` lanes of tiles 1 and 3     west          Beside group A's south row
+``eq_valid``                       west          Between the SRAM row and group A
+``eq_`` lanes 32 to 47             west          Upper half below the SRAM row
+``eq_`` lanes 48 to 63             west          Lower half below the SRAM row
+``fec_`` lanes of tiles 0 and 1    south         Under group A's west column
+``fec_`` lanes of tiles 2 and 3    south         Under group A's east column
+``fec_`` lanes of tiles 4 and 6    south         Under group B's west column
+``fec_`` lanes of tiles 5 and 7    south         Under group B's east column
+``fec_valid`` and sideband         south         East of group A
+``fs_``                            notch south   Beside the inner corner
+``clk``                            notch west    Just above the inner corner
+``apb_``, ``scan_``, ``rst_n``     east          The southern arm
+=================================  ============  =================================
+
+Lanes 0 to 31 therefore enter on the northern half of the west edge and leave
+on the western half of the south edge.
+
+Scan chains
+~~~~~~~~~~~
+
+Flip-flops become ``SDFH`` after the floorplan, and the chains are stitched
+by location after a first global placement. The top's ``clk`` flops are taken
+in columns 10 um wide, from west to east and alternately up and down, and cut
+into 16 parts of equal length. Part ``c`` goes between ``scan_in[c]`` and the
+chain of tile ``c/2`` that leads on to ``scan_out[c]``, the parts taken in the
+order of their tiles from west to east. Chain 16 holds the APB domain's flops.
+It never ends on the first stage of a synchronizer.
+
+Power plan
+----------
+
+The top has one supply, VDD with VSS, and takes its current from the DSP's
+grid through its own pins on M9. The cell rows get the same grid as the tile,
+and a mesh on M8 and M9 spreads the supply over the whole L and into the tiles
+and SRAMs. The notch has no grid.
+
+=================  =====  =========  =========  ==================================
+Layer              Dir    Width um   Pitch um   Use
+=================  =====  =========  =========  ==================================
+M1, M2             H      0.018      0.54       Rails on every row boundary
+M5                 V      0.12       5.4        Straps over the cell rows
+M6                 H      0.288      5.4        Straps over the cell rows
+M5 (SRAM)          V      0.216      4.32       Straps over each SRAM
+M8                 H      1.6        21.6       Mesh
+M9                 V      1.6        21.6       Mesh and pins
+=================  =====  =========  =========  ==================================
+
+The rails reach M5, and M5 reaches M6, as in the tile. M6 and M8 run the same
+way, so the mesh joins the cell grid where M8 crosses the M5 straps. Over a
+tile the M9 straps cross the tile's own M6 straps and reach them by via stacks
+through M7 and M8, which leaves M7 free for the top's signals except at those
+stacks. Over an SRAM the M5 straps land on its M4 supply stripes and go up to
+the M8 straps. The via stacks from M5 to M8 and from M6 to M9 use a cut pitch
+of 0.08 um and those from M8 to M9 one of 0.114 um, to keep the kit's via
+spacing.
+
+The static drop limit is 3% per rail, split 1.5% in each tile and 1.5% in the
+top, which is 9.5 mV at 0.63 V. Each SRAM is taken at 2.5 mW. The drop depends
+on where the DSP's bumps feed the M9 straps, so it is checked at sign-off with
+those feed points as sources. It has not been measured yet.
