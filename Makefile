@@ -32,9 +32,11 @@ cpr_tile_IMAGE_GROUPS := 0 u_bps_cost_0* 1 u_bps_cost_1* 2 g_lane* 3 u_decider* 
 azalea_cpr_LEVEL := top
 azalea_cpr_SDC_FUNC := constraints/azalea_cpr.func.sdc
 azalea_cpr_SDC_SHIFT := constraints/azalea_cpr.shift.sdc
-azalea_cpr_EXTRA_LIBS := $(LIB_DIR)/fakeram7_64x256.lib
-azalea_cpr_EXTRA_LEFS := $(LEF_DIR)/fakeram7_64x256.lef
+azalea_cpr_EXTRA_LIBS := $(LIB_DIR)/fakeram7_64x256.lib $(BUILD)/cpr_tile/5_abstract_ss.lib
+azalea_cpr_EXTRA_LEFS := $(LEF_DIR)/fakeram7_64x256.lef $(BUILD)/cpr_tile/5_abstract.lef
 azalea_cpr_BLACKBOXES := cpr_tile
+azalea_cpr_PLACE_INPUTS := flow/top/scan_stitch.tcl
+azalea_cpr_BLOCK_VIEWS := $(BUILD)/cpr_tile/5_abstract_ss.lib $(BUILD)/cpr_tile/5_abstract.lef
 azalea_cpr_CLOCKS := clk apb_pclk
 
 DESIGN_JSON_cpr_tile ?= designs/cpr_tile.json
@@ -66,15 +68,16 @@ LAYOUT_INPUTS = $(wildcard flow/common/*.tcl) flow/$($*_LEVEL)/settings.tcl $($*
 LAYOUT_SETTINGS = THREADS=$(THREADS) $(LEVEL_ENV)
 
 # Synthesis
-$(BUILD)/%/1_synth.stamp: FORCE
+$(BUILD)/%/1_synth.stamp: $$($$*_BLOCK_VIEWS) FORCE
 	$(call stamp,$(call design_files,$*) $(DESIGN_JSON_$*) $($*_SDC_FUNC) $($*_EXTRA_LIBS) tools/synth.tcl,$(LAYOUT_SETTINGS) $($*_BLACKBOXES))
 
 $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp
 	$(run_synth)
 
 # Floorplan, with the scan flops swapped in
-$(BUILD)/%/2_floorplan.stamp: $(BUILD)/%/1_synth.v FORCE
-	$(call stamp,$< flow/$($*_LEVEL)/floorplan.tcl $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS))
+# A level that holds hardened blocks waits for their views, and reruns when they change.
+$(BUILD)/%/2_floorplan.stamp: $(BUILD)/%/1_synth.v $$($$*_BLOCK_VIEWS) FORCE
+	$(call stamp,$< flow/$($*_LEVEL)/floorplan.tcl $(LAYOUT_INPUTS) $($*_BLOCK_VIEWS),$(LAYOUT_SETTINGS))
 
 $(BUILD)/%/2_floorplan.odb $(BUILD)/%/2_floorplan.def: $(BUILD)/%/2_floorplan.stamp
 	$(call run_stage,floorplan)
@@ -88,7 +91,7 @@ $(BUILD)/%/3_pdn.odb $(BUILD)/%/3_pdn.def: $(BUILD)/%/3_pdn.stamp
 
 # Placement: global, scan chains, timing-driven global, repair, detailed
 $(BUILD)/%/4_place.stamp: $(BUILD)/%/3_pdn.def FORCE
-	$(call stamp,$< flow/$($*_LEVEL)/place.tcl $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS))
+	$(call stamp,$< flow/$($*_LEVEL)/place.tcl $($*_PLACE_INPUTS) $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS))
 
 $(BUILD)/%/4_place.odb $(BUILD)/%/4_place.def $(BUILD)/%/4_place.v: $(BUILD)/%/4_place.stamp
 	$(call run_stage,place)
@@ -145,18 +148,16 @@ endef
 $(eval $(call level_targets,tile,cpr_tile))
 $(eval $(call level_targets,top,azalea_cpr))
 
-# Early sign-off: the tile on its placed DEF, the top on its synthesized netlist
-# until flow/top/level.mk points TOP_EARLY_INPUT at its placed DEF
+# Early sign-off on each level's placed DEF
 tile-early: $(BUILD)/cpr_tile/4_place.def
 	signoff run $(SIGNOFF_cpr_tile) --early $<
 
-TOP_EARLY_INPUT ?= $(BUILD)/azalea_cpr/1_synth.v
-top-early: $$(TOP_EARLY_INPUT)
+top-early: $(BUILD)/azalea_cpr/4_place.def
 	signoff run $(SIGNOFF_azalea_cpr) --early $<
 
 # CI
 # Every step runs, in order, and the run fails if any of them failed.
-CI_STEPS := top-bench tile-bench tile-place tile-equiv tile-check tile-early tile-abstract top-early
+CI_STEPS := top-bench tile-bench tile-place tile-equiv tile-check tile-early tile-abstract top-place top-early
 
 .PHONY: ci
 ci:

@@ -12,3 +12,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops are swapped to scan cells after the floorplan and stitched after the first global placement"
+
+[files]
+synth = "build/azalea_cpr/1_synth.v"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/azalea_cpr.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/azalea_cpr.shift.sdc"]
+
+# Hardened tile, by the views of its placed layout until it is routed
+[[macro]]
+name = "cpr_tile"
+lef = "build/cpr_tile/5_abstract.lef"
+lib = { slow = "build/cpr_tile/5_abstract_ss.lib", typical = "build/cpr_tile/5_abstract_tt.lib", fast = "build/cpr_tile/5_abstract_ff.lib" }

@@ -1,0 +1,108 @@
+# azalea_cpr placement
+
+source flow/common/setup.tcl
+source flow/top/settings.tcl
+
+load_checkpoint 3_pdn
+read_constraints $::env(SDC_FUNC)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set reports $build/reports
+
+# First global placement, for the chain order
+global_placement -density $place_density -skip_routability
+
+# Scan chains
+source flow/top/scan_stitch.tcl
+global_connect
+
+# Timing-driven global placement
+global_placement -incremental -timing_driven -density $place_density
+estimate_parasitics -placement
+check_constrained
+report_worst_slack -max -digits 1 > $reports/place_global_wns.rpt
+report_tns -digits 1 > $reports/place_global_tns.rpt
+save_checkpoint 4_1_global
+
+# Port buffers and electrical repair
+buffer_ports
+repair_design
+global_connect
+save_checkpoint 4_2_repair
+
+# Detailed placement
+detailed_placement
+check_placement -verbose
+check_supplies
+
+# Timing at the slow corner on placement estimates
+estimate_parasitics -placement
+check_constrained
+report_worst_slack -max -digits 1 > $reports/place_wns.rpt
+report_tns -digits 1 > $reports/place_tns.rpt
+report_worst_slack -min -digits 1 > $reports/place_hold.rpt
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/place_paths.rpt
+report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $reports/place_endpoints.rpt
+report_design_area > $reports/place_area.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+
+write_verilog $build/4_place.v
+save_checkpoint 4_place
+
+# Congestion
+# A trial global route on the placed design counts overflow, the spine bands
+# included. Its guides are not kept.
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt
+
+# Spine bands
+# Spine A runs beside tiles 0 to 3 from their east edge to the notch, spine B
+# above tiles 4 to 7 from their north edge to the notch. Each overflow marker
+# of the trial route that touches a band is counted against it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set notch [lindex [$block getBlockages] 0]
+set notch_x [expr {[[$notch getBBox] xMin] / double($dbu)}]
+set notch_y [expr {[[$notch getBBox] yMin] / double($dbu)}]
+set die_side [expr {[[$block getDieArea] xMax] / double($dbu)}]
+set group_a_east 0.0
+set group_b_north 0.0
+foreach inst [$block getInsts] {
+    if {![regexp {^u_tile_(\d+)$} [$inst getName] -> index]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {$index < 4} {
+        set group_a_east [tcl::mathfunc::max $group_a_east [expr {[$box xMax] / double($dbu)}]]
+    } else {
+        set group_b_north [tcl::mathfunc::max $group_b_north [expr {[$box yMax] / double($dbu)}]]
+    }
+}
+set spines [dict create \
+    spine_a [list $group_a_east $notch_y $notch_x $die_side] \
+    spine_b [list $notch_x $group_b_north $die_side $notch_y]]
+
+set markers {}
+set file [open $reports/place_congestion.rpt]
+foreach line [split [read $file] \n] {
+    if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x1 y1 x2 y2]} {
+        lappend markers [list $x1 $y1 $x2 $y2]
+    }
+}
+close $file
+
+set report [open $reports/place_spine.rpt w]
+puts $report "overflow_markers [llength $markers]"
+dict for {name box} $spines {
+    lassign $box left bottom right top
+    set count 0
+    foreach marker $markers {
+        lassign $marker x1 y1 x2 y2
+        if {$x2 >= $left && $x1 <= $right && $y2 >= $bottom && $y1 <= $top} {
+            incr count
+        }
+    }
+    puts $report "$name [format {%.1f %.1f %.1f %.1f} {*}$box] markers $count"
+}
+close $report
