@@ -126,6 +126,7 @@ $(BUILD)/%/4_place.png: $(BUILD)/%/4_place.def scripts/save_image.tcl
 	test -s $@
 
 # Targets by level
+SIGNOFF_CORES ?= 8
 SIGNOFF_cpr_tile ?= signoff/cpr_tile.toml
 SIGNOFF_azalea_cpr ?= signoff/azalea_cpr.toml
 
@@ -141,7 +142,9 @@ $(1)-equiv: $(BUILD)/$(2)/equiv.pass
 $(1)-check: $(BUILD)/$(2)/check_floorplan.log
 $(1)-image: $(BUILD)/$(2)/4_place.png
 $(1)-bench:
-	signoff run $(SIGNOFF_$(2)) --only lock,design,bench
+	signoff run $(SIGNOFF_$(2)) --only lock,design,bench --out $(BUILD)/signoff/$(2).bench
+$(1)-function:
+	signoff run $(SIGNOFF_$(2)) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(2).function
 $(1)-signoff:
 	signoff run $(SIGNOFF_$(2))
 endef
@@ -155,9 +158,14 @@ tile-early: $(BUILD)/cpr_tile/4_place.def
 top-early: $(BUILD)/azalea_cpr/4_place.def
 	signoff run $(SIGNOFF_azalea_cpr) --early $<
 
+# Reference model: self-check and generated cases up to date
+.PHONY: model-check
+model-check:
+	python3 model/check_model.py
+
 # CI
 # Every step runs, in order, and the run fails if any of them failed.
-CI_STEPS := top-bench tile-bench tile-place tile-equiv tile-check tile-early tile-abstract top-place top-early
+CI_STEPS := model-check top-function tile-function tile-place tile-equiv tile-check tile-early tile-abstract top-place top-early
 
 .PHONY: ci
 ci:
