@@ -7,7 +7,7 @@ pilot sideband from the frame synchronizer across the notch, and delivers
 derotated symbols, quadrants and a slip likelihood on the south edge. A
 32-bit APB4 port on the southern arm's east edge carries the thresholds and
 the slip counters. The function behind the ports is defined in the
-specification (doc/plan.rst).
+*Azalea-CPR specification*.
 
 Top ports
 ---------

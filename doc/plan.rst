@@ -10,8 +10,8 @@ with their quadrant bits. The block runs at 1.0 GHz on ASAP7 and is hardened
 once as an L-shaped macro, which the DSP places once for each polarization.
 
 This document is the specification. The ports and registers are tabulated in
-the interface description (doc/interface.rst), and the reference model in
-model/ follows this document bit for bit.
+*Azalea-CPR interface*, and the reference model in model/ follows this
+document bit for bit.
 
 Terms and numbers
 -----------------
@@ -489,6 +489,29 @@ differentially. A false step that a pilot then re-anchors costs one symbol.
 A pilot that derotates to the origin carries no quadrant. It is counted as
 missing, and the vector keeps the last anchor and mode.
 
+Size
+----
+
+The number of test phases moves the size most, so we set it from a first
+synthesis of the tile at the slow corner. The planned size is 24,000 cells a
+tile and about 210,000 in all.
+
+================  ======  ==========  ==============  ============================
+``NUM_PHASES``    Cells   Flip-flops  Area (um2)      Note
+================  ======  ==========  ==============  ============================
+12                13,199  1,611       1,610.7         trial synthesis
+16                15,524  1,864       2,051.7         first flow synthesis
+20                17,745  2,104       2,334.8         flow synthesis, chosen
+================  ======  ==========  ==============  ============================
+
+Twenty phases, the most the requirements accept, come nearest the plan, so
+``NUM_PHASES`` is 20. The top, synthesized with the tiles as black boxes,
+has 44,975 cells and 14,021 flip-flops. Its registers alone (input, feeder,
+SRAM write and read, cost, window, minimum and output stages) put it well
+above the first estimate of 18,000, as the design review expected. In all the
+design holds 8 x 17,745 + 44,975 = 186,935 cells. Nothing is added or cut to
+move these figures.
+
 Floorplan
 ---------
 
@@ -700,3 +723,43 @@ The static drop limit is 3% per rail, split 1.5% in each tile and 1.5% in the
 top, which is 9.5 mV at 0.63 V. Each SRAM is taken at 2.5 mW. The drop depends
 on where the DSP's bumps feed the M9 straps, so it is checked at sign-off with
 those feed points as sources. It has not been measured yet.
+
+Verification
+------------
+
+The reference model (``model/cpr_model.py``) follows this specification bit
+for bit, vector by vector, and applies the acceptance rules of the resets to
+a stimulus given cycle by cycle. A separate transmitter-side encoder builds
+the stimulus: random 16QAM data, differential encoding outside the pilots, one
+pilot per vector, and a channel with phase drift, phase noise, slips, noise,
+gain and clipping. It never calls the model, so on a clean channel the
+model's decoded output must equal the transmitted data, which the model's
+self-check confirms. The generator writes seven cases into ``tests/cases``.
+
+The top-level testbench reads a case, drives it cycle by cycle, and compares
+every output in every cycle: a delivered vector must equal the next expected
+one and leave in exactly the cycle that the held-pipeline rule gives, and
+while ``fec_valid`` is low the data outputs must hold. The tiles are tested
+where they stand, inside the top.
+
+=======================  ==============  ============================================
+Run                      Case            Checks beyond the comparison
+=======================  ==============  ============================================
+workload                 workload        ``FIGURE symbols_per_cycle``, 64 at full rate
+linerate                 linerate        ``FIGURE latency_cycles``, worst over the run
+slips                    slips           Pilots at lanes 0, 7, 8, 20, 63, missing and
+                                         wrong pilots, DR-4, DR-5
+registers                clipped         Register map, strobes, errors, wait states;
+                                         clipped inputs, DR-10, DR-12
+reset_core (two runs)    reset_core      Core reset alone in traffic, reads during and
+                                         right after it, prior writes reloaded (DR-1,
+                                         DR-2)
+reset_apb (two runs)     reset_apb       APB reset alone during a snapshot and a load
+thresholds (three runs)  thresholds      Threshold changes and counter reads in traffic
+                                         at three ``apb_pclk`` phase offsets (DR-11)
+=======================  ==============  ============================================
+
+The sign-off command also measures line and branch coverage over all runs
+and draws mutants of the RTL, which the runs must catch. A mutant that
+changes nothing observable cannot be caught by any test and is listed with
+its reason in the run records.
