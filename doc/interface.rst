@@ -59,9 +59,12 @@ after a reset. ``fec_valid`` is high for exactly one cycle per real vector.
 Tile ports
 ----------
 
-All eight tiles are one module, ``cpr_tile``, with ``NUM_PHASES`` = ``N``.
-Every input is registered inside the tile on the advance signal, and every
-output comes from a register.
+All eight tiles are one module, ``cpr_tile``, with ``NUM_PHASES`` = ``N``
+(20). Every data input is registered inside the tile on the advance signal,
+and every output comes from a register. ``feed_advance`` is the exception: it
+drives the enable of the tile's clock gate directly, so it must come from a
+register of the top, and the top's input stage keeps one copy for each tile.
+``rst_n`` is registered once inside the tile.
 
 =========================  ===  =====  ===========================================
 Port                       Dir  Width  Use
