@@ -76,7 +76,8 @@
   "spec": "doc/plan.rst",
   "model": "model/cpr_model.py",
   "macros": [
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "cpr_tile"
   ],
   "platform": "asap7",
   "flow": {
