@@ -391,6 +391,86 @@ def check_clipped(case, expected):
            f"pilots on +I, +Q, -I, -Q and the origin at quadrant counts 0 to 3, per count {counts}")
 
 
+def tie_hits(case, expected, table):
+    """(lane, coordinate, value) of every data symbol whose u (0) or v (1) lies on a value of TIE_VALUES,
+    with the (quadrant count, sign of the other coordinate, fine index) of each."""
+    stimulus = case.stimulus
+    ties = np.array(gen_cases.TIE_VALUES)
+    hits = {}
+    for result in expected:
+        symbol_i = stimulus.eq_symbol_i[result.cycle]
+        symbol_q = stimulus.eq_symbol_q[result.cycle]
+        index = np.repeat(result.index, model.TILE_LANES)
+        count = np.repeat(result.counts, model.TILE_LANES)
+        u = symbol_i * table.derotate_cos[index] + symbol_q * table.derotate_sin[index]
+        v = symbol_q * table.derotate_cos[index] - symbol_i * table.derotate_sin[index]
+        data = np.ones(model.LANES, dtype=bool)
+        if stimulus.fs_pilot_valid[result.cycle]:
+            data[stimulus.fs_pilot_lane[result.cycle]] = False
+        for coordinate, (value, other) in enumerate(((u, v), (v, u))):
+            for lane in np.flatnonzero(data & np.isin(value, ties)):
+                key = (int(lane), coordinate, int(value[lane]))
+                hits.setdefault(key, []).append((int(count[lane]), int(np.sign(other[lane])), int(index[lane])))
+    return hits
+
+
+def check_ties(case, expected):
+    """Ties and their neighbours on the data lanes of the index sweep.
+
+    A wrong zero test of u or v turns the decided quadrant for one sign of the other coordinate only, so
+    every lane outside the test lanes must see both signs, at every quadrant count. The test lanes steer the
+    phase search and carry only the ties that leave it where it is, so they are held to the ties alone.
+    """
+    hits = tie_hits(case, expected, model.PhaseTable())
+    test_lanes = {8 * tile + offset for tile in range(model.TILES) for offset in model.TEST_LANES}
+    missing = []
+    complete = total = 0
+    for lane in range(model.LANES):
+        values = (-384, -128, 128, 384) if lane in test_lanes else gen_cases.TIE_VALUES
+        for coordinate in (0, 1):
+            for value in values:
+                seen = hits.get((lane, coordinate, value), [])
+                counts = {count for count, _, _ in seen}
+                signs = {sign for _, sign, _ in seen}
+                everywhere = counts == set(range(4)) and signs == {-1, 1}
+                complete += everywhere
+                total += 1
+                if not seen or lane not in test_lanes and not everywhere:
+                    missing.append(f"lane {lane} {'uv'[coordinate]} = {value}")
+    report("clipped: rounding ties on every lane", not missing,
+           f"{complete} of {total} lane values at counts 0 to 3 with both signs; missing {', '.join(missing[:4]) or 'none'}")
+
+    # Ties by lane position and sign
+    per_position = np.zeros((model.TILE_LANES, 2), dtype=int)
+    for (lane, _, value), seen in hits.items():
+        if abs(value) % 256 == 128:
+            per_position[lane % model.TILE_LANES, int(value > 0)] += len(seen)
+    indices = sorted({index for seen in hits.values() for _, _, index in seen})
+    lane_5 = [sum(1 for _, sign, _ in hits.get((tile * model.TILE_LANES + 5, 1, -128), []) if sign > 0)
+              for tile in range(model.TILES)]
+    report("clipped: ties by position and index", np.all(per_position > 0) and len(indices) >= 8 and min(lane_5) > 0,
+           f"negative and positive ties per lane position {per_position.tolist()}, indices {indices}, "
+           f"v = -128 with u > 0 in lane 5 of tiles 0 to 7 {lane_5}")
+
+
+def check_pilot_indices(case, expected):
+    """Missing pilots, and valid pilots deciding each quadrant before the turn, at every fine index."""
+    stimulus = case.stimulus
+    missing = np.zeros(model.NUM_PHASES, dtype=int)
+    decided = np.zeros((model.NUM_PHASES, 4), dtype=int)
+    for result in expected:
+        if not stimulus.fs_pilot_valid[result.cycle]:
+            continue
+        index = result.index[stimulus.fs_pilot_lane[result.cycle] // model.TILE_LANES]
+        if result.missing:
+            missing[index] += 1
+        elif result.pilot:
+            decided[index, model.decide_quadrant(*result.pilot_symbol)] += 1
+    report("clipped: pilots at every index", np.all(missing > 0) and np.all(decided > 0),
+           f"missing pilots per index {missing.tolist()}, fewest valid pilots of one quadrant at an index "
+           f"{decided.min()}")
+
+
 def check_reset_core(case, expected, segments):
     thresholds = model.Thresholds.from_word(case.word)
     passed = case.word != model.DEFAULT_THRESHOLD_WORD and len(segments) == 3
@@ -439,6 +519,8 @@ def check_cases():
     check_linerate(*generated["linerate"][:2])
     check_slips(*generated["slips"][:2])
     check_clipped(*generated["clipped"][:2])
+    check_ties(*generated["clipped"][:2])
+    check_pilot_indices(*generated["clipped"][:2])
     case, expected, _ = generated["reset_core"]
     check_reset_core(case, expected, model.run(case.stimulus, model.Thresholds.from_word(case.word)))
     for name in ("reset_apb", "thresholds"):

@@ -179,6 +179,191 @@ def axis_pilot(table, index, axis):
     return exact
 
 
+TIE_VALUES = (-384, -129, -128, -127, 127, 128, 129, 384)
+
+
+def tie_symbols(table):
+    """Raw symbols keyed by (index, coordinate, value, sign of the other coordinate).
+
+    The fine derotation by phi(index) puts coordinate 0 (u) or 1 (v) of each symbol exactly on the value,
+    a rounding tie or its neighbour. Whether a fault in the zero test of u or v shows in the decision
+    depends on the sign of the other coordinate, so we keep both signs apart.
+    """
+    axis = np.arange(-128, 128)
+    raw_i, raw_q = (grid.ravel() for grid in np.meshgrid(axis, axis, indexing="ij"))
+    symbols = {}
+    for index in range(model.NUM_PHASES):
+        u = raw_i * table.derotate_cos[index] + raw_q * table.derotate_sin[index]
+        v = raw_q * table.derotate_cos[index] - raw_i * table.derotate_sin[index]
+        for coordinate, (value, other) in enumerate(((u, v), (v, u))):
+            for tie in TIE_VALUES:
+                for sign in (-1, 1):
+                    hit = np.flatnonzero((value == tie) & (np.sign(other) == sign))
+                    if hit.size:
+                        symbols[index, coordinate, tie, sign] = [(int(raw_i[n]), int(raw_q[n])) for n in hit]
+    return symbols
+
+
+class TieSweep:
+    """Vectors that step the fine index through 0 to N-1 and carry rounding ties on their data lanes.
+
+    Each index gets valid pilots that decide quadrants 0 to 3 before the quarter turn, then a missing pilot.
+    The quadrant count steps by one at every valid pilot. Test lanes carry corner points that hold every
+    group on the vector's index, and the other lanes carry the tie symbols of that index.
+    """
+
+    def __init__(self, table, first):
+        self.table = table
+        self.symbols = tie_symbols(table)
+        self.first = first
+        self.vectors = []
+        count = 0
+        for index in range(model.NUM_PHASES):
+            values = {key[2] for key in self.symbols if key[0] == index}
+            valid = 7 if len(values) == len(TIE_VALUES) else 5 if values else 4
+            for decided in range(valid):
+                self.vectors.append((index, count, decided % 4))
+                count = (count + 1) % 4
+            self.vectors.append((index, self.vectors[-1][1], None))
+        self.hits = {}
+        self.by_index = {index: [(key[1:], candidates) for key, candidates in self.symbols.items() if key[0] == index]
+                         for index in range(model.NUM_PHASES)}
+        self.scarcity = {}
+        for key in self.symbols:
+            self.scarcity[key[1:]] = self.scarcity.get(key[1:], 0) + 1
+
+    def __len__(self):
+        return len(self.vectors)
+
+    def pilot_lane(self, number):
+        # A missing pilot sits away from the vector's edges, where a window may settle on the next index
+        tile = number % model.TILES
+        if self.vectors[number][2] is None:
+            tile = 1 + number % (model.TILES - 2)
+        return 8 * tile + model.TEST_LANES[number // model.TILES % 2]
+
+    def sideband(self, plan):
+        for number, (_, count, decided) in enumerate(self.vectors):
+            vector = self.first + number
+            plan.pilot_lane[vector] = self.pilot_lane(number)
+            plan.pilot_quadrant[vector] = 0 if decided is None else (decided - count) % 4
+
+    def steer(self, rng, received_i, received_q, numbers=None):
+        """Corner points on every lane, then the pilots."""
+        for number in range(len(self)) if numbers is None else numbers:
+            index, count, decided = self.vectors[number]
+            vector = self.first + number
+            corner_i, corner_q = encoder.turn(encoder.OUTER, encoder.OUTER, rng.integers(0, 4, LANES))
+            points = (corner_i + 1j * corner_q) * np.exp(1j * (count * QUARTER + index * INDEX_STEP))
+            received_i[vector] = np.rint(points.real)
+            received_q[vector] = np.rint(points.imag)
+            lane = self.pilot_lane(number)
+            if decided is None:
+                received_i[vector, lane] = received_q[vector, lane] = 0
+            else:
+                pilot_i, pilot_q = encoder.turn(encoder.OUTER, encoder.OUTER, np.array(decided))
+                point = (pilot_i + 1j * pilot_q) * np.exp(1j * index * INDEX_STEP)
+                received_i[vector, lane] = np.rint(point.real)
+                received_q[vector, lane] = np.rint(point.imag)
+
+    def indices(self, costs):
+        """Fine index of every group of the sweep, from the tile costs of the sweep and one vector either side."""
+        chain = costs.reshape(-1, self.table.phases)
+        window = chain[:-2] + chain[1:-1] + chain[2:]
+        return np.argmin(window, axis=1)[model.TILES - 1:-(model.TILES - 1)].reshape(len(self), model.TILES)
+
+    def ranked(self, lane, index, count):
+        """Tie symbols of this index, those that add most to the lane's coverage first."""
+        scored = []
+        for item, candidates in self.by_index[index]:
+            coordinate, tie, sign = item
+            seen = self.hits.get((lane, coordinate, tie), (set(), set()))
+            gain = (count not in seen[0]) + 2 * (sign not in seen[1])
+            scored.append((gain, abs(tie) % 256 == 128, -self.scarcity[item], item, candidates))
+        scored.sort(key=lambda entry: entry[:3], reverse=True)
+        return scored
+
+    def record(self, lane, count, item):
+        coordinate, tie, sign = item
+        seen = self.hits.setdefault((lane, coordinate, tie), (set(), set()))
+        seen[0].add(count)
+        seen[1].add(sign)
+
+    def settle(self, rng, received_i, received_q):
+        """Steer every vector and return the fine indices of its groups with the tile costs around them.
+
+        A few corner points of one kind can settle a step away, so we draw those vectors again. A window
+        that reaches into a vector of the next index may settle on either.
+        """
+        intended = np.array([[index] * model.TILES for index, _, _ in self.vectors])
+        rows = range(self.first - 1, self.first + len(self) + 1)
+        self.steer(rng, received_i, received_q)
+        for attempt in range(100):
+            costs = np.array([model.tile_costs(received_i[vector], received_q[vector], self.table) for vector in rows])
+            indices = self.indices(costs)
+            wrong = np.flatnonzero(np.any(indices != intended, axis=1))
+            if wrong.size == 0 or attempt >= 20 and np.all(np.abs(indices - intended) <= 1):
+                return indices, costs
+            self.steer(rng, received_i, received_q, wrong)
+        raise ValueError(f"sweep vectors {wrong.tolist()} do not settle on their indices")
+
+    def fill_test_lanes(self, rng, received_i, received_q, indices, costs):
+        """Ties on the test lanes, each kept only where every index of the sweep stays.
+
+        The first pass tries only the values that a lane has not seen yet, which gives the weaker pulls a
+        chance before the lanes fill up.
+        """
+        test_lanes = [8 * tile + offset for tile in range(model.TILES) for offset in model.TEST_LANES]
+        taken = set()
+        for unseen_only in (True, False):
+            for number, (_, count, _) in enumerate(self.vectors):
+                vector = self.first + number
+                for lane in rng.permutation(test_lanes).tolist():
+                    if lane == self.pilot_lane(number) or (number, lane) in taken:
+                        continue
+                    saved = received_i[vector, lane], received_q[vector, lane]
+                    trials = [(item, symbol) for gain, _, _, item, candidates in
+                              self.ranked(lane, indices[number, lane // model.TILE_LANES], count)
+                              if gain > 0 and not (unseen_only and (lane, *item[:2]) in self.hits)
+                              for symbol in candidates]
+                    for item, symbol in trials:
+                        received_i[vector, lane], received_q[vector, lane] = symbol
+                        costs[number + 1] = model.tile_costs(received_i[vector], received_q[vector], self.table)
+                        if np.array_equal(self.indices(costs), indices):
+                            self.record(lane, count, item)
+                            taken.add((number, lane))
+                            break
+                    else:
+                        received_i[vector, lane], received_q[vector, lane] = saved
+                        costs[number + 1] = model.tile_costs(received_i[vector], received_q[vector], self.table)
+
+    def fill_data_lanes(self, rng, received_i, received_q, indices):
+        """Ties on the other lanes, in the vectors with the fewest ties first.
+
+        Once a lane has seen a value at every count and with both signs, it gets a random tie.
+        """
+        lanes = [lane for lane in range(LANES) if lane % model.TILE_LANES not in model.TEST_LANES]
+        offered = {index: len(self.by_index[index]) for index in range(model.NUM_PHASES)}
+        for number in sorted(range(len(self)), key=lambda number: offered[self.vectors[number][0]]):
+            count = self.vectors[number][1]
+            vector = self.first + number
+            for lane in lanes:
+                ranked = self.ranked(lane, indices[number, lane // model.TILE_LANES], count)
+                if not ranked:
+                    continue
+                if ranked[0][0] == 0:
+                    ranked = [entry for entry in ranked if entry[1]] or ranked
+                    ranked = [ranked[int(rng.integers(len(ranked)))]]
+                *_, item, candidates = ranked[0]
+                received_i[vector, lane], received_q[vector, lane] = candidates[int(rng.integers(len(candidates)))]
+                self.record(lane, count, item)
+
+    def craft(self, rng, received_i, received_q):
+        indices, costs = self.settle(rng, received_i, received_q)
+        self.fill_test_lanes(rng, received_i, received_q, indices, costs)
+        self.fill_data_lanes(rng, received_i, received_q, indices)
+
+
 def build_workload():
     rng = np.random.default_rng(1001)
     schedule = encoder.Schedule()
@@ -298,10 +483,11 @@ def build_clipped():
     table = model.PhaseTable()
     schedule = encoder.Schedule()
     start(schedule)
-    schedule.full_rate(170)
+    first = EARLY_VECTORS
+    sweep = TieSweep(table, first + 172)
+    schedule.full_rate(172 + len(sweep))
     finish(schedule)
 
-    first = EARLY_VECTORS
     plan = Plan(rng, schedule.vectors, lane=11)
     gain = np.ones(schedule.vectors)
     noise = np.ones(schedule.vectors)
@@ -337,7 +523,18 @@ def build_clipped():
         if axis < 4:
             plan.pilot_quadrant[vector] = (axis - count) % 4
 
+    # Pilots of the index sweep
+    sweep.sideband(plan)
+
     phase = plan.phase(offset=0.0, noise=1e-3) + section_phase[:, None]
+
+    # A clean channel on either side of the index sweep, at its first and last index
+    first_index, first_count, _ = sweep.vectors[0]
+    last_index, last_count, _ = sweep.vectors[-1]
+    phase[sweep.first - 1] = first_count * QUARTER + first_index * INDEX_STEP
+    phase[sweep.first + len(sweep):] = last_count * QUARTER + last_index * INDEX_STEP
+    noise[sweep.first - 1:] = 0.0
+
     for vector, left, right in dr10:
         phase[vector, :16] = QUARTER + left * INDEX_STEP
         phase[vector, 40:] = QUARTER + right * INDEX_STEP
@@ -381,6 +578,9 @@ def build_clipped():
         received_i[vector, lane], received_q[vector, lane] = axis_pilot(table, index, axis)
     notes["dr10"] = dr10
     notes["dr12"] = dr12
+
+    # Index sweep with rounding ties
+    sweep.craft(rng, received_i, received_q)
 
     stimulus = encoder.assemble(rng, schedule, frame, received_i, received_q)
     return Case("clipped", stimulus, frame, notes=notes)
