@@ -515,34 +515,41 @@ move these figures.
 Floorplan
 ---------
 
-The block is an L inside a square bounding box. The frame synchronizer of the
-DSP sits in the north-east quarter, which we call the notch, and drives the
-pilot sideband across its edges. The die is the full square. The notch gets
-no rows and no power grid, and it carries a placement blockage and a routing
-blockage on every metal layer, so the integrator can place the synchronizer
-there. The square with these blockages is how the L is handed over, since the
-kit's technology LEF has no OVERLAP layer.
+The block is an L inside a square bounding box of 380.16 um. The frame
+synchronizer of the DSP sits in the north-east quarter, which we call the
+notch, and drives the pilot sideband across its edges. The notch is exactly
+one quarter of the box: its corner, the inner corner of the L, lies at
+(190.08, 190.08). The die is the full square. The notch gets no rows and no
+power grid, and it carries a placement blockage and a routing blockage on
+every metal layer, so the integrator can place the synchronizer there. The
+square with these blockages is how the L is handed over, since the kit's
+technology LEF has no OVERLAP layer.
 
-Tile group A (tiles 0 to 3) stands against the west edge under the north
-strip, and tile group B (tiles 4 to 7) stands against the south edge. The
-south-west quarter is the hub. It holds the eight SRAMs, the input registers of
-lanes 32 to 63 along the west edge, the output registers of lanes 0 to 31
-along the south edge, and the center (phase network, pilot check and slip
-estimator) at the inner corner of the L. Between each tile group and the notch
-runs a spine band that carries the costs to the center and the phases back.
+Tile group A (tiles 0 to 3) stands in the north-west quarter against the west
+edge, and tile group B (tiles 4 to 7) in the south-east quarter against the
+south edge. The south-west quarter is the hub. It holds group B's SRAMs, the
+input registers of lanes 32 to 63 along the west edge, the output registers
+of lanes 0 to 31 along the south edge, and the center (phase network, pilot
+check and slip estimator) near the inner corner. Group A's SRAMs hang under
+group A and reach across the hub's north side. Between each tile group and
+the notch runs a spine band that carries the costs to the center and the
+phases back.
 
 ================  ==========================================================  ==============
 Part              Place                                                       Orientation
 ================  ==========================================================  ==============
-Tiles 0, 1        Group A's west column, tile 0 to the north                  per tile
-Tiles 2, 3        Group A's east column, tile 2 to the north                  per tile
-Tiles 4, 5        Group B's north row, tile 4 to the west                     per tile
-Tiles 6, 7        Group B's south row, tile 6 to the west                     per tile
-SRAM columns 0,1  A row of two pairs under group A, from the west edge        bank 0 MY,
+Tiles 0, 1        Group A's west column, tile 0 to the north                  R0
+Tiles 2, 3        Group A's east column, tile 2 to the north                  R0
+Tiles 4, 5        Group B's north row, tile 4 to the west                     R0
+Tile 6            Group B's south row, to the west                            MY
+Tile 7            Group B's south row, to the east                            R0
+SRAM columns 0,1  A row of two pairs from the west edge, 6 um under group A   bank 0 MY,
                                                                               bank 1 R0
-SRAM columns 2,3  A column of two pairs west of group B, each pair level      bank 0 MY,
-                  with the row of tiles it serves                             bank 1 R0
-Center            A square at the inner corner, kept free of macros
+SRAM columns 2,3  A column of two pairs on the south strip, against the       bank 0 MY,
+                  hub's east side                                             bank 1 R0
+Center band       Between the SRAM column and the SRAM row, up to the inner   no macros
+                  corner
+Gap               Between the hub and group B                                 no rows
 Notch             North and east of the inner corner                          blocked
 ================  ==========================================================  ==============
 
@@ -553,70 +560,85 @@ pin edges face the channel between them, which holds the bank multiplexer and
 the SRAM registers. An SRAM is never turned by 90 degrees, because its pins
 are M4 stubs 48 nm apart that only a vertical edge can reach.
 
-The floorplan script finds the tiles and SRAMs by their master and instance
-names, and picks each tile's orientation (R0, MX, MY or R180) so that its pin
-groups face where their wires go. Costs and phases should face the inner
-corner, delayed lanes and test symbols the tile's SRAM pair, and derotated
-lanes the south edge. Only the main direction of each target counts, because
-a wire leaves a tile group along a spine or across a channel and never
-slantwise. With the tile's present pin plan every tile stands in R0.
+In R0 a tile has its costs and phases on its north-east corner, its delayed
+lanes on its south-west corner and its derotated lanes on its south edge.
+That suits every tile but tile 6. Its costs would have to run east to west
+along the whole channel between group B's rows, which already carries the
+delayed lanes of tiles 4 and 5, so tile 6 is mirrored and sends its costs
+straight into the gap beside it. The floorplan script finds the tiles and
+SRAMs by their master and instance names, and takes the orientations from
+the layout settings.
 
 Sizes
 ~~~~~
 
-The sizes follow from the tile, the SRAM pairs and the center. At 20 test
-phases and 58% starting utilization the tile is 63.94 by 66.96 um. Tile
-positions step by 1.728 um across and 2.16 um up, the common steps of the
-sites, rows and tracks, so that every tile pin lands on a track of its layer.
-Rounding the tile pitch down to these steps keeps the channels within 12 um.
+At 20 test phases and 58% starting utilization the tile is 63.94 by 66.96 um.
+Tile positions step by 1.728 um across and 2.16 um up, the common steps of the
+sites, rows and pin tracks, so that every tile pin lands on a track of its
+layer. The inner corner steps by 8.64 um, which is a whole number of both, so
+the box can stay square.
 
-==========================  =======================================  ==========
-Size                        Derivation                               um
-==========================  =======================================  ==========
-Channel between columns     63.94 + 12 rounded down to 1.728 steps,  10.37
+==========================  ============================================  ===========
+Size                        Derivation                                    um
+==========================  ============================================  ===========
+Channel between columns     63.94 + 12 rounded down to 1.728 steps,       10.37
                             less 63.94
-Channel between rows        66.96 + 12 rounded down to 2.16 steps,   10.80
+Channel between rows        66.96 + 12 rounded down to 2.16 steps,        10.80
                             less 66.96
-Tile group                  tile pitch plus one tile                 138.24 by
-                                                                     144.72
-SRAM pair                   2 x 33.25 + 15 (channel)                 81.50 by
-                                                                     46.80
-SRAM row                    2 pairs + 2.16                           165.16
-Center                      see below                                84
-Inner corner                largest of the constraints below,        250.56
-                            rounded up to 8.64
-Die side                    largest of the constraints below,        414.72
-                            rounded up to 8.64
-==========================  =======================================  ==========
+Tile group                  tile pitch plus one tile                      138.24 by
+                                                                          144.72
+SRAM pair                   33.25 + 15 rounded up to 1.728 steps,         81.63 by
+                            plus 33.25                                    46.80
+SRAM row                    2 pairs 3.04 apart, from x = 1.73             166.31
+SRAM column                 2 pairs 2.88 apart, from y = 19.44            96.48
+South arm                   19.44 (strip) + 144.72 + 25 (spine)           189.16
+West arm                    17.28 (strip) + 138.24 + 25 (spine)           180.52
+Inner corner                larger arm, rounded up to 8.64                190.08
+Die side                    twice the inner corner                        380.16
+==========================  ============================================  ===========
 
-The inner corner must clear four things. Group A with the west strip (12 um)
-and a spine of at least 30 um needs 180.2 um, and group B with the south strip
-and its spine needs 186.7 um. The SRAM row with the center beside it needs
-1.08 + 165.16 + 84 = 250.2 um, and the SRAM column with the center above it
-191.8 um. The SRAM row sets the corner. Its top is level with the corner, and
-group A stands 10 um above it. The die side is then the larger of the corner
-plus group B and the east strip (400.8 um) and the corner plus the 10 um gap,
-group A and the north strip (413.3 um). So
-the bounding box is 414.72 um, close to the first cut of 400 um, and the
-spines come out wider than they need to be (100.2 um beside group A, 92.9 um
-beside group B).
+The south arm sets the corner. Group B stands on the south strip with its
+spine above it, and 190.08 um leaves the spine 25.92 um wide. In the west
+arm, group A with the west strip leaves spine A 34.56 um wide.
 
-The strips hold what must sit next to an edge. The west strip (12 um) holds the
-input registers of lanes 0 to 31, the south strip (12 um) the output registers
-of lanes 32 to 63, and the east strip (12 um) the APB unit. The north strip
-(8 um) leaves room for the wires from the pins on the top edge of tiles 0 and
-2, which run east to the spine.
+The corner must also leave the hub room for the center. Group A stands under
+the north strip (8.64 um), so its lower edge is at 380.16 - 8.64 - 144.72 =
+226.80 um. The SRAM row hangs 6 um below, rounded down to 172.80 um, and the
+SRAM column rises from the south strip to 115.92 um. The band between them,
+56.88 by 88.13 um, must be at least 45 um high. The center's cells take about
+5,200 um² (2,670 in flip-flops and 2,520 in logic, counted by fan-in cone on
+the placed netlist). About half of the phase network's flip-flops land in the
+band, and the rest of the center spreads west under the SRAM row, with the
+pilot check next to the input registers it selects from.
 
-The center square comes from the center's cells. At 20 phases the network,
-pilot check and estimator hold about 7,300 flip-flops (2,670 um² as ``SDFH``).
-With their adders and compare trees we take about 4,300 um² of cells, and at
-a density of 60% that is 7,100 um², a square of 84 um.
+The corner was first 181.44 um (box 362.88 um), with a south strip of
+10.8 um. With the same flow the trial global route then overflowed by 9,243
+tracks, nearly all in the south strip under group B, where the output
+registers of lanes 32 to 63 and the delayed lanes of tiles 6 and 7 share
+9.7 um of rows, and the placed slack was -143 ps. The next corner step lets
+the south strip grow to 19.44 um, which clears it (see the run record of the
+top's outline).
 
-The SRAM channel is 15 um. Its cells (bank multiplexer and R14 of one column,
-about 125 um²) fill less than a fifth of it. The width is set by routing: each
-SRAM has 521 pins on the channel edge, and 512 nets leave the channel's ends
-(256 write bits in and 256 delayed lanes out), against 813 vertical tracks in
-15 um (see Spine below).
+The strips hold what must sit next to an edge. The west strip (17.28 um)
+holds the input registers of lanes 0 to 31 and the port buffers, and carries
+the delayed lanes of tiles 0 and 1 north. At 12 um it overflowed by about
+500 tracks beside tile 1, and the west arm has room to spare. The south strip (19.44 um) holds the output registers of lanes 32 to
+63. The east strip (12 um) holds the APB unit and carries the costs that
+leave tiles 5 and 7 eastwards up to spine B. The north strip (8.64 um) takes
+the wires from the top edges of tiles 0 and 2 east to spine A. The gap
+between the hub and group B (39.74 um) is what the south arm has to spare in
+width.
+
+The channels between tiles and the gap beside group B have no rows. Cells in
+them took the tracks that the tiles' own pins need: with the center spread
+into the gap, the costs of tiles 4, 6 and 7 ran west through the channel
+between group B's rows and overflowed it by about 4,000 tracks.
+
+The SRAM channel is 15.13 um. Its cells (bank multiplexer and R14 of one
+column, about 125 um²) fill less than a fifth of it. The width is set by
+routing: each SRAM has 521 pins on the channel edge, and 512 nets leave the
+channel's ends (256 write bits in and 256 delayed lanes out), against 813
+vertical tracks in 15 um (see Spine below).
 
 Spine
 ~~~~~
@@ -642,13 +664,18 @@ The routable tracks per um of band are counted on each layer. M2 has 7 tracks
 in a 0.27 um row, one of them under the rail, and the router keeps 70% of the
 rest (15.6 per um). M4 has 20.8 per um and keeps 90% (18.7). M6 has 15.6 per
 um, loses 13% under the straps and keeps 85% (11.5). That gives 45.8 tracks
-per um, so a 25 um band carries 1,145 tracks (85% full at 20 phases) and our
-30 um minimum carries 1,374 (70% full). The vertical layers of group A's band
-give 54.2 tracks per um for the same traffic. The bands that the corner leaves
-are about three times the minimum.
+per um, so the 25 um minimum carries 1,145 tracks, 85% full at 20 phases.
+Spine B at 25.92 um carries 1,187 (82% full). The vertical layers of group
+A's band give 54.2 tracks per um, so spine A at 34.56 um carries 1,873.
 
-At placement a trial global route is made, and its overflow markers are
-counted in each band (reports/place_spine.rpt). Both bands must show none.
+During global placement both bands, and the corner of the hub where they
+meet, take cells only up to a density of 20%. Without that the center
+crowded the mouth of spine B, where 13 edges of the trial route overflowed by
+a track each, and at 40% one edge still did. The partial blockages are
+removed before legalization, which would otherwise flag the taps under them.
+
+At placement a trial global route is made, and its overflow is counted in
+each band (reports/place_spine.rpt). Both bands must show none.
 
 Pins
 ~~~~
@@ -678,7 +705,9 @@ Ports                              Edge          Stretch
 =================================  ============  =================================
 
 Lanes 0 to 31 therefore enter on the northern half of the west edge and leave
-on the western half of the south edge.
+on the western half of the south edge. The pins on the notch edges touch the
+notch's routing blockage, which the pin placer reports as a warning. They are
+reached from the L's side.
 
 Scan chains
 ~~~~~~~~~~~
@@ -686,10 +715,45 @@ Scan chains
 Flip-flops become ``SDFH`` after the floorplan, and the chains are stitched
 by location after a first global placement. The top's ``clk`` flops are taken
 in columns 10 um wide, from west to east and alternately up and down, and cut
-into 16 parts of equal length. Part ``c`` goes between ``scan_in[c]`` and the
-chain of tile ``c/2`` that leads on to ``scan_out[c]``, the parts taken in the
-order of their tiles from west to east. Chain 16 holds the APB domain's flops.
-It never ends on the first stage of a synchronizer.
+into 16 parts that differ by one flop at most. Part ``c`` goes between
+``scan_in[c]`` and the chain of tile ``c/2`` that leads on to ``scan_out[c]``,
+the parts taken in the order of their tiles from west to east. Chain 16 holds
+the APB domain's flops. It never ends on the first stage of a synchronizer.
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+``scripts/check_floorplan.tcl`` holds the placed top to these rules
+(``make top-check``). It fails on any of them.
+
+=======================  =========================================================
+Check                    Rule
+=======================  =========================================================
+Notch                    The inner corner lies at half the die, on the 8.64 um
+                         step. No row, cell, supply or signal wire reaches into
+                         the notch, and a placement blockage and a routing
+                         blockage on every layer cover it.
+Macros                   Only R0, MY, MX or R180, and none overlapping or outside
+                         the core.
+Tile groups              Tiles 0 to 3 in the north-west quarter within the west
+                         strip of the west edge, tiles 4 to 7 in the south-east
+                         quarter within the south strip of the south edge, each a
+                         2 by 2 array with channels over 0 and at most 12 um.
+Spines                   At least 25 um beside each group.
+SRAM pairs               Both banks of a column at one height, in R0 and MY or in
+                         MX and R180, with their pins facing a channel of at
+                         least 15 um. Columns 0 and 1 form a row under group A,
+                         columns 2 and 3 a column west of group B.
+Center band              No macro between the SRAM column and row up to the inner
+                         corner, and at least 45 um between them.
+Pins                     Every port on its edge and stretch as in the table above
+                         (lanes 0 to 31 on the northern and western halves).
+Scan                     17 chains from scan_in to scan_out, every scan flop on
+                         one, and the top's part of the 16 ``clk`` chains within
+                         one flop of each other.
+Layers                   Signals up to M7, the specification's top layer, and
+                         supply up to M9.
+=======================  =========================================================
 
 Power plan
 ----------
@@ -697,7 +761,7 @@ Power plan
 The top has one supply, VDD with VSS, and takes its current from the DSP's
 grid through its own pins on M9. The cell rows get the same grid as the tile,
 and a mesh on M8 and M9 spreads the supply over the whole L and into the tiles
-and SRAMs. The notch has no grid.
+and SRAMs. The notch has no grid, which the floorplan check confirms.
 
 =================  =====  =========  =========  ==================================
 Layer              Dir    Width um   Pitch um   Use
@@ -717,7 +781,8 @@ through M7 and M8, which leaves M7 free for the top's signals except at those
 stacks. Over an SRAM the M5 straps land on its M4 supply stripes and go up to
 the M8 straps. The via stacks from M5 to M8 and from M6 to M9 use a cut pitch
 of 0.08 um and those from M8 to M9 one of 0.114 um, to keep the kit's via
-spacing.
+spacing. The channels between tiles and the gap beside group B have no rows,
+so they get straps but no rails.
 
 The static drop limit is 3% per rail, split 1.5% in each tile and 1.5% in the
 top, which is 9.5 mV at 0.63 V. Each SRAM is taken at 2.5 mW. The drop depends

@@ -52,27 +52,36 @@ set sram_width [microns [$sram_master getWidth]]
 set sram_height [microns [$sram_master getHeight]]
 
 # Sizes
-# The inner corner of the L must clear the tile groups with their spines, and
-# the SRAM row and column with the center's square beside them.
 set column_step [snap_down [expr {$tile_width + $tile_channel}] $x_step]
 set row_step [snap_down [expr {$tile_height + $tile_channel}] $y_step]
 set group_width [expr {$column_step + $tile_width}]
 set group_height [expr {$row_step + $tile_height}]
-set pair_width [expr {2 * $sram_width + $sram_channel}]
+set bank_step [snap_up [expr {$sram_width + $sram_channel}] $x_step]
+set pair_width [expr {$bank_step + $sram_width}]
 set pair_gap [expr {2 * $macro_halo}]
-set sram_row_width [expr {2 * $pair_width + $pair_gap}]
-set sram_column_height [expr {2 * $sram_height + $pair_gap}]
 
-set corner [tcl::mathfunc::max \
-    [expr {$west_strip + $group_width + $spine_min}] \
+# Group B's SRAM column stands on the south strip, one pair above the other.
+set column_y [snap_up $south_strip $y_step]
+set column_upper_y [snap_up [expr {$column_y + $sram_height + $pair_gap}] $y_step]
+set column_top [expr {$column_upper_y + $sram_height}]
+
+# Inner corner
+# The notch is exactly the north-east quarter, so the corner sits at half the
+# box on both axes. Each arm must hold its tile group with its strip and spine,
+# and the hub must keep center_band between group B's SRAM column and group A's
+# SRAM row. The first corner on the die step that fits is taken.
+set corner [snap_up [tcl::mathfunc::max \
     [expr {$south_strip + $group_height + $spine_min}] \
-    [expr {$core_margin + $sram_row_width + $center_side}] \
-    [expr {$south_strip + $sram_column_height + $center_side}]]
-set corner [snap_up $corner $die_step]
-set die_side [tcl::mathfunc::max \
-    [expr {$corner + $group_width + $east_strip}] \
-    [expr {$corner + $sram_gap + $group_height + $north_strip}]]
-set die_side [snap_up $die_side $die_step]
+    [expr {$west_strip + $group_width + $spine_min}]] $die_step]
+while 1 {
+    set die_side [expr {2 * $corner}]
+    set group_a_y [snap_down [expr {$die_side - $north_strip - $group_height}] $y_step]
+    set sram_row_y [snap_down [expr {$group_a_y - $sram_gap - $sram_height}] $y_step]
+    if {$sram_row_y - $column_top >= $center_band} {
+        break
+    }
+    set corner [expr {$corner + $die_step}]
+}
 set notch_x $corner
 set notch_y $corner
 
@@ -83,28 +92,41 @@ initialize_floorplan \
 source $::env(TRACKS_TCL)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Notch
-# The frame synchronizer owns the north-east quarter, so rows there are cut
-# back to the notch's west edge and every routing layer is blocked. The row
-# just under the notch is cut too, since its upper rail would lie on the
-# blocked edge.
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    set row_height [microns [$box dy]]
-    if {[microns [$box yMax]] <= $notch_y - $row_height + 1e-3 || [microns [$box xMax]] <= $notch_x + 1e-3} {
-        continue
-    }
-    set site [$row getSite]
-    set name [$row getName]
-    set origin [$row getOrigin]
-    set orient [$row getOrient]
-    set site_width [$site getWidth]
-    set sites [expr {(round($notch_x * $dbu) - [lindex $origin 0]) / $site_width}]
-    odb::dbRow_destroy $row
-    if {$sites > 0} {
-        odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites $site_width
+# Rows are cut back from a box in microns, keeping the parts on either side.
+set row_cuts 0
+proc cut_rows {x1 y1 x2 y2} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] <= $x1 * $dbu || [$box xMin] >= $x2 * $dbu || [$box yMax] <= $y1 * $dbu || [$box yMin] >= $y2 * $dbu} {
+            continue
+        }
+        set site [$row getSite]
+        set site_width [$site getWidth]
+        set name [$row getName]
+        lassign [$row getOrigin] origin_x origin_y
+        set orient [$row getOrient]
+        set last [expr {$origin_x + [$row getSiteCount] * $site_width}]
+        set west_sites [expr {(round($x1 * $dbu) - $origin_x) / $site_width}]
+        set east_start [expr {$origin_x + (round($x2 * $dbu) - $origin_x + $site_width - 1) / $site_width * $site_width}]
+        odb::dbRow_destroy $row
+        if {$west_sites > 0} {
+            odb::dbRow_create $block $name $site $origin_x $origin_y $orient HORIZONTAL $west_sites $site_width
+        }
+        if {$east_start < $last} {
+            odb::dbRow_create $block ${name}_[incr ::row_cuts] $site $east_start $origin_y $orient HORIZONTAL \
+                [expr {($last - $east_start) / $site_width}] $site_width
+        }
     }
 }
+
+# Notch
+# The frame synchronizer owns the north-east quarter, so it gets no rows and
+# every routing layer is blocked. The row just under the notch goes too,
+# since its upper rail would lie on the blocked edge.
+set row_height [microns [[[lindex [$block getRows] 0] getBBox] dy]]
+cut_rows $notch_x [expr {$notch_y - $row_height / 2}] $die_side $die_side
 create_blockage -region [list $notch_x $notch_y $die_side $die_side]
 foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] ne "ROUTING"} {
@@ -117,12 +139,12 @@ foreach layer [[ord::get_db_tech] getLayers] {
 
 # Tile slots
 # Group A (tiles 0 to 3) stands against the west edge under the north strip,
-# group B (tiles 4 to 7) against the south edge. SRAM column c serves tiles
-# 2c and 2c+1, so tiles 0 and 1 share group A's west column above pair 0, and
-# tiles 4 and 5 share group B's top row beside the upper pair of column B.
+# group B (tiles 4 to 7) against the south edge and the east strip. What the
+# south arm has to spare in width is left as a gap between group B and the
+# hub. SRAM column c serves tiles 2c and 2c+1, so tiles 0 and 1 share group A's
+# west column above pair 0, and tiles 4 and 5 share group B's upper row.
 set group_a_x [snap_up $west_strip $x_step]
-set group_a_y [snap_down [expr {$die_side - $north_strip - $group_height}] $y_step]
-set group_b_x [snap_up $notch_x $x_step]
+set group_b_x [snap_down [expr {$die_side - $east_strip - $group_width}] $x_step]
 set group_b_y [snap_up $south_strip $y_step]
 set slots [dict create \
     0 [list $group_a_x [expr {$group_a_y + $row_step}]] \
@@ -134,94 +156,48 @@ set slots [dict create \
     6 [list $group_b_x $group_b_y] \
     7 [list [expr {$group_b_x + $column_step}] $group_b_y]]
 
+# Tile channels
+# Cells in the channels between tiles take the tracks that the tiles' own pins
+# need, so the channels get no rows and carry wires only.
+foreach {x y} [list $group_a_x $group_a_y $group_b_x $group_b_y] {
+    cut_rows [expr {$x + $tile_width}] $y [expr {$x + $column_step}] [expr {$y + $group_height}]
+    cut_rows $x [expr {$y + $tile_height}] [expr {$x + $group_width}] [expr {$y + $row_step}]
+}
+
+# The gap beside group B is kept for wires as well. The costs of tiles 4 and 6
+# run up it to the center, and center cells placed there drew the costs of
+# tiles 5 and 7 through the channel between group B's rows.
+cut_rows $notch_x $group_b_y $group_b_x [expr {$group_b_y + $group_height}]
+
 # SRAM pairs
 # Bank 0 stands mirrored (MY) and bank 1 upright, so both pin edges face the
 # channel between them that holds the bank multiplexer and the SRAM registers.
-# Group A's pairs form a row under tiles 0 to 3, group B's a column beside
-# tiles 4 to 7, each pair level with the tiles it serves, and both keep clear
-# of the center's square at the inner corner.
-set sram_row_y [snap_down [expr {$group_a_y - $sram_gap - $sram_height}] $y_step]
-set sram_column_x [snap_down [expr {$notch_x - $sram_gap - $pair_width}] $x_step]
+# Group A's pairs form a row from the west edge under tiles 0 to 3, group B's a
+# column against the hub's east side, and the band between them is the center's.
+set row_x [snap_up $core_margin $x_step]
+set column_x [snap_down [expr {$corner - $sram_gap - $pair_width}] $x_step]
 set pair_origins [dict create \
-    0 [list [snap_up $core_margin $x_step] $sram_row_y] \
-    1 [list [snap_up [expr {$core_margin + $pair_width + $pair_gap}] $x_step] $sram_row_y]]
-foreach {column tile} {2 4 3 6} {
-    set tile_middle [expr {[lindex [dict get $slots $tile] 1] + $tile_height / 2}]
-    set y [snap_down [expr {$tile_middle - $sram_height / 2}] $y_step]
-    set y [tcl::mathfunc::min $y [snap_down [expr {$notch_y - $center_side - $sram_height}] $y_step]]
-    set y [tcl::mathfunc::max $y [snap_up $south_strip $y_step]]
-    dict set pair_origins $column [list $sram_column_x $y]
-}
-if {[lindex [dict get $pair_origins 3] 1] + $sram_height + $pair_gap > [lindex [dict get $pair_origins 2] 1]} {
-    error "floorplan: group B's SRAM pairs overlap"
+    0 [list $row_x $sram_row_y] \
+    1 [list [snap_up [expr {$row_x + $pair_width + $pair_gap}] $x_step] $sram_row_y] \
+    2 [list $column_x $column_upper_y] \
+    3 [list $column_x $column_y]]
+set row_east [expr {[lindex [dict get $pair_origins 1] 0] + $pair_width}]
+if {$row_east > $corner - $macro_halo} {
+    error "floorplan: group A's SRAM row reaches past the inner corner"
 }
 
-set channels {}
 dict for {column origin} $pair_origins {
     lassign $origin x y
     place_macro -macro_name [[dict get $srams $column 0] getName] -location [list $x $y] -orientation MY
-    set right_x [snap_up [expr {$x + $sram_width + $sram_channel}] $x_step]
-    place_macro -macro_name [[dict get $srams $column 1] getName] -location [list $right_x $y] -orientation R0
-    dict set channels $column [list [expr {($x + $sram_width + $right_x) / 2}] [expr {$y + $sram_height / 2}]]
+    place_macro -macro_name [[dict get $srams $column 1] getName] -location [list [expr {$x + $bank_step}] $y] -orientation R0
 }
 
-# Tile orientation
-# Each pin group should face where its wires go: costs and phases toward the
-# inner corner, delayed lanes and test symbols toward the tile's SRAM pair, and
-# derotated lanes south. Only the main direction of each target counts, since
-# wires leave a tile group along a spine or across a channel, never slantwise.
-# Each tile takes the orientation among R0, MX, MY and R180 whose pins face
-# their targets best, and keeps R0 on a tie.
-set pin_groups {}
-foreach mterm [$tile_master getMTerms] {
-    set name [$mterm getName]
-    if {![regexp {^(cost|phase|delay|feed|out)_} $name -> kind]} {
-        continue
-    }
-    set box [$mterm getBBox]
-    dict lappend pin_groups $kind [list \
-        [expr {[microns [expr {([$box xMin] + [$box xMax]) / 2}]] - $tile_width / 2}] \
-        [expr {[microns [expr {([$box yMin] + [$box yMax]) / 2}]] - $tile_height / 2}]]
-}
-
-proc main_direction {from to} {
-    lassign $from x0 y0
-    lassign $to x1 y1
-    set dx [expr {$x1 - $x0}]
-    set dy [expr {$y1 - $y0}]
-    if {abs($dx) >= abs($dy)} {
-        return [list [expr {$dx >= 0 ? 1 : -1}] 0]
-    }
-    return [list 0 [expr {$dy >= 0 ? 1 : -1}]]
-}
-
-set mirror {R0 {1 1} MX {1 -1} MY {-1 1} R180 {-1 -1}}
+# Tiles
 foreach index [lsort -integer [dict keys $tiles]] {
-    lassign [dict get $slots $index] x0 y0
-    set middle [list [expr {$x0 + $tile_width / 2}] [expr {$y0 + $tile_height / 2}]]
-    set channel [dict get $channels [expr {$index / 2}]]
-    set corner_point [list $notch_x $notch_y]
-    set south [list [lindex $middle 0] 0]
-    set targets [dict create cost $corner_point phase $corner_point delay $channel feed $channel out $south]
-    set best R0
-    set best_score ""
-    dict for {orient signs} $mirror {
-        lassign $signs sign_x sign_y
-        set score 0.0
-        dict for {kind offsets} $pin_groups {
-            lassign [main_direction $middle [dict get $targets $kind]] dir_x dir_y
-            foreach offset $offsets {
-                lassign $offset dx dy
-                set score [expr {$score + $sign_x * $dx * $dir_x + $sign_y * $dy * $dir_y}]
-            }
-        }
-        if {$best_score eq "" || $score > $best_score + 1e-3} {
-            set best $orient
-            set best_score $score
-        }
-    }
-    place_macro -macro_name [[dict get $tiles $index] getName] -location [list $x0 $y0] -orientation $best
-    puts "floorplan: u_tile_$index at [format {%.3f %.3f} $x0 $y0] in $best"
+    set location [dict get $slots $index]
+    set orient [dict get $tile_orientations $index]
+    place_macro -macro_name [[dict get $tiles $index] getName] -location $location -orientation $orient
+    puts "floorplan: u_tile_$index at [format {%.3f %.3f} {*}$location] in $orient"
 }
 
 foreach inst [$block getInsts] {
@@ -324,7 +300,7 @@ proc lanes_of_tiles {tile_list} {
 
 # Equalizer, west edge
 # Lanes 0 to 31 come in beside group A's rows, lanes 32 to 63 below the SRAM
-# row, split between the heights of group B's two SRAM pairs.
+# row, those of tiles 4 and 5 in the upper half of that stretch.
 spread_pins [ports_of_lanes eq [lanes_of_tiles {0 2}]] west {*}[tile_span 0 y] descending
 spread_pins [ports_of_lanes eq [lanes_of_tiles {1 3}]] west {*}[tile_span 1 y] descending
 set lower_top [expr {$sram_row_y - $pin_inset}]
@@ -378,6 +354,10 @@ puts $report "tile_um [format %.3f $tile_width] [format %.3f $tile_height]"
 puts $report "spine_a_um [format %.3f [expr {$notch_x - $group_a_x - $group_width}]]"
 puts $report "spine_b_um [format %.3f [expr {$notch_y - $group_b_y - $group_height}]]"
 puts $report "sram_pair_um [format %.3f $pair_width] [format %.3f $sram_height]"
+puts $report "sram_row_um [format %.3f $row_x] [format %.3f $sram_row_y] [format %.3f $row_east]"
+puts $report "sram_column_um [format %.3f $column_x] [format %.3f $column_y] [format %.3f $column_top]"
+puts $report "center_band_um [format %.3f [expr {$sram_row_y - $column_top}]]"
+puts $report "group_b_gap_um [format %.3f [expr {$group_b_x - $notch_x}]]"
 puts $report "tile_channel_um [format %.3f [expr {$column_step - $tile_width}]] [format %.3f [expr {$row_step - $tile_height}]]"
 foreach index [lsort -integer [dict keys $tiles]] {
     set inst [dict get $tiles $index]

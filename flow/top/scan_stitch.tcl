@@ -63,10 +63,12 @@ proc remove_constant {net} {
 # Chains 0 to 15
 # The netlist already leads scan_in[c] into tile c/2 and the tile's chain out
 # to scan_out[c]. The top's clk flops are walked in columns from west to east,
-# up one column and down the next, and cut into 16 equal parts, which go in
-# front of the tiles in the order of the tiles from west to east.
+# up one column and down the next, and cut into 16 parts that differ by one
+# flop at most, which go in front of the tiles in the order of the tiles from
+# west to east.
 set core_flops [serpentine [scan_flops_of clk]]
-set part_size [expr {([llength $core_flops] + 15) / 16}]
+set part_size [expr {[llength $core_flops] / 16}]
+set remainder [expr {[llength $core_flops] % 16}]
 set chains {}
 for {set chain 0} {$chain < 16} {incr chain} {
     set tile [$block findInst u_tile_[expr {$chain / 2}]]
@@ -81,7 +83,9 @@ foreach entry $chains {
     set tile_pin [$tile findITerm "scan_in\[[expr {$chain % 2}]\]"]
     set scan_in [[$tile_pin getNet] getName]
     $tile_pin disconnect
-    set flops [lrange $core_flops [expr {$part * $part_size}] [expr {($part + 1) * $part_size - 1}]]
+    set first [expr {$part * $part_size + min($part, $remainder)}]
+    set last [expr {$first + $part_size + ($part < $remainder) - 1}]
+    set flops [lrange $core_flops $first $last]
     $tile_pin connect [link_flops [$block findNet $scan_in] $flops]
     puts "scan: chain $chain holds [llength $flops] top flops before [$tile getName]"
     incr part
