@@ -1,0 +1,211 @@
+# Clock skew and insertion delay of a level, and the spread of its hardened blocks' registers
+
+source flow/common/setup.tcl
+source flow/common/stages.tcl
+
+set stage $::env(LEVEL_STAGE)
+set corners {SS FF}
+set clock_name $::env(CHECK_CLOCK)
+set skew_limit $::env(CLOCK_SKEW_LIMIT)
+set insertion_limit $::env(CLOCK_INSERTION_LIMIT)
+set spread_limit $::env(BLOCK_SPREAD_LIMIT)
+set failed 0
+set report [open $build/checks/${stage}_clock_tree.rpt w]
+
+proc say {text} {
+    puts $text
+    puts $::report $text
+}
+
+proc result {ok name text} {
+    say "[expr {$ok ? "PASS" : "FAIL"}] $name: $text"
+    if {!$ok} {
+        incr ::failed
+    }
+}
+
+proc finish {} {
+    say "clock_tree $::design $::stage: [expr {$::failed ? "$::failed failed" : "all passed"}]"
+    close $::report
+    exit [expr {$::failed ? 1 : 0}]
+}
+
+# Level as the parasitics step left it
+set facts {}
+set file [open $build/checks/$stage.parasitics]
+foreach line [split [read $file] \n] {
+    if {[regexp {^(\w+) (.*)$} $line -> key value]} {
+        dict set facts $key $value
+    }
+}
+close $file
+foreach key {spef source clock_tree} {
+    if {![dict exists $facts $key]} {
+        error "clock_tree: $build/checks/$stage.parasitics has no $key"
+    }
+}
+say "clock_tree $design $stage: parasitics [dict get $facts source], clock tree [dict get $facts clock_tree]"
+
+# Nothing to measure before the tree
+# Every figure fails then, so a level can't pass on ideal clocks.
+set figures {clock_skew clock_insertion}
+if {[llength $::env(CHECK_BLOCKS)]} {
+    lappend figures block_clock_spread block_clock_insertion
+}
+if {![string match built* [dict get $facts clock_tree]]} {
+    foreach corner $corners {
+        foreach figure $figures {
+            result 0 "$figure $design $corner" "no clock tree at $stage"
+        }
+    }
+    finish
+}
+
+load_corners $stage $corners
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+read_spef [dict get $facts spef]
+
+# Midway between early and late arrival of the rising edge, per corner
+proc arrival {pin corner} {
+    with_output_to_variable text {
+        report_arrival -scene $corner -digits 3 $pin
+    }
+    if {![regexp "\\($::clock_name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "clock_tree: no rising arrival of $::clock_name at [get_full_name $pin] ($corner)"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+# Registers of the level itself
+# Macros, hardened blocks among them, are no sinks of this level's tree.
+set clock [lindex [get_clocks $clock_name] 0]
+set sinks {}
+foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {![get_property [$pin instance] is_macro]} {
+        lappend sinks $pin
+    }
+}
+
+set own_arrival {}
+foreach corner $corners {
+    set times [lmap pin $sinks {arrival $pin $corner}]
+    set earliest [tcl::mathfunc::min {*}$times]
+    set latest [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    dict set own_arrival $corner $mean
+    say [format "%s %s: %d registers, arrival %.1f to %.1f ps, mean %.1f ps" \
+        $design $corner [llength $sinks] $earliest $latest $mean]
+    result [expr {$latest - $earliest <= $skew_limit}] "clock_skew $design $corner" \
+        [format "%.1f ps, limit %g ps" [expr {$latest - $earliest}] $skew_limit]
+    result [expr {$latest <= $insertion_limit}] "clock_insertion $design $corner" \
+        [format "%.1f ps, limit %g ps" $latest $insertion_limit]
+}
+
+# Hardened blocks
+# A block's registers see the clock at its pin plus the tree inside it, which
+# its timing view gives as the clock tree path of that pin.
+if {![llength $::env(CHECK_BLOCKS)]} {
+    finish
+}
+
+# Tree inside a block, at the slew that its clock pin sees
+proc lookup {text at slew} {
+    set group [string range $text $at end]
+    if {![regexp {cell_rise *\( *"?(\w+)"? *\) *\{[^v]*values *\(([^)]*)\)} $group -> template values]} {
+        error "clock_tree: clock tree path without a cell_rise table"
+    }
+    set values [regexp -all -inline {[-0-9.eE+]+} $values]
+    if {$template eq "scalar"} {
+        return [lindex $values 0]
+    }
+    if {![regexp "lu_table_template *\\( *\"?$template\"? *\\) *\\{(\[^\}\]*)\\}" $text -> body]
+            || ![regexp {variable_1 *: *input_net_transition} $body]
+            || ![regexp {index_1 *\(([^)]*)\)} $body -> index]} {
+        error "clock_tree: template $template is not a table over input slew"
+    }
+    set index [regexp -all -inline {[-0-9.eE+]+} $index]
+    if {[llength $index] != [llength $values] || [llength $index] < 2} {
+        error "clock_tree: table of $template has [llength $values] values for [llength $index] slews"
+    }
+    # Linear between the two nearest points, and along the end segments outside
+    set last [expr {[llength $index] - 2}]
+    for {set i 0} {$i < $last && $slew > [lindex $index [expr {$i + 1}]]} {incr i} {}
+    lassign [lrange $index $i [expr {$i + 1}]] x0 x1
+    lassign [lrange $values $i [expr {$i + 1}]] y0 y1
+    expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
+}
+
+proc view_latency {master corner pin} {
+    set extra $::env(EXTRA_LIBS)
+    if {[info exists ::env(EXTRA_LIBS_$corner)]} {
+        set extra $::env(EXTRA_LIBS_$corner)
+    }
+    with_output_to_variable text {
+        report_slews -scenes $corner -digits 3 $pin
+    }
+    if {![regexp {\^ ([-0-9.]+):([-0-9.]+)} $text -> slew_min slew_max]} {
+        error "clock_tree: no rising slew at [get_full_name $pin] ($corner)"
+    }
+    foreach lib $extra {
+        set file [open $lib]
+        set text [read $file]
+        close $file
+        if {![regexp "cell *\\( *\"?$master\"? *\\)" $text]} {
+            continue
+        }
+        if {![regexp {time_unit *: *"?1(ps|ns)"?} $text -> unit]} {
+            error "clock_tree: no time unit in $lib"
+        }
+        set scale [expr {$unit eq "ns" ? 1000.0 : 1.0}]
+        set latency {}
+        foreach kind {min max} slew [list $slew_min $slew_max] {
+            set at [string first "${kind}_clock_tree_path" $text]
+            if {$at < 0} {
+                error "clock_tree: $lib gives no ${kind}_clock_tree_path for $master"
+            }
+            lappend latency [expr {$scale * [lookup $text $at [expr {$slew / $scale}]]}]
+        }
+        return [expr {([lindex $latency 0] + [lindex $latency 1]) / 2.0}]
+    }
+    error "clock_tree: no view of $master among the libraries of $corner"
+}
+
+set blocks {}
+foreach master $::env(CHECK_BLOCKS) {
+    foreach inst [get_cells -quiet -filter "ref_name == $master" *] {
+        lappend blocks $inst
+    }
+}
+if {![llength $blocks]} {
+    error "clock_tree: no instance of $::env(CHECK_BLOCKS)"
+}
+
+foreach corner $corners {
+    say ""
+    say "$corner        Pin ps  Inside ps  Registers ps"
+    set times {}
+    foreach inst [lsort -dictionary [lmap inst $blocks {get_full_name $inst}]] {
+        set master [get_property [get_cells $inst] ref_name]
+        set clock_pins [get_pins -of_objects [get_cells $inst] -filter "is_clock == 1"]
+        if {[llength $clock_pins] != 1} {
+            error "clock_tree: $inst has [llength $clock_pins] clock pins, expected one"
+        }
+        set pin_arrival [arrival [lindex $clock_pins 0] $corner]
+        set inside [view_latency $master $corner [lindex $clock_pins 0]]
+        set total [expr {$pin_arrival + $inside}]
+        lappend times $total
+        say [format "%-10s %7.1f %10.1f %13.1f" $inst $pin_arrival $inside $total]
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+    set latest [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    say [format "blocks' registers: mean %.1f ps, %+.1f ps from the mean of %s's own" \
+        $mean [expr {$mean - [dict get $own_arrival $corner]}] $design]
+    result [expr {$spread <= $spread_limit}] "block_clock_spread $design $corner" \
+        [format "%.1f ps, limit %g ps" $spread $spread_limit]
+    result [expr {$latest <= $insertion_limit}] "block_clock_insertion $design $corner" \
+        [format "%.1f ps, limit %g ps" $latest $insertion_limit]
+}
+
+finish
