@@ -8,6 +8,9 @@ POPPY   ?= poppy
 # Output files carry no version stamp, so that equal inputs give equal files
 export EDA_NO_STAMP := 1
 
+# Settings of the layout tool that OpenROAD lacks, sourced by the stage of the same name
+export FLOW_HOOKS := tools/hooks
+
 # Synthesis of design $*, into $(@D)/synth
 define run_synth
 	@mkdir -p $(@D)/synth $(@D)/logs
@@ -78,3 +81,22 @@ tool-versions:
 	@$(LAYPNR) -version
 	@$(EQCHECK) --version | head -n 1
 	@$(POPPY) --version | head -n 1
+
+# Scan shift simulation of design $*, on the chains traced into $(@D)
+# The cell models carry no timing, so paths and timing checks are off.
+define run_scan_shift
+	$(POPPY) sim $(@D)/cells.v $(SIM_MODELS) $(SCAN_NETLISTS_$*) $(@D)/wrapper.sv $(SCAN_BENCH) \
+	    --top $(basename $(notdir $(SCAN_BENCH))) -G CHAINS=$($*_SCAN_CHAINS) -nospecify --timescale 1ns/1ps \
+	    --threads $(THREADS) +chains=$(@D)/chains.hex > $@ 2>&1 || { tail -n 30 $@; exit 1; }
+	@tail -n 1 $@
+endef
+
+# Four-state simulation of the top RTL, from X
+define run_four_state
+	@mkdir -p $(@D)
+	$(POPPY) sim $(call design_files,azalea_cpr) $(SIM_MODELS) $(FOUR_STATE_BENCH) \
+	    --top $(basename $(notdir $(lastword $(FOUR_STATE_BENCH)))) --timescale 1ns/1ps --threads $(THREADS) --seed 1 \
+	    $(addprefix +case=,$(FOUR_STATE_CASE)) $(addprefix +lines=,$(FOUR_STATE_LINES)) > $@ 2>&1 \
+	    || { tail -n 30 $@; exit 1; }
+	@tail -n 2 $@
+endef
