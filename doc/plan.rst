@@ -476,6 +476,27 @@ insertion delay once the tree is built. At placement (20 phases) it needed
 60 ps of its 370 ps besides the gate's 45 ps setup, and the slowest output
 (``cost_out``) needed 167 ps.
 
+Clock tree budgets
+------------------
+
+The requirements set no limit on the clock trees, so we derive our own. A path
+loses 5% of the clock path that its launch and capture do not share to the
+derates. With 400 ps from the top's ``clk`` pin to its farthest register that
+is at most 40 ps of a cycle, which the slack at placement covers. A tile gets
+half of it, 200 ps from its own ``clk`` pin, so that the top can balance the
+tiles against its own registers. Skew within each level, and the spread of
+the eight tiles' register arrival seen from the top's pin, are held to 30 ps,
+the window that sign-off allows for registers at ports on ASAP7.
+
+==========================  =======  ===========================================
+Figure                      Limit    Measured by
+==========================  =======  ===========================================
+Tile insertion delay        200 ps   the project's clock tree check, SS and FF
+Top insertion delay         400 ps   the same
+Skew within a level         30 ps    the same
+Spread across the tiles     30 ps    the same, from the top's pin
+==========================  =======  ===========================================
+
 Known limitations
 -----------------
 

@@ -15,6 +15,8 @@ reason = "flip-flops are swapped to scan cells after the floorplan and stitched 
 
 [files]
 synth = "build/cpr_tile/1_synth.v"
+def = "build/cpr_tile/7_final.def"
+gds = "build/cpr_tile/7_final.gds"
 
 # Modes
 [[mode]]

@@ -30,6 +30,12 @@ CELL_LEFS := \
 RC_TCL := $(PLATFORM_DIR)/setRC.tcl
 TRACKS_TCL := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
+# Cell layouts and the layer map for the GDS
+CELL_GDS := \
+	$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+	$(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
 # Cells kept out of every step
 # The platform bars the thin cells for routability. Flip-flops other than DFFHQN
 # are barred because only DFFHQN has an SDFH scan twin of the same drive.

@@ -10,7 +10,7 @@ set core_margin 1.08
 set die_step_x 1.728
 set die_step_y 2.16
 set signal_layers M2-M6
-set clock_layers M4-M6
+set clock_layers M5-M6
 set macro_orientations {}
 
 # Taps
@@ -47,3 +47,30 @@ set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 # Placement
 set place_density 0.65
 set scan_chains 2
+
+# Clock tree
+# The trunks run on M5, whose resistance is about a third of what the platform
+# assumes for clock wires, so the estimates take that layer's values.
+set clock_wire_layer M5
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set cts_max_skew 30
+
+# Timing repair
+# Both corners are loaded from the clock tree on. The hold margin covers the
+# few picoseconds by which flat timing at the top reads hold worse than the tile.
+set repair_corners {SS FF}
+set setup_margin 10
+set hold_margin 10
+
+# Routing
+set route_adjustment 0.25
+
+# Fill
+# Gaps between SLVT cells take SLVT fill, since the implant must match.
+set fill_cells {}
+foreach threshold {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$threshold
+    }
+}

@@ -1,0 +1,71 @@
+# Corners, reports and tool hooks for the stages from the clock tree on
+
+# Several corners in one session
+# A level's extra libraries may differ by corner (EXTRA_LIBS_SS and so on);
+# where they don't, EXTRA_LIBS serves every corner.
+proc load_corners {checkpoint corners} {
+    read_db $::build/$checkpoint.odb
+    define_corners {*}$corners
+    foreach corner $corners {
+        set extra $::env(EXTRA_LIBS)
+        if {[info exists ::env(EXTRA_LIBS_$corner)]} {
+            set extra $::env(EXTRA_LIBS_$corner)
+        }
+        foreach lib [concat $::env(LIBS_$corner) $extra] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+# Constraints once the tree is built
+# The port budgets then count from the mean clock arrival, and reading the SDC
+# again sources the platform's wire values, so the clock layer is set after it.
+proc read_built_constraints {sdc} {
+    set ::clock_tree_built 1
+    read_constraints $sdc
+    set_wire_rc -clock -layer $::clock_wire_layer
+}
+
+# Slack of each corner, with the paths that bound it
+# Latency is reported for each corner alone. The skew report would also count
+# the clock gate's early clock pin, which is no register.
+proc report_corners {stage corners} {
+    set reports $::build/reports
+    file mkdir $reports
+    set summary [open $reports/${stage}_slack.rpt w]
+    foreach corner $corners {
+        foreach {check delay} {setup max hold min} {
+            with_output_to_variable text [list report_checks -path_delay $delay -scenes $corner -format slack_only]
+            set slack none
+            regexp -line {^\S+\s+(-?[0-9.]+)\s*$} $text -> slack
+            puts $summary "$corner $check $slack"
+            report_checks -path_delay $delay -scenes $corner -group_path_count 5 -fields {fanout cap slew} -digits 1 \
+                > $reports/${stage}_${check}_$corner.rpt
+        }
+    }
+    with_output_to_variable text {report_tns -max -digits 1}
+    puts $summary [string trim $text]
+    with_output_to_variable text {report_tns -min -digits 1}
+    puts $summary [string trim $text]
+    with_output_to_variable text {report_design_area}
+    puts $summary [string trim $text]
+    close $summary
+
+    foreach corner $corners {
+        report_clock_latency -scenes $corner -digits 1 > $reports/${stage}_latency_$corner.rpt
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
+
+    set summary [open $reports/${stage}_slack.rpt]
+    puts [read $summary]
+    close $summary
+}
+
+# Tool settings that OpenROAD lacks
+# A stage may source a hook of the same name from FLOW_HOOKS, which the make
+# include of the tools sets. Without it the stage runs on OpenROAD's commands alone.
+proc source_hook {stage} {
+    if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$stage.tcl]} {
+        uplevel #0 [list source $::env(FLOW_HOOKS)/$stage.tcl]
+    }
+}
