@@ -32,11 +32,14 @@ cpr_tile_IMAGE_GROUPS := 0 u_bps_cost_0* 1 u_bps_cost_1* 2 g_lane* 3 u_decider* 
 azalea_cpr_LEVEL := top
 azalea_cpr_SDC_FUNC := constraints/azalea_cpr.func.sdc
 azalea_cpr_SDC_SHIFT := constraints/azalea_cpr.shift.sdc
-azalea_cpr_EXTRA_LIBS := $(LIB_DIR)/fakeram7_64x256.lib $(BUILD)/cpr_tile/5_abstract_ss.lib
-azalea_cpr_EXTRA_LEFS := $(LEF_DIR)/fakeram7_64x256.lef $(BUILD)/cpr_tile/5_abstract.lef
+azalea_cpr_EXTRA_LIBS := $(LIB_DIR)/fakeram7_64x256.lib $(BUILD)/cpr_tile/8_abstract_ss.lib
+azalea_cpr_EXTRA_LEFS := $(LEF_DIR)/fakeram7_64x256.lef $(BUILD)/cpr_tile/8_abstract.lef
 azalea_cpr_BLACKBOXES := cpr_tile
 azalea_cpr_PLACE_INPUTS := flow/top/scan_stitch.tcl
-azalea_cpr_BLOCK_VIEWS := $(BUILD)/cpr_tile/5_abstract_ss.lib $(BUILD)/cpr_tile/5_abstract.lef
+azalea_cpr_BLOCK_VIEWS := $(BUILD)/cpr_tile/8_abstract_ss.lib $(BUILD)/cpr_tile/8_abstract.lef
+# The platform ships no layout of the SRAM, so it stays an empty cell in the GDS.
+azalea_cpr_EXTRA_GDS := $(BUILD)/cpr_tile/7_final.gds
+azalea_cpr_EMPTY_CELLS := fakeram7_64x256
 azalea_cpr_CLOCKS := clk apb_pclk
 
 DESIGN_JSON_cpr_tile ?= designs/cpr_tile.json
@@ -63,7 +66,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-LAYOUT_INPUTS = $(wildcard flow/common/*.tcl) flow/$($*_LEVEL)/settings.tcl $($*_SDC_FUNC) $($*_SDC_SHIFT) \
+LAYOUT_INPUTS = $(wildcard flow/common/*.tcl) flow/$($*_LEVEL)/settings.tcl $(wildcard flow/$($*_LEVEL)/checks.tcl) \
+	$($*_SDC_FUNC) $($*_SDC_SHIFT) \
 	$($*_EXTRA_LIBS) $($*_EXTRA_LEFS)
 LAYOUT_SETTINGS = THREADS=$(THREADS) $(LEVEL_ENV)
 
@@ -96,11 +100,50 @@ $(BUILD)/%/4_place.stamp: $(BUILD)/%/3_pdn.def FORCE
 $(BUILD)/%/4_place.odb $(BUILD)/%/4_place.def $(BUILD)/%/4_place.v: $(BUILD)/%/4_place.stamp
 	$(call run_stage,place)
 
-# Early views of a placed level, for the level above
-$(BUILD)/%/5_abstract.stamp: $(BUILD)/%/4_place.def FORCE
-	$(call stamp,$< flow/$($*_LEVEL)/abstract.tcl $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS))
+# Clock tree, with timing and hold repair at both corners
+$(BUILD)/%/5_cts.stamp: $(BUILD)/%/4_place.def FORCE
+	$(call stamp,$< flow/$($*_LEVEL)/cts.tcl $(wildcard $(FLOW_HOOKS)/cts.tcl) $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS))
 
-$(BUILD)/%/5_abstract.lef $(BUILD)/%/5_abstract_ss.lib $(BUILD)/%/5_abstract_tt.lib $(BUILD)/%/5_abstract_ff.lib: $(BUILD)/%/5_abstract.stamp
+$(BUILD)/%/5_cts.odb $(BUILD)/%/5_cts.def: $(BUILD)/%/5_cts.stamp
+	$(call run_stage,cts)
+
+# Global route with repair, fill and detailed route
+$(BUILD)/%/6_route.stamp: $(BUILD)/%/5_cts.def FORCE
+	$(call stamp,$< flow/$($*_LEVEL)/route.tcl $(wildcard $(FLOW_HOOKS)/route.tcl) $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS))
+
+$(BUILD)/%/6_route.odb $(BUILD)/%/6_route.def: $(BUILD)/%/6_route.stamp
+	$(call run_stage,route)
+
+# Timing ECO on the routed database, for a level whose final stage reads it
+# The functional mode's pass comes first, then the scan shift mode's.
+$(BUILD)/%/6_2_eco.stamp: $(BUILD)/%/6_route.def FORCE
+	$(call stamp,$< flow/$($*_LEVEL)/eco.tcl flow/$($*_LEVEL)/eco_shift.tcl $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS))
+
+$(BUILD)/%/6_2_eco.odb $(BUILD)/%/6_2_eco.def: $(BUILD)/%/6_2_eco.stamp
+	$(call run_stage,eco)
+	$(call run_stage,eco_shift)
+
+$(BUILD)/azalea_cpr/7_final.stamp: $(BUILD)/azalea_cpr/6_2_eco.def
+
+# Final database, netlist and parasitics
+$(BUILD)/%/7_final.stamp: $(BUILD)/%/6_route.def FORCE
+	$(call stamp,$(filter %.def,$^) flow/$($*_LEVEL)/finish.tcl $(wildcard $(FLOW_HOOKS)/finish.tcl) $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS))
+
+$(BUILD)/%/7_final.odb $(BUILD)/%/7_final.def $(BUILD)/%/7_final.v $(BUILD)/%/7_final.spef: $(BUILD)/%/7_final.stamp
+	$(call run_stage,finish)
+
+# GDS, merged with the cells' layouts by KLayout
+$(BUILD)/%/7_final.gds: $(BUILD)/%/7_final.def flow/common/stream.py $$($$*_EXTRA_GDS)
+	klayout -zz -rd def_file=$< -rd gds=$@ -rd top=$* -rd tech=$(KLAYOUT_TECH) \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(abspath $($*_EXTRA_LEFS))" -rd cells="$(CELL_GDS) $($*_EXTRA_GDS)" -rd empty_cells="$($*_EMPTY_CELLS)" \
+	    -r flow/common/stream.py > $(@D)/logs/gds.log 2>&1 || { tail -n 20 $(@D)/logs/gds.log; exit 1; }
+	@tail -n 1 $(@D)/logs/gds.log
+
+# Views of a routed level for the level above, one corner a session
+$(BUILD)/%/8_abstract.stamp: $(BUILD)/%/7_final.def FORCE
+	$(call stamp,$< flow/$($*_LEVEL)/abstract.tcl $(wildcard $(FLOW_HOOKS)/abstract.tcl) $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS))
+
+$(BUILD)/%/8_abstract.lef $(BUILD)/%/8_abstract_ss.lib $(BUILD)/%/8_abstract_tt.lib $(BUILD)/%/8_abstract_ff.lib: $(BUILD)/%/8_abstract.stamp
 	$(call run_stage,abstract,SS)
 	$(call run_stage,abstract,TT)
 	$(call run_stage,abstract,FF)
@@ -132,12 +175,17 @@ SIGNOFF_azalea_cpr ?= signoff/azalea_cpr.toml
 
 define level_targets
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-abstract $(1)-equiv $(1)-check $(1)-image
+.PHONY: $(1)-cts $(1)-route $(1)-final $(1)-gds $(1)-slack
 .PHONY: $(1)-bench $(1)-early $(1)-signoff
 $(1)-synth: $(BUILD)/$(2)/1_synth.v
 $(1)-floorplan: $(BUILD)/$(2)/2_floorplan.odb
 $(1)-pdn: $(BUILD)/$(2)/3_pdn.odb
 $(1)-place: $(BUILD)/$(2)/4_place.odb
-$(1)-abstract: $(BUILD)/$(2)/5_abstract.lef
+$(1)-cts: $(BUILD)/$(2)/5_cts.odb
+$(1)-route: $(BUILD)/$(2)/6_route.odb
+$(1)-final: $(BUILD)/$(2)/7_final.odb
+$(1)-gds: $(BUILD)/$(2)/7_final.gds
+$(1)-abstract: $(BUILD)/$(2)/8_abstract.lef
 $(1)-equiv: $(BUILD)/$(2)/equiv.pass
 $(1)-check: $(BUILD)/$(2)/check_floorplan.log
 $(1)-image: $(BUILD)/$(2)/4_place.png
@@ -145,11 +193,18 @@ $(1)-bench:
 	signoff run $(SIGNOFF_$(2)) --only lock,design,bench --out $(BUILD)/signoff/$(2).bench
 $(1)-function:
 	signoff run $(SIGNOFF_$(2)) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(2).function
-$(1)-signoff:
-	signoff run $(SIGNOFF_$(2))
+$(1)-slack: $(BUILD)/$(2)/7_final.def
+	signoff run $(SIGNOFF_$(2)) --only slack,electrical -j $(THREADS) --out $(BUILD)/signoff/$(2).slack
+$(1)-signoff: $(BUILD)/$(2)/7_final.gds
+	signoff run $(SIGNOFF_$(2)) -j $(THREADS)
 endef
 $(eval $(call level_targets,tile,cpr_tile))
 $(eval $(call level_targets,top,azalea_cpr))
+
+# Views of the routed top for the level above: LEF, Liberty of each corner,
+# netlist, parasitics and constraints
+.PHONY: top-views
+top-views: $(BUILD)/azalea_cpr/8_abstract.lef $(BUILD)/azalea_cpr/7_final.v $(BUILD)/azalea_cpr/7_final.spef
 
 # Early sign-off on each level's placed DEF
 tile-early: $(BUILD)/cpr_tile/4_place.def
@@ -163,9 +218,50 @@ top-early: $(BUILD)/azalea_cpr/4_place.def
 model-check:
 	python3 model/check_model.py
 
+# Scan shift simulation
+# The chains are traced in a level's netlist, with its blocks' netlists after it,
+# and a pattern is shifted through each of them. SCAN_NETLISTS_<design> can name
+# other netlists, such as the final ones.
+cpr_tile_SCAN_CHAINS := 2
+azalea_cpr_SCAN_CHAINS := 17
+SCAN_NETLISTS_cpr_tile ?= $(BUILD)/cpr_tile/4_place.v
+SCAN_NETLISTS_azalea_cpr ?= $(BUILD)/azalea_cpr/4_place.v $(SCAN_NETLISTS_cpr_tile)
+SCAN_BENCH := tb/cpr_scan_shift_tb.sv
+SIM_MODELS := tb/models/ICGx2_ASAP7_75t_L.sv rtl/sim/fakeram7_64x256.sv
+
+.PRECIOUS: $(BUILD)/%/scan/shift.log $(BUILD)/azalea_cpr/four_state.log
+
+$(BUILD)/%/scan/cells.v: $$(SCAN_NETLISTS_$$*) scripts/cell_models.py
+	python3 scripts/cell_models.py $(SCAN_NETLISTS_$*) --kit $(PLATFORM_DIR)/verilog/stdcell \
+	    --skip $(basename $(notdir $(SIM_MODELS))) -o $@
+
+$(BUILD)/%/scan/chains.hex $(BUILD)/%/scan/wrapper.sv: $(BUILD)/%/scan/cells.v scripts/scan_chains.py
+	python3 scripts/scan_chains.py $(SCAN_NETLISTS_$*) --top $* --models $< $(SIM_MODELS) \
+	    --chains $($*_SCAN_CHAINS) --table $(@D)/chains.hex --wrapper $(@D)/wrapper.sv --report $(@D)/chains.txt
+
+$(BUILD)/%/scan/shift.log: $(BUILD)/%/scan/chains.hex $(SCAN_BENCH) FORCE
+	$(run_scan_shift)
+
+.PHONY: tile-scan top-scan
+tile-scan: $(BUILD)/cpr_tile/scan/shift.log
+top-scan: $(BUILD)/azalea_cpr/scan/shift.log
+
+# Four-state simulation of the top RTL
+# Both resets are applied from the start with eq_valid low, then released, and
+# the first lines of the workload case follow. FOUR_STATE_CASE (a case folder)
+# and FOUR_STATE_LINES choose another case and length.
+FOUR_STATE_BENCH := tb/cpr_tb_apb_master.sv tb/cpr_four_state_tb.sv
+
+$(BUILD)/azalea_cpr/four_state.log: FORCE
+	$(run_four_state)
+
+.PHONY: four-state
+four-state: $(BUILD)/azalea_cpr/four_state.log
+
 # CI
 # Every step runs, in order, and the run fails if any of them failed.
-CI_STEPS := model-check top-function tile-function tile-place tile-equiv tile-check tile-early tile-abstract top-place top-early
+CI_STEPS := model-check top-function tile-function four-state tile-place tile-equiv tile-check tile-early tile-scan \
+	tile-abstract top-place top-check top-early top-scan
 
 .PHONY: ci
 ci:
@@ -180,4 +276,110 @@ ci:
 	    fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Project checks
+# The targets that the sign-off command doesn't measure, each with a PASS or
+# FAIL line per figure. They read the checkpoint that CHECK_STAGE names in
+# every level (CHECK_STAGE_<design> for one level) and rebuild nothing, so
+# a missing checkpoint or report fails the check.
+CHECK_STAGE ?= 4_place
+CHECK_STAGE_cpr_tile ?= $(CHECK_STAGE)
+CHECK_STAGE_azalea_cpr ?= $(CHECK_STAGE)
+CHECK_TOP := azalea_cpr
+CHECK_LEVELS := cpr_tile azalea_cpr
+CHECK_CLOCK := clk
+
+# Limits
+SLVT_LIMIT_PCT := 32
+IR_SHARE_PCT := 1.5
+IR_LIMIT_PCT := 3
+
+# The specification states no limit for the clock tree, so these are ours. Each
+# side of a path loses 5% of the clock path that it doesn't share to derates,
+# so 400 ps from the top's clk pin to the farthest register can cost 40 ps of
+# a cycle. A tile gets half of that. Skew within a level, and between the
+# tiles' registers, is held to the 30 ps that the sign-off allows at port
+# registers on ASAP7.
+CLOCK_SKEW_LIMIT_PS := 30
+BLOCK_SPREAD_LIMIT_PS := 30
+cpr_tile_INSERTION_LIMIT_PS := 200
+azalea_cpr_INSERTION_LIMIT_PS := 400
+
+# The top's center, which the tiles' costs reach and their phases leave
+FLAT_CENTER := u_phase_network.* u_pilot_check.* u_slip_estimator.*
+
+CHECK_LOGS := check_parasitics check_clock_tree check_spine check_flat_timing check_slvt_share check_ir_share
+.PRECIOUS: $(foreach log,$(CHECK_LOGS),$(BUILD)/%/$(log).log)
+
+$(foreach log,$(CHECK_LOGS),$(BUILD)/%/$(log).log): export LEVEL_STAGE = $(CHECK_STAGE_$*)
+$(foreach log,$(CHECK_LOGS),$(BUILD)/%/$(log).log): export CHECK_CLOCK := $(CHECK_CLOCK)
+
+# Netlist, parasitics and clock tree state of a level's checkpoint
+$(BUILD)/%/check_parasitics.log: FORCE
+	$(call run_layout_script,scripts/level_parasitics.tcl,$@)
+	@tail -n 1 $@
+
+# Clock tree of a level, and of its blocks as its clock pin sees them
+$(BUILD)/%/check_clock_tree.log: export EXTRA_LIBS_SS = $($*_EXTRA_LIBS)
+$(BUILD)/%/check_clock_tree.log: export EXTRA_LIBS_FF = $(subst _ss.lib,_ff.lib,$($*_EXTRA_LIBS))
+$(BUILD)/%/check_clock_tree.log: export CHECK_BLOCKS = $($*_BLACKBOXES)
+$(BUILD)/%/check_clock_tree.log: export CLOCK_SKEW_LIMIT = $(CLOCK_SKEW_LIMIT_PS)
+$(BUILD)/%/check_clock_tree.log: export CLOCK_INSERTION_LIMIT = $($*_INSERTION_LIMIT_PS)
+$(BUILD)/%/check_clock_tree.log: export BLOCK_SPREAD_LIMIT = $(BLOCK_SPREAD_LIMIT_PS)
+
+$(BUILD)/%/check_clock_tree.log: $(BUILD)/%/check_parasitics.log FORCE
+	$(call run_layout_script,scripts/clock_tree.tcl,$@)
+	@cat $(@D)/checks/$(CHECK_STAGE_$*)_clock_tree.rpt
+
+# Flat timing of the top, each block copy with its own parasitics
+# The blocks come in as netlists, so their timing views are left out.
+$(BUILD)/%/check_flat_timing.log: export FLAT_LEVELS = $(BUILD)/$*/checks/$(CHECK_STAGE_$*).parasitics \
+	$(foreach block,$($*_BLACKBOXES),$(BUILD)/$(block)/checks/$(CHECK_STAGE_$(block)).parasitics)
+$(BUILD)/%/check_flat_timing.log: export FLAT_MACRO_LIBS = $(filter-out $($*_BLOCK_VIEWS),$($*_EXTRA_LIBS))
+$(BUILD)/%/check_flat_timing.log: export FLAT_CENTER := $(FLAT_CENTER)
+
+$(BUILD)/%/check_flat_timing.log: $(BUILD)/%/check_parasitics.log \
+	    $$(foreach block,$$($$*_BLACKBOXES),$(BUILD)/$$(block)/check_parasitics.log) FORCE
+	$(call run_layout_script,scripts/flat_timing.tcl,$@)
+	@cat $(@D)/checks/$(CHECK_STAGE_$*)_flat_timing.rpt
+
+# Global-route overflow in the top's spine bands
+$(BUILD)/%/check_spine.log: FORCE
+	$(call run_layout_script,scripts/spine_congestion.tcl,$@)
+	@cat $(@D)/checks/$(CHECK_STAGE_$*)_spine.rpt
+
+# SLVT share of each level and of the whole design
+$(BUILD)/%/check_slvt_share.log: FORCE
+	@mkdir -p $(@D)
+	python3 scripts/slvt_share.py --limit $(SLVT_LIMIT_PCT) \
+	    --lef $(CELL_LEFS) $(sort $(foreach level,$(CHECK_LEVELS),$($(level)_EXTRA_LEFS))) \
+	    $(foreach level,$(CHECK_LEVELS),--level $(level) $(BUILD)/$(level)/$(CHECK_STAGE_$(level)).def) \
+	    > $@ || { cat $@; exit 1; }
+	@cat $@
+
+# Static IR drop of each level from its sign-off report, and of the levels together
+$(BUILD)/%/check_ir_share.log: FORCE
+	@mkdir -p $(@D)
+	python3 scripts/ir_share.py --share $(IR_SHARE_PCT) --limit $(IR_LIMIT_PCT) \
+	    $(foreach level,$(CHECK_LEVELS),--level $(level) $(BUILD)/signoff/$(level)/report.json) \
+	    > $@ || { cat $@; exit 1; }
+	@cat $@
+
+.PHONY: check-slvt check-clocks check-flat check-ir check-spine checks
+check-slvt: $(BUILD)/$(CHECK_TOP)/check_slvt_share.log
+check-clocks: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/check_clock_tree.log)
+check-flat: $(BUILD)/$(CHECK_TOP)/check_flat_timing.log
+check-ir: $(BUILD)/$(CHECK_TOP)/check_ir_share.log
+check-spine: $(BUILD)/$(CHECK_TOP)/check_spine.log
+
+# Every check runs, and the run fails if any of them failed.
+CHECKS := check-slvt check-clocks check-flat check-ir check-spine
+
+checks:
+	@failed=0; \
+	for check in $(CHECKS); do \
+	    $(MAKE) --no-print-directory -k $$check || { failed=$$((failed + 1)); echo "checks: $$check failed"; }; \
+	done; \
+	echo "checks: $$failed of $(words $(CHECKS)) failed"; \
 	test $$failed -eq 0

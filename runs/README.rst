@@ -15,6 +15,9 @@ tile place 1        cpr_tile    placement    -9.9      -9.9      +6.4      -    
 tile early 1        cpr_tile    placement    -         -         -         -         -      -          cpr_tile_early_1.rst
 tile synth 2        cpr_tile    synthesis    -42.6     -1464     -         -         -      2,334.8    cpr_tile_place_2.rst
 tile place 2        cpr_tile    placement    +56.3     0         +6.4      -         -      2,602      cpr_tile_place_2.rst
+tile cts 1          cpr_tile    clock tree   +26.1     0         +10.3     -         -      2,660      cpr_tile_route_1.rst
+tile route 1        cpr_tile    routed       +32.9     0         +9.3      0         0      2,660      cpr_tile_route_1.rst
+tile signoff 1      cpr_tile    sign-off     +40.8     0         +10.0     0         0      2,639      cpr_tile_route_1.rst
 top place 1         azalea_cpr  placement    +57.9     0         +6.4      100       -      -          azalea_cpr_place_1.rst
 top place 2         azalea_cpr  placement    -142.9    -1,076    +11.0     9,243     -      -          azalea_cpr_place_1.rst
 top place 3         azalea_cpr  placement    +93.3     0         +11.1     145       -      9,113      azalea_cpr_place_1.rst
@@ -29,3 +32,8 @@ Top runs 1 to 3 are at 20 phases, with bounding boxes of 414.72, 362.88 and
 380.16 um. Their overflow is that of a trial global route after placement, in
 tracks, and none of it lies in the spine bands of runs 1 and 3. The top's
 area counts its standard cells without taps, SRAMs or tiles.
+
+From the clock tree on, both corners are timed together and the hold column
+is at FF, where hold is tightest once it is repaired. The routed slacks come
+from the flow's own extraction, and the sign-off row from the sign-off's
+(``make tile-signoff``), whose area counts cells without taps.
