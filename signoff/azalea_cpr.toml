@@ -15,6 +15,8 @@ reason = "flip-flops are swapped to scan cells after the floorplan and stitched 
 
 [files]
 synth = "build/azalea_cpr/1_synth.v"
+def = "build/azalea_cpr/7_final.def"
+gds = "build/azalea_cpr/7_final.gds"
 
 # Modes
 [[mode]]
@@ -25,8 +27,10 @@ sdc = ["constraints/azalea_cpr.func.sdc"]
 name = "shift"
 sdc = ["constraints/azalea_cpr.shift.sdc"]
 
-# Hardened tile, by the views of its placed layout until it is routed
+# Hardened tile, by the views of its routed layout, the LEF being the one the
+# top was placed and routed with
 [[macro]]
 name = "cpr_tile"
-lef = "build/cpr_tile/5_abstract.lef"
-lib = { slow = "build/cpr_tile/5_abstract_ss.lib", typical = "build/cpr_tile/5_abstract_tt.lib", fast = "build/cpr_tile/5_abstract_ff.lib" }
+lef = "build/cpr_tile/8_abstract.lef"
+lib = { slow = "build/cpr_tile/8_abstract_ss.lib", typical = "build/cpr_tile/8_abstract_tt.lib", fast = "build/cpr_tile/8_abstract_ff.lib" }
+gds = "build/cpr_tile/7_final.gds"

@@ -32,7 +32,9 @@ strap core M9 $mesh_m9
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.08
+# The stacks from M5 up to the mesh keep to 7 rows of cuts, so that their M6
+# pads stay within the 0.64 um that M6 allows across its direction.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.08 -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Tiles
@@ -47,7 +49,7 @@ add_pdn_connect -grid tiles -layers {M6 M9} -cut_pitch 0.08
 define_pdn_grid -name srams -macro -cells fakeram7_64x256 -voltage_domains CORE -halo $macro_halo
 strap srams M5 $sram_strap_m5
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.08
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.08 -max_rows 7
 
 pdngen
 

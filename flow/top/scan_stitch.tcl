@@ -64,8 +64,10 @@ proc remove_constant {net} {
 # The netlist already leads scan_in[c] into tile c/2 and the tile's chain out
 # to scan_out[c]. The top's clk flops are walked in columns from west to east,
 # up one column and down the next, and cut into 16 parts that differ by one
-# flop at most, which go in front of the tiles in the order of the tiles from
-# west to east.
+# flop at most. The parts follow the tiles, in the order of the tiles from
+# west to east, so that no tile input changes from the synthesized netlist
+# and the equivalence of the tiles' pins still holds. A chain must not end on
+# a synchronizer's first stage, so such a flop moves to the front of its part.
 set core_flops [serpentine [scan_flops_of clk]]
 set part_size [expr {[llength $core_flops] / 16}]
 set remainder [expr {[llength $core_flops] % 16}]
@@ -80,14 +82,27 @@ set chains [lsort -integer -index 2 [lsort -integer -index 3 $chains]]
 set part 0
 foreach entry $chains {
     lassign $entry chain tile
-    set tile_pin [$tile findITerm "scan_in\[[expr {$chain % 2}]\]"]
-    set scan_in [[$tile_pin getNet] getName]
-    $tile_pin disconnect
     set first [expr {$part * $part_size + min($part, $remainder)}]
     set last [expr {$first + $part_size + ($part < $remainder) - 1}]
     set flops [lrange $core_flops $first $last]
-    $tile_pin connect [link_flops [$block findNet $scan_in] $flops]
-    puts "scan: chain $chain holds [llength $flops] top flops before [$tile getName]"
+    set end [lindex $flops end]
+    if {[regexp {\.stage\[0\]} [$end getName]]} {
+        set flops [linsert [lrange $flops 0 end-1] 0 $end]
+    }
+
+    set tile_pin [$tile findITerm "scan_out\[[expr {$chain % 2}]\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set port_net [$scan_out getNet]
+    if {[$tile_pin getNet] ne $port_net || [llength [$port_net getITerms]] != 1} {
+        error "scan: scan_out\[$chain\] is not wired straight to [$tile getName]"
+    }
+    $tile_pin disconnect
+    $scan_out disconnect
+    odb::dbNet_destroy $port_net
+    set link [odb::dbNet_create $block "scan_link_$chain"]
+    $tile_pin connect $link
+    $scan_out connect [link_flops $link $flops]
+    puts "scan: chain $chain holds [llength $flops] top flops after [$tile getName]"
     incr part
 }
 

@@ -27,7 +27,8 @@ set macro_orientations {R0 MX MY R180}
 # of running the length of the channel between group B's rows.
 set tile_orientations {0 R0 1 R0 2 R0 3 R0 4 R0 5 R0 6 MY 7 R0}
 set signal_layers M2-M7
-set clock_layers M4-M7
+# Clock wires stay off M4, which the SRAM pins and the port pins crowd.
+set clock_layers M5-M7
 
 # Taps
 set tap_distance 25
@@ -75,3 +76,57 @@ set scan_chains 17
 # M2 loses a track in every row to the rails and more to pin access, and the
 # straps take a few tracks on M5 and M6.
 set route_adjustments {M2 0.3 M3 0.15 M4 0.1 M5 0.15 M6 0.15 M7 0.1}
+
+# Corners
+# The tile has a view for each corner, the SRAM only its typical one, so the
+# other corners' macro libraries follow from the slow ones' names.
+foreach view_corner {TT FF} {
+    if {![info exists ::env(EXTRA_LIBS_$view_corner)]} {
+        set ::env(EXTRA_LIBS_$view_corner) [string map [list _ss.lib _[string tolower $view_corner].lib] $::env(EXTRA_LIBS)]
+    }
+}
+
+# Clock tree
+# The estimates take M5's resistance for clock wires, about a third of the
+# platform's clock value.
+set clock_wire_layer M5
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set cts_max_skew 30
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+# Each SRAM asks for 50 ps of hold on its 256 data pins. Its own buffer, with
+# the SRAM's 25 fF behind it, is fed this many levels above the leaf buffers'
+# inputs. Fed at the leaf level it clocked the SRAMs 30 ps after the delay
+# line's registers at SS, and one level up they come level with them.
+set sram_clock_lead 1
+
+# Timing repair
+# Flat timing reads hold inside the tiles a few ps worse than the tiles' own
+# views.
+set repair_corners {SS FF}
+set setup_margin 10
+set hold_margin 10
+# The port inputs and the scan links across gated branches need 20 to 50 ps
+# each at FF. Hold repair may take the kit's delay cells for them, which the
+# platform bars with the other thin cells.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# The ECO on the routed wires mends the last misses. Its hold margin covers
+# the port paths, whose reference register the sign-off picks from its own
+# extraction.
+set eco_setup_margin 0
+set eco_hold_margin 10
+
+# Routing
+# The real route takes the tracks as they are. With the trial route's margins
+# it overflowed only under tile 1's south-west corner, where the west strip's
+# wires leave through the gap above the SRAM row, and every edge there had
+# free tracks. M3 and M5 keep a little for the vias of the straps.
+set global_route_adjustments {M2 0 M3 0.05 M4 0 M5 0.05 M6 0 M7 0}
+# Gap between the notch's routing obstruction and the pins that end on its edges
+set notch_clearance 0.1
+set fill_cells {}
+foreach threshold {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$threshold
+    }
+}

@@ -1,0 +1,146 @@
+# azalea_cpr clock tree and timing repair
+
+source flow/common/setup.tcl
+source flow/common/stages.tcl
+source flow/top/settings.tcl
+source flow/top/checks.tcl
+
+load_corners 4_place $repair_corners
+read_constraints $::env(SDC_FUNC)
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM clock pins
+# The SRAMs run on the delay line's advance gate. Left on it, the tree builder
+# puts them on one macro tree with the tiles, well ahead of the delay line's
+# registers, so their clock pins come off the gate's net for the build and are
+# hung on the register tree under that gate afterwards.
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_64x256"} {
+        continue
+    }
+    set pin [$inst findITerm clk]
+    lappend sram_pins $pin [[$pin getNet] getName]
+    $pin disconnect
+}
+if {[llength $sram_pins] != 16} {
+    error "cts: expected 8 SRAM clock pins, found [expr {[llength $sram_pins] / 2}]"
+}
+set sram_gate_net [lindex $sram_pins 1]
+
+# Tree
+# One tree from the clk pin on the notch edge reaches the tiles' clock pins,
+# the units' advance gates and the ungated registers. The tiles' pins count
+# with the insertion delay that their views give, so the tree reaches them
+# that much earlier. apb_clk gets a tree of its own.
+set cts_options {}
+source_hook cts
+clock_tree_synthesis \
+    -root_buf $cts_root_buffer \
+    -buf_list $cts_buffers \
+    {*}$cts_options
+report_cts -out_file $build/reports/cts_tree.rpt
+
+# SRAMs onto the register tree
+# Below the advance gate the tree ends in leaf buffers that drive registers.
+# Each SRAM gets a buffer of its own, fed sram_clock_lead levels above the
+# input of the leaf buffer nearest its clock pin. A leaf buffer alone would
+# take the SRAM's 25 fF on top of its registers.
+proc pin_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    list $x $y
+}
+
+proc leaf_buffers {net} {
+    set leaves {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isClocked]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" || ![string match BUF* [$master getName]]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        set below [leaf_buffers $output]
+        if {[llength $below]} {
+            lappend leaves {*}$below
+        } else {
+            lappend leaves $inst
+        }
+    }
+    return $leaves
+}
+
+set leaves [leaf_buffers [$block findNet $sram_gate_net]]
+if {![llength $leaves]} {
+    error "cts: no leaf buffers under $sram_gate_net"
+}
+set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set index 0
+foreach {pin net_name} $sram_pins {
+    lassign [pin_location $pin] pin_x pin_y
+    set nearest {}
+    set best {}
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq {} || $distance < $best} {
+            set best $distance
+            set nearest $leaf
+        }
+    }
+    set feed [[$nearest findITerm A] getNet]
+    for {set level 0} {$level < $sram_clock_lead} {incr level} {
+        set driver [$feed getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set feed [[[$driver getInst] findITerm A] getNet]
+    }
+    set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
+    set net [odb::dbNet_create $block sram_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts "cts: [[$pin getInst] getName] on [$buffer getName] from [$feed getName],\
+        [format %.1f [expr {$best / double($::dbu)}]] um from leaf [$nearest getName]"
+    incr index
+}
+detailed_placement
+global_connect
+
+# Port budgets against the built tree
+read_built_constraints $::env(SDC_FUNC)
+estimate_parasitics -placement
+check_constrained_top
+report_corners cts_tree $repair_corners
+report_groups cts_tree $repair_corners
+
+# Repair
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+estimate_parasitics -placement
+report_corners cts $repair_corners
+report_groups cts $repair_corners
+report_clock_skew -digits 1 > $build/reports/cts_skew.rpt
+save_checkpoint 5_cts

@@ -1,0 +1,56 @@
+# azalea_cpr timing ECO on the routed database, functional mode
+
+source flow/common/setup.tcl
+source flow/common/stages.tcl
+source flow/top/settings.tcl
+source flow/top/checks.tcl
+
+load_corners 6_route $repair_corners
+read_built_constraints $::env(SDC_FUNC)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set reports $build/reports
+
+# Timing on the routed wires
+# The last misses after routing come from wires that the global routes
+# estimated short, such as the SRAMs' write data, which reach two banks.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/6_2_eco_routed.spef
+foreach corner $repair_corners {
+    read_spef -corner $corner $build/6_2_eco_routed.spef
+}
+check_constrained_top
+report_groups eco_func_before $repair_corners
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_func_electrical.rpt
+
+# Edits
+# Fill comes out so that new cells find room, and the router then finishes
+# only the nets that the edits touched. The delay cells stay barred here,
+# since a few that hold repair put on heavily loaded nets broke their own
+# slew and load limits.
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+repair_design
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supplies
+
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route \
+    -output_drc $reports/eco_func_drc.rpt \
+    -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer
+
+set antenna_nets [check_antennas -report_file $reports/eco_func_antenna.rpt]
+if {$antenna_nets} {
+    error "antenna: $antenna_nets nets break the rules"
+}
+
+save_checkpoint 6_2_eco

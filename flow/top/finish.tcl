@@ -1,0 +1,91 @@
+# azalea_cpr final database, netlist and parasitics
+
+source flow/common/setup.tcl
+source flow/common/stages.tcl
+source flow/top/settings.tcl
+source flow/top/checks.tcl
+
+set final_corners {SS TT FF}
+load_corners 6_2_eco $final_corners
+read_built_constraints $::env(SDC_FUNC)
+set reports $build/reports
+
+# The database and the DEF are written ahead of extraction, which drops the
+# router's patches from the wires.
+write_verilog $build/7_final.v
+write_sdc $build/7_final.sdc
+save_checkpoint 7_final
+
+# Parasitics
+# ASAP7 has one set of extraction rules. The file is read for each corner,
+# since one read for all of them left hold at the fast corner a few ps off.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/7_final.spef
+foreach corner $final_corners {
+    read_spef -corner $corner $build/7_final.spef
+}
+check_constrained_top
+report_corners final $final_corners
+report_groups final $final_corners
+report_clock_skew -digits 1 > $reports/final_skew.rpt
+
+# Clock arrival
+# The top's own registers, the SRAMs and the tiles' registers, the last as
+# the tile's pin plus the tree inside it that its view gives.
+set report [open $reports/final_clock.rpt w]
+foreach corner {SS FF} {
+    set groups {registers {} srams {} tile_pins {}}
+    foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+        with_output_to_variable text {
+            report_arrival -scene $corner -digits 3 $pin
+        }
+        if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            continue
+        }
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        set group [expr {$master eq "fakeram7_64x256" ? "srams" : $master eq "cpr_tile" ? "tile_pins" : "registers"}]
+        dict lappend groups $group [expr {($early + $late) / 2.0}]
+    }
+    dict for {group times} $groups {
+        if {![llength $times]} {
+            continue
+        }
+        set low [tcl::mathfunc::min {*}$times]
+        set high [tcl::mathfunc::max {*}$times]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        puts $report [format "%s %-9s %5d  min %6.1f  mean %6.1f  max %6.1f  spread %5.1f ps" \
+            $corner $group [llength $times] $low $mean $high [expr {$high - $low}]]
+    }
+}
+close $report
+
+# Cells by threshold voltage
+set counts {logic 0 slvt 0 physical 0 hold 0}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+        dict incr counts physical
+        continue
+    }
+    dict incr counts logic
+    if {[string match *_SL [$master getName]]} {
+        dict incr counts slvt
+    }
+    if {[string match HB* [$master getName]]} {
+        dict incr counts hold
+    }
+}
+set report [open $reports/final_cells.rpt w]
+dict with counts {
+    puts $report "cells $logic"
+    puts $report "slvt_cells $slvt"
+    puts $report "slvt_share_pct [format %.1f [expr {100.0 * $slvt / $logic}]]"
+    puts $report "delay_cells $hold"
+    puts $report "fill_and_tap_cells $physical"
+}
+close $report
+report_cell_usage -verbose >> $reports/final_cells.rpt
+report_design_area >> $reports/final_cells.rpt
