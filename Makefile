@@ -383,3 +383,34 @@ checks:
 	done; \
 	echo "checks: $$failed of $(words $(CHECKS)) failed"; \
 	test $$failed -eq 0
+
+# Full sign-off
+# Rebuilds both levels to GDS, runs the sign-off command on the tile and then
+# the top, and the project's own checks on the routed levels: the targets the
+# command doesn't measure, scan shift through the final netlists and the
+# four-state simulation. Every step runs, and the run fails if any failed.
+SIGNOFF_STEPS := tile-gds tile-abstract tile-signoff top-gds top-views top-signoff \
+	four-state final-scan final-checks
+
+.PHONY: final-scan final-checks signoff
+final-scan:
+	$(MAKE) --no-print-directory tile-scan top-scan \
+	    SCAN_NETLISTS_cpr_tile=$(BUILD)/cpr_tile/7_final.v \
+	    SCAN_NETLISTS_azalea_cpr="$(BUILD)/azalea_cpr/7_final.v $(BUILD)/cpr_tile/7_final.v"
+
+final-checks:
+	$(MAKE) --no-print-directory checks CHECK_STAGE=7_final
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "signoff: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); \
+	        echo "signoff: $$step failed"; \
+	    fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
