@@ -849,3 +849,17 @@ The sign-off command also measures line and branch coverage over all runs
 and draws mutants of the RTL, which the runs must catch. A mutant that
 changes nothing observable cannot be caught by any test and is listed with
 its reason in the run records.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``dc1442c``, its last change. The layout runs at
+both levels met the clock without asking for an RTL change, and coverage
+stands at 100% of lines and branches over the testbench's runs. The freeze
+fixes the outline that the Floorplan section derives: a square bounding box of
+380.16 um (144,522 um2) whose north-east quarter, from (190.08, 190.08) um,
+is the notch; tiles of 63.936 x 66.960 um at 58.3% starting utilization;
+channels of 10.34 and 10.80 um between tiles; SRAM pairs of 81.63 x 46.8 um
+around 15.13 um pin channels; and spine bands of 34.56 um beside group A and
+25.92 um beside group B. From here on an RTL change needs a reason from a
+report, a review or a failing test.
