@@ -34,3 +34,51 @@ name = "cpr_tile"
 lef = "build/cpr_tile/8_abstract.lef"
 lib = { slow = "build/cpr_tile/8_abstract_ss.lib", typical = "build/cpr_tile/8_abstract_tt.lib", fast = "build/cpr_tile/8_abstract_ff.lib" }
 gds = "build/cpr_tile/7_final.gds"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_control.u_core_rst_sync.stage"]
+reason = "the raw core reset enters its own two-stage synchronizer in the clk domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+to = ["u_reset_control.u_apb_rst_sync.stage"]
+reason = "the raw APB reset enters its own two-stage synchronizer in the apb_clk domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_control.apb_rst_n"]
+reason = "the APB domain's root reset is synchronized into clk to clear the core's end of both handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.core_load_seen", "u_apb_regs.core_snapshot_seen", "u_apb_regs.load_request", "u_apb_regs.snapshot_request", "u_reset_control.core_hold_rst_n", "u_reset_control.core_running"]
+reason = "the toggles of the threshold load and the counter snapshot, and the core's reset and start-up state, each cross into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.threshold_word"]
+to = ["u_apb_regs.core_threshold_word"]
+reason = "the threshold word is held until the load toggle, synchronized into clk, enables the core's copy"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.ambiguous_snapshot", "u_apb_regs.missing_pilot_snapshot", "u_apb_regs.slip_snapshot"]
+to = ["u_apb_regs.apb_prdata"]
+reason = "the snapshots are held until the acknowledge toggle, synchronized into apb_clk, lets the read return them"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_tile_*.scan_in"]
+modes = ["func"]
+reason = "the scan inputs only shift in the shift mode; in the functional mode scan_en holds every scan multiplexer on its data input"
+
+# Inputs that the register map ignores
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot", "apb_pstrb[2]", "apb_pstrb[3]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the APB port decodes word addresses only, ignores apb_pprot, and has no register bit above 13, as the interface's register map states"
