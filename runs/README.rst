@@ -22,6 +22,9 @@ top place 1         azalea_cpr  placement    +57.9     0         +6.4      100  
 top place 2         azalea_cpr  placement    -142.9    -1,076    +11.0     9,243     -      -          azalea_cpr_place_1.rst
 top place 3         azalea_cpr  placement    +93.3     0         +11.1     145       -      9,113      azalea_cpr_place_1.rst
 top early 1         azalea_cpr  placement    -         -         -         -         -      -          azalea_cpr_place_1.rst
+top cts 1           azalea_cpr  clock tree   +70.5     0         +10.0     -         -      9,783      azalea_cpr_route_1.rst
+top route 1         azalea_cpr  routed       +78.3     0         +13.6     0         0      10,514     azalea_cpr_route_1.rst
+top signoff 1       azalea_cpr  sign-off     +89.0     0         +13.3     0         -      10,514     azalea_cpr_route_1.rst
 ==================  ==========  ===========  ========  ========  ========  ========  =====  =========  ==============================
 
 Runs 1 are at ``NUM_PHASES`` = 16 and runs 2 at 20. The synthesis slacks come
@@ -37,3 +40,8 @@ From the clock tree on, both corners are timed together and the hold column
 is at FF, where hold is tightest once it is repaired. The routed slacks come
 from the flow's own extraction, and the sign-off row from the sign-off's
 (``make tile-signoff``), whose area counts cells without taps.
+
+The top's rows from the clock tree on are its final build, whose placement
+reached +3.1 ps with the scan parts behind the tiles. Its routed row is after
+the ECO, and the sign-off row is from the run of every group but DRC on that
+layout.
