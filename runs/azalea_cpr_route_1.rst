@@ -147,10 +147,8 @@ GDS
 The GDS merges the tile's own GDS from the tile flow and the kit's cells. The
 platform ships no layout for ``fakeram7_64x256``, so the SRAMs stay empty
 cells, and the sign-off takes them as black boxes by their LEF pins. The merge
-script stops on any empty cell, so ``make top-gds`` fails as it stands. The
-GDS of this run (222 cells) was written by the same script with that check
-relaxed for the cells that the Makefile passes as ``empty_cells``, and that
-change to the script is still to be made.
+script stops on any other empty cell, and accepts those that the Makefile
+names as ``empty_cells``.
 
 Results
 -------
@@ -235,8 +233,5 @@ Not checked or open
 - The DRC verdict on the final GDS was not read. Windows of the DRC-only run
   showed markers beside the via stacks from the M5 straps over the SRAMs to
   M8, and a change to those stacks is drafted but not built or checked.
-- ``make top-gds`` stops on the SRAMs, which the platform ships without a
-  layout, until the merge script accepts the empty cells that the Makefile
-  names. The GDS that sign-off read was merged with that check relaxed.
 - The clock tree is over our own budgets: 487 ps of insertion against 400 ps,
   and 35.6 ps of register spread at SS against 30 ps (signoff/pending).
