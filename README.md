@@ -14,23 +14,26 @@ frame synchronizer.
 
 ## Targets and results
 
-Figures come from the runs that runs/README.rst lists, at commit `ec1398d`
-(the top's layout) and `d0a9203` (the tile's), all at the slow corner (SS,
-0.63 V, 100 C) unless marked. "Sign-off" is the machine's `signoff` command.
+Figures come from the runs that runs/README.rst lists, on the layouts of
+commit `ec1398d` (top) and `d0a9203` (tile), at the slow corner (SS, 0.63 V,
+100 C) unless marked. "Sign-off" is the machine's `signoff` command; the
+SRAM-bound figures rest on the SRAM's typical-only timing view and are
+estimates.
 
 | Target | Limit | Tile | Top | Source |
 |---|---|---|---|---|
-| Clock, setup slack | 1.0 GHz, 30 ps uncertainty, 5% OCV | +40.8 ps | +76.8 ps | sign-off, routed |
-| Hold slack at FF | 8 ps uncertainty | +10.0 ps | +11.9 ps | sign-off, routed |
+| Clock, setup slack | 1.0 GHz, 30 ps uncertainty, 5% OCV | +40.8 ps | +89.0 ps | sign-off, routed |
+| Hold slack at FF | 8 ps uncertainty | +10.0 ps | +13.3 ps | sign-off, routed |
+| Flat timing through the center, each tile | setup and hold met at SS and FF | | setup at least 252.8 ps, hold at least 27.8 ps | own check, runs/flat_timing_1.rst |
 | Port budgets | eq 400, fs 450, fec 500 ps; APB 5 ns | met | met | sign-off sdc and slack |
 | Throughput | 64 symbols per cycle | 64.0 | | testbench, workload run |
 | Latency, line rate | at most 24 cycles | 23 | | testbench, line-rate run |
 | Tile starting utilization | 58% | 58.3% | | tile place 2 |
 | Channels between tiles | at most 12 um | | 10.34 and 10.80 um | top floorplan check |
-| SLVT share | at most 32% | 10.9% | 3.1% (placed) | sign-off; own check, placed |
+| SLVT share | at most 32% | 10.9% | 1.8% | sign-off; top's run record |
 | Static IR drop | 1.5% per level, 3% per rail | 0.25% | 4.89% VDD, 2.56% VSS | sign-off |
-| Spine global-route overflow | 0 | | 0 (placed) | placement trial route |
-| Router and DRC violations | 0 | 0 and 0 | 0 router; DRC not yet read | sign-off |
+| Spine global-route overflow | 0 | | 0 and 0 | top's global route |
+| Router and DRC violations | 0 | 0 and 0 | 0 router; DRC not read | sign-off |
 | Cells after synthesis | about 24,000 and 18,000 | 17,745 | 45,176 | sign-off size |
 | Coverage, lines and branches | 90% | 100%, 100% | | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 14 of 17 | passes | sign-off mutants |
@@ -43,19 +46,24 @@ and add at R14) and meets timing with the rest of the top.
 The tile is signed off: `make tile-signoff` gave SIGNOFF PASS with every
 check passing (run "tile signoff 1", runs/cpr_tile_route_1.rst).
 
-The top is routed to GDS but is not signed off. Its open items stand in
-signoff/pending with their figures: the static IR drop of the top's grid
-(4.89% on VDD and 2.56% on VSS against 1.5%), and the DRC deck's verdict on
-the merged GDS, which had not been read when these figures were taken. Its
-setup, hold, clocks, electrical, equivalence, RTL, LVS, routing, gate-level
-simulation, power and testbench checks passed in that run (run "top signoff
-1", runs/azalea_cpr_route_1.rst). The top's hand-off views (LEF, SS and FF
-Liberty, netlist, SPEF and SDC) are built by `make top-views` and are early
-versions until the top signs off.
+The top is routed to GDS but is **not signed off**. In its last sign-off run
+(run "top signoff 1", runs/azalea_cpr_route_1.rst) slack, clocks,
+electrical, equivalence, RTL, LVS, routing, gate-level simulation, power,
+levels, goals and the testbench passed; structure and crossings passed on a
+later run once their listings were added. Open, and listed in
+signoff/pending with their figures:
 
-Flat timing through the center, the clock tree figures and the IR shares are
-measured by the project's own checks (`make checks CHECK_STAGE=7_final`); the
-last recorded run of them was on the placed databases (runs/own_checks_1.rst).
+- the static IR drop of the top's grid, 4.89% on VDD and 2.56% on VSS
+  against the top's 1.5% share, not yet diagnosed;
+- the DRC deck's verdict on the merged GDS, whose run had not finished;
+- the top's clock tree against the plan's own budgets (487 ps of insertion
+  against 400 ps, 35.6 ps of register spread against 30 ps).
+
+Flat timing of the routed levels passes at both corners, and every tile's
+paths through the center keep at least 252.8 ps of setup and 27.8 ps of hold
+(runs/flat_timing_1.rst). The top's hand-off views (LEF of the L with the
+notch free, SS and FF Liberty, netlist, SPEF and SDC) are built by `make
+top-views`; they are preliminary until the top signs off.
 
 The RTL is frozen at commit `dc1442c`, its last change, with the outline
 the floorplan derives: a 380.16 um square box, the notch its north-east
