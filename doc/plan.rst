@@ -791,7 +791,7 @@ M1, M2             H      0.018      0.54       Rails on every row boundary
 M5                 V      0.12       5.4        Straps over the cell rows
 M6                 H      0.288      5.4        Straps over the cell rows
 M5 (SRAM)          V      0.216      4.32       Straps over each SRAM
-M8                 H      1.6        21.6       Mesh
+M8                 H      1.6        10.8       Mesh, 1.2 um between VDD and VSS
 M9                 V      1.6        21.6       Mesh and pins
 =================  =====  =========  =========  ==================================
 
@@ -805,10 +805,20 @@ of 0.08 um and those from M8 to M9 one of 0.114 um, to keep the kit's via
 spacing. The channels between tiles and the gap beside group B have no rows,
 so they get straps but no rails.
 
+Rows sit between the macros in horizontal gaps, the narrowest being the 7.2 um
+between the SRAM row and tiles 1 and 3. Every macro edge lies on the 2.16 um
+floorplan step, which divides the 10.8 um M8 pitch, so each gap starts at one
+of five phases of that pitch. The M8 pair is offset to lie 5.0 to 9.4 um into
+its pitch, which puts a strap of each rail inside every gap between macro rows.
+The macro grids take no halo, so that the core's straps run up to the macro
+edges, and rows that run on past their last M5 strap get a short strap at
+their end. With the 21.6 um mesh and a halo on the macro grids, the gap under
+tiles 1 and 3 had no M8 strap and read 34.7 mV of drop on VDD.
+
 The static drop limit is 3% per rail, split 1.5% in each tile and 1.5% in the
-top, which is 9.5 mV at 0.63 V. Each SRAM is taken at 2.5 mW. The drop depends
-on where the DSP's bumps feed the M9 straps, so it is checked at sign-off with
-those feed points as sources. It has not been measured yet.
+top. Sign-off judges it at the typical corner's 0.7 V, where 1.5% is 10.5 mV,
+with each SRAM taken at 2.5 mW and each tile at the power of its own run. The
+top is fed over its M9 pins, which stand for the DSP's grid above it.
 
 Verification
 ------------

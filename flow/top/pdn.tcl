@@ -40,18 +40,29 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Tiles
 # Each tile brings its own M5 and M6 straps. The mesh's M9 straps cross the
 # tile's M6 straps and reach them by via stacks, leaving M7 to signals.
-define_pdn_grid -name tiles -macro -cells cpr_tile -voltage_domains CORE -halo $macro_halo
-add_pdn_connect -grid tiles -layers {M6 M9} -cut_pitch 0.08
+# The macro grids take no halo, so that the core's straps and mesh run up to
+# each macro's edge. With a halo the mesh strap in the gap under tiles 1 and 3
+# was trimmed away, and the rows along the SRAMs' south edge read the worst
+# drop on VSS.
+define_pdn_grid -name tiles -macro -cells cpr_tile -voltage_domains CORE -halo 0
+# The stacks keep to two columns of the wide M6 to M7 cuts, 0.34 um apart, so
+# that their M7 pads stay within the 0.64 um that M7 allows across its
+# direction and the cuts keep the 45 nm that V6 asks.
+add_pdn_connect -grid tiles -layers {M6 M9} -cut_pitch {0.34 0.08} -max_columns 2
 
 # SRAMs
 # The SRAMs' supply pins are M4 stripes along the macro. M5 straps over each
 # SRAM take them up to the M8 mesh.
-define_pdn_grid -name srams -macro -cells fakeram7_64x256 -voltage_domains CORE -halo $macro_halo
+define_pdn_grid -name srams -macro -cells fakeram7_64x256 -voltage_domains CORE -halo 0
 strap srams M5 $sram_strap_m5
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.08 -max_rows 7
+# Over the SRAMs the wider M5 straps would take three columns of cuts, which
+# makes M7 pads an even multiple of M7's least width, and the deck bars that.
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.08 -max_rows 7 -max_columns 2
 
-pdngen
+# Rows that run on past their last strap toward a macro get a short strap at
+# their ends.
+pdngen -feed_rail_ends
 
 check_supplies
 save_checkpoint 3_pdn

@@ -63,7 +63,12 @@ set pin_regions {
 set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set mesh_m8 {width 1.6 spacing 2.0 pitch 21.6 offset 4.0}
+# Every macro edge lies on the 2.16 um step, so the gaps between macro rows
+# start at one of five phases of the 10.8 um M8 pitch. With this offset each
+# pair of M8 straps falls 5.0 to 9.4 um into its pitch, which puts a VDD and a
+# VSS strap inside the 7.2 um gap between the SRAM row and tiles 1 and 3, and
+# inside the 10.8 um gaps between the tile rows of both groups.
+set mesh_m8 {width 1.6 spacing 1.2 pitch 10.8 offset 4.72}
 set mesh_m9 {width 1.6 spacing 2.0 pitch 21.6 offset 4.0}
 set sram_strap_m5 {width 0.216 spacing 0.24 pitch 4.32 offset 1.0}
 
