@@ -31,11 +31,72 @@ if {[llength $sram_pins] != 16} {
 }
 set sram_gate_net [lindex $sram_pins 1]
 
+# Advance gates beside the clk pin
+# Each unit's registers spread over most of the L, but placement and the tree
+# builder leave its gate in their middle, so the clock ran out to the gate and
+# back across the die, and every other branch was padded to match. Next to the
+# pin, each gated branch starts at the root.
+set clock_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set gate_x [expr {[$clock_box xMin] - round($advance_gate_offset * $dbu)}]
+set gate_y [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]
+set held {}
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst setLocation $gate_x $gate_y
+        $inst setPlacementStatus PLACED
+        lappend held $inst
+    }
+}
+puts "cts: [llength $held] advance gates next to the clk pin"
+
+# Tile clock chains
+# A tile's clk pin faces a channel or gap without rows, and the tree builder
+# reached it in eight or nine hops around the tiles. Since the tile's registers
+# lie 158 ps further on, that set the pace for the whole tree. The tree builder
+# counts a chain and the tile's tree behind its first buffer, feeds it from the
+# root and builds nothing below it.
+set chain_master [[ord::get_db] findMaster $tile_clock_buffer]
+set chain_nets {}
+dict for {tile points} $tile_clock_chains {
+    set pin [[$block findInst $tile] findITerm clk]
+    set feed [$pin getNet]
+    $pin disconnect
+    set index 0
+    foreach point $points {
+        lassign $point x y
+        set buffer [odb::dbInst_create $block $chain_master tile_clock_buffer_${tile}_$index]
+        set net [odb::dbNet_create $block tile_clock_${tile}_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        lappend held $buffer
+        lappend chain_nets [$net getName]
+        set feed $net
+        incr index
+    }
+    $pin connect $feed
+}
+puts "cts: [llength $chain_nets] chain buffers for [dict size $tile_clock_chains] tiles"
+
+# The gates and chain buffers are held FIRM once legal, or the tree builder
+# moves them back into the middle of their sinks. The repairs leave the chains
+# alone.
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus FIRM
+}
+set_cts_config -skip_nets $chain_nets
+set_dont_touch [get_nets $chain_nets]
+set_dont_touch [get_cells tile_clock_buffer_*]
+
 # Tree
-# One tree from the clk pin on the notch edge reaches the tiles' clock pins,
-# the units' advance gates and the ungated registers. The tiles' pins count
-# with the insertion delay that their views give, so the tree reaches them
-# that much earlier. apb_clk gets a tree of its own.
+# One tree from the clk pin on the notch edge reaches the tiles' chains, the
+# units' advance gates and the ungated registers. The tiles' pins count with
+# the insertion delay that their views give, so the tree reaches them that
+# much earlier. apb_clk gets a tree of its own.
 set cts_options {}
 source_hook cts
 clock_tree_synthesis \

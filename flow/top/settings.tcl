@@ -95,15 +95,38 @@ foreach view_corner {TT FF} {
 # The estimates take M5's resistance for clock wires, about a third of the
 # platform's clock value.
 set clock_wire_layer M5
-set cts_root_buffer BUFx12_ASAP7_75t_L
-set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+# The tree is built of SLVT buffers. Against LVT ones they bring the latest
+# register about 10 ps earlier at SS and the spread from 23 to 18 ps, for some
+# 770 more SLVT cells.
+set cts_root_buffer BUFx12_ASAP7_75t_SL
+set cts_buffers {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 set cts_max_skew 30
-set sram_clock_buffer BUFx4_ASAP7_75t_L
+# Distance of the units' advance gates from the clk pin, into the L
+set advance_gate_offset 3.0
+# Tile clock chains, from beside the clk pin to the rows nearest each tile's
+# pin, in um. They run through the gap under group A, the west and north
+# strips, spine A, spine B, over the SRAM column on the hub's east side and
+# along the south strip, in hops of at most 127 um. The last buffer drives the
+# pin across its channel or gap, up to 44 um away.
+set tile_clock_buffer BUFx12_ASAP7_75t_SL
+set tile_clock_chains {
+    u_tile_0 {{186 198} {100 223} {12 230} {12 339}}
+    u_tile_1 {{186 198} {100 223} {12 261.6}}
+    u_tile_2 {{186 198} {172 290} {172 376} {86 376}}
+    u_tile_3 {{186 198} {130 223} {86 223}}
+    u_tile_4 {{186 180} {186 132}}
+    u_tile_5 {{186 180} {245 177} {299 170}}
+    u_tile_6 {{186 180} {186 120} {186 12} {296 12}}
+    u_tile_7 {{186 180} {186 120} {186 12} {302 12}}
+}
+set sram_clock_buffer BUFx8_ASAP7_75t_SL
 # Each SRAM asks for 50 ps of hold on its 256 data pins. Its own buffer, with
 # the SRAM's 25 fF behind it, is fed this many levels above the leaf buffers'
-# inputs. Fed at the leaf level it clocked the SRAMs 30 ps after the delay
-# line's registers at SS, and one level up they come level with them.
-set sram_clock_lead 1
+# inputs. On the SLVT tree, one level up clocked the SRAMs 20 ps ahead of the
+# delay line's registers at SS and a BUFx4 at the leaf level 20 ps behind them.
+# A BUFx8 at the leaf level, about the drive of the leaf buffers, comes within
+# 10 ps of them.
+set sram_clock_lead 0
 
 # Timing repair
 # Flat timing reads hold inside the tiles a few ps worse than the tiles' own
