@@ -168,6 +168,38 @@ $(BUILD)/%/4_place.png: $(BUILD)/%/4_place.def scripts/save_image.tcl
 	    > $(@D)/logs/image.log 2>&1 || { tail -n 20 $(@D)/logs/image.log; exit 1; }
 	test -s $@
 
+# Picture of the routed layout, with the signal routing
+# Wires are drawn in dark shades, or they bury the highlighted units. They also
+# give the picture hundreds of thousands of blended colors, so it is cut down
+# to 64 of them to keep the file small.
+ROUTE_LAYERS := M1:\#696969 M2:\#483d8b M3:\#8b0000 M4:\#556b2f M5:\#a0522d M6:\#008080 M7:\#708090
+cpr_tile_ROUTE_LAYERS := $(filter-out M7:%,$(ROUTE_LAYERS))
+azalea_cpr_ROUTE_LAYERS := $(ROUTE_LAYERS)
+azalea_cpr_IMAGE_GROUPS := 0 u_input_stage* 1 u_feeder* 2 u_delay_line* 3 u_phase_network* 3 u_pilot_check* 4 u_output_stage*
+
+$(BUILD)/%/7_final.png: $(BUILD)/%/7_final.def scripts/save_image.tcl
+	@mkdir -p $(@D)/logs
+	DEF=$< IMAGE=$@ IMAGE_WIDTH=1300 IMAGE_LAYERS="$($*_ROUTE_LAYERS)" IMAGE_GROUPS="$($*_IMAGE_GROUPS)" EXTRA_LEFS="$($*_EXTRA_LEFS)" \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/save_image.tcl \
+	    > $(@D)/logs/image_route.log 2>&1 || { tail -n 20 $(@D)/logs/image_route.log; exit 1; }
+	magick $@ -dither None -colors 64 PNG8:$@
+
+# Congestion picture of the top's spine
+# The placed design with its clock tree is routed globally with the spine
+# check's layers and margins, and the router's congestion is drawn over the L.
+$(BUILD)/azalea_cpr/spine_congestion.png: $(BUILD)/%/spine_congestion.png: $(BUILD)/%/5_cts.def scripts/spine_heatmap.tcl flow/top/settings.tcl
+	@mkdir -p $(@D)/logs
+	$(LEVEL_ENV) DEF=$< IMAGE=$@ IMAGE_WIDTH=1300 \
+	QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit scripts/spine_heatmap.tcl \
+	    > $(@D)/logs/spine_heatmap.log 2>&1 || { tail -n 20 $(@D)/logs/spine_heatmap.log; exit 1; }
+	@grep '^spine_heatmap' $(@D)/logs/spine_heatmap.log
+	magick $@ -dither None -colors 64 PNG8:$@
+
+.PHONY: tile-route-image top-route-image top-spine-image
+tile-route-image: $(BUILD)/cpr_tile/7_final.png
+top-route-image: $(BUILD)/azalea_cpr/7_final.png
+top-spine-image: $(BUILD)/azalea_cpr/spine_congestion.png
+
 # Targets by level
 SIGNOFF_CORES ?= 8
 SIGNOFF_cpr_tile ?= signoff/cpr_tile.toml
