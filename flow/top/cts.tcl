@@ -102,6 +102,7 @@ source_hook cts
 clock_tree_synthesis \
     -root_buf $cts_root_buffer \
     -buf_list $cts_buffers \
+    -apply_ndr $cts_ndr_levels \
     {*}$cts_options
 report_cts -out_file $build/reports/cts_tree.rpt
 

@@ -101,6 +101,13 @@ set clock_wire_layer M5
 set cts_root_buffer BUFx12_ASAP7_75t_SL
 set cts_buffers {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 set cts_max_skew 30
+# Every level above the leaf nets gets the tree's double-spacing rule. With it
+# on the root levels alone, the trunks of most units took 31 to 43% of their
+# capacitance from neighbouring wires and those of the output stage, along the
+# south strip, 22%. The tree builder can't see that, so after routing the
+# output stage's registers came 15 ps ahead of the phase network's. With the
+# rule on every trunk the share is 20 to 28%.
+set cts_ndr_levels full
 # Distance of the units' advance gates from the clk pin, into the L
 set advance_gate_offset 3.0
 # Tile clock chains, from beside the clk pin to the rows nearest each tile's
