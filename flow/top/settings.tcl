@@ -126,13 +126,14 @@ set tile_clock_chains {
     u_tile_6 {{186 180} {186 120} {186 12} {296 12}}
     u_tile_7 {{186 180} {186 120} {186 12} {302 12}}
 }
-set sram_clock_buffer BUFx8_ASAP7_75t_SL
+set sram_clock_buffer BUFx12f_ASAP7_75t_SL
 # Each SRAM asks for 50 ps of hold on its 256 data pins. Its own buffer, with
 # the SRAM's 25 fF behind it, is fed this many levels above the leaf buffers'
 # inputs. On the SLVT tree, one level up clocked the SRAMs 20 ps ahead of the
 # delay line's registers at SS and a BUFx4 at the leaf level 20 ps behind them.
-# A BUFx8 at the leaf level, about the drive of the leaf buffers, comes within
-# 10 ps of them.
+# A BUFx8 at the leaf level took 43 to 45 ps from its input to the SRAM's pin,
+# about 10 ps more than a leaf buffer takes to its registers, and left the
+# SRAMs as the latest sinks of the tree. A BUFx12f takes 30 to 32 ps.
 set sram_clock_lead 0
 
 # Timing repair
