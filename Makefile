@@ -205,6 +205,14 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_cpr_tile ?= signoff/cpr_tile.toml
 SIGNOFF_azalea_cpr ?= signoff/azalea_cpr.toml
 
+# A hardened block's sign-off run must come first: the top's power and drop
+# take each tile's load from it, and count none without it.
+azalea_cpr_SIGNOFF_NEEDS := $(BUILD)/signoff/cpr_tile/report.json
+
+$(BUILD)/signoff/%/report.json:
+	@echo "signoff: $@ is missing; run the sign-off of $* first, or the level above counts no power for it"
+	@exit 1
+
 define level_targets
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-abstract $(1)-equiv $(1)-check $(1)-image
 .PHONY: $(1)-cts $(1)-route $(1)-final $(1)-gds $(1)-slack
@@ -227,7 +235,7 @@ $(1)-function:
 	signoff run $(SIGNOFF_$(2)) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(2).function
 $(1)-slack: $(BUILD)/$(2)/7_final.def
 	signoff run $(SIGNOFF_$(2)) --only slack,electrical -j $(THREADS) --out $(BUILD)/signoff/$(2).slack
-$(1)-signoff: $(BUILD)/$(2)/7_final.gds
+$(1)-signoff: $(BUILD)/$(2)/7_final.gds $$($(2)_SIGNOFF_NEEDS)
 	signoff run $(SIGNOFF_$(2)) -j $(THREADS)
 endef
 $(eval $(call level_targets,tile,cpr_tile))
