@@ -72,3 +72,8 @@ The static drop of each rail is held to 3% of the supply from the macro's
 supply pins to every cell, shared as 1.5% in the top's grid and 1.5% inside
 the tiles, since the two drops add. Each SRAM is counted at 2.5 mW. The DSP's
 own grid must feed the macro's pins with its own drop on top of that.
+
+The supply pins are the macro's M9 straps, 1.6 um wide on a 21.6 um pitch
+for each rail, running north to south over the whole L except the notch. The
+sign-off feeds them along their full length, so the DSP's grid should reach
+every strap. The top's own M8 mesh below them runs east to west at 10.8 um.

@@ -497,6 +497,15 @@ Skew within a level         30 ps    the same
 Spread across the tiles     30 ps    the same, from the top's pin
 ==========================  =======  ===========================================
 
+The top's tree starts at the ``clk`` pin on the notch's west edge. The six
+advance gates stand next to the pin, so that each gated branch starts at the
+root rather than in the middle of registers that cover most of the L. Each
+tile's ``clk`` pin faces a channel or gap without rows, and the tile's own
+tree adds about 160 ps at SS, so each tile is reached by a chain of large
+buffers of its own, run from beside the root through the gaps and strips. The
+SRAMs hang on the delay line's gated branch at its leaf level, behind the
+advance gate as DR-3 of the design review asks.
+
 Known limitations
 -----------------
 

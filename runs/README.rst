@@ -25,6 +25,10 @@ top early 1         azalea_cpr  placement    -         -         -         -    
 top cts 1           azalea_cpr  clock tree   +70.5     0         +10.0     -         -      9,783      azalea_cpr_route_1.rst
 top route 1         azalea_cpr  routed       +78.3     0         +13.6     0         0      10,514     azalea_cpr_route_1.rst
 top signoff 1       azalea_cpr  sign-off     +89.0     0         +13.3     0         -      10,514     azalea_cpr_route_1.rst
+tile signoff 2      cpr_tile    sign-off     +40.8     0         +10.0     0         0      2,639      azalea_cpr_route_2.rst
+top cts 2           azalea_cpr  clock tree   +63.8     0         +10.1     -         -      -          azalea_cpr_route_2.rst
+top route 2         azalea_cpr  routed       +73.5     0         +13.3     0         0      -          azalea_cpr_route_2.rst
+top signoff 2       azalea_cpr  sign-off     +81.7     0         +13.1     0         0      10,314     azalea_cpr_route_2.rst
 ==================  ==========  ===========  ========  ========  ========  ========  =====  =========  ==============================
 
 Runs 1 are at ``NUM_PHASES`` = 16 and runs 2 at 20. The synthesis slacks come
@@ -45,3 +49,8 @@ The top's rows from the clock tree on are its final build, whose placement
 reached +3.1 ps with the scan parts behind the tiles. Its routed row is after
 the ECO, and the sign-off row is from the run of every group but DRC on that
 layout.
+
+Runs 2 of the top and the tile's second sign-off are this project's final
+builds: the tile rebuilt from a clean build folder (its sign-off figures equal
+those of its first sign-off run), and the top with the 10.8 um mesh and the
+clock tree with its advance gates at the root.

@@ -10,32 +10,34 @@ L-shaped macro: eight identical tiles (`cpr_tile`) under a top (`azalea_cpr`)
 with eight SRAMs, in a 380.16 um box whose north-east quarter is left to the
 frame synchronizer.
 
-![Placed top: tiles in pink, SRAMs in green, the notch in dark red](runs/azalea_cpr_place.png)
+![Routed top: tiles and SRAMs in cyan, the units highlighted, the notch in grey](runs/azalea_cpr_route.png)
 
 ## Targets and results
 
-Figures come from the runs that runs/README.rst lists, on the layouts of
-commit `ec1398d` (top) and `d0a9203` (tile), at the slow corner (SS, 0.63 V,
-100 C) unless marked. "Sign-off" is the machine's `signoff` command; the
-SRAM-bound figures rest on the SRAM's typical-only timing view and are
-estimates.
+Figures come from the runs that runs/README.rst lists, on the layouts built
+from commit `721b6c1` (the tile's sign-off figures equal those at `d0a9203`), at the
+slow corner (SS, 0.63 V, 100 C) unless marked. "Sign-off" is the machine's
+`signoff` command; the SRAM-bound figures rest on the SRAM's typical-only
+timing view and are estimates.
 
 | Target | Limit | Tile | Top | Source |
 |---|---|---|---|---|
-| Clock, setup slack | 1.0 GHz, 30 ps uncertainty, 5% OCV | +40.8 ps | +89.0 ps | sign-off, routed |
-| Hold slack at FF | 8 ps uncertainty | +10.0 ps | +13.3 ps | sign-off, routed |
-| Flat timing through the center, each tile | setup and hold met at SS and FF | | setup at least 252.8 ps, hold at least 27.8 ps | own check, runs/flat_timing_1.rst |
+| Clock, setup slack | 1.0 GHz, 30 ps uncertainty, 5% OCV | +40.8 ps | +81.7 ps | sign-off, routed |
+| Hold slack at FF | 8 ps uncertainty | +10.0 ps | +13.1 ps | sign-off, routed |
+| Flat timing through the center, each tile | setup and hold met at SS and FF | | setup at least 300.3 ps, hold at least 28.1 ps | own check, runs/azalea_cpr_route_2.rst |
 | Port budgets | eq 400, fs 450, fec 500 ps; APB 5 ns | met | met | sign-off sdc and slack |
-| Throughput | 64 symbols per cycle | 64.0 | | testbench, workload run |
-| Latency, line rate | at most 24 cycles | 23 | | testbench, line-rate run |
+| Throughput | 64 symbols per cycle | 64.0 | 64.0 | testbench, workload run |
+| Latency, line rate | at most 24 cycles | 23 | 23 | testbench, line-rate run |
 | Tile starting utilization | 58% | 58.3% | | tile place 2 |
 | Channels between tiles | at most 12 um | | 10.34 and 10.80 um | top floorplan check |
-| SLVT share | at most 32% | 10.9% | 1.8% | sign-off; top's run record |
-| Static IR drop | 1.5% per level, 3% per rail | 0.25% | 4.89% VDD, 2.56% VSS | sign-off |
-| Spine global-route overflow | 0 | | 0 and 0 | top's global route |
-| Router and DRC violations | 0 | 0 and 0 | 0 router; DRC not read | sign-off |
+| SLVT share | at most 32% | 10.9% | 2.7% (8.2% in all) | own check |
+| Static IR drop | 1.5% per level, 3% per rail | 0.25% | 1.16% VDD, 1.30% VSS (1.56% both levels) | sign-off |
+| Clock insertion, own budget | 200 ps tile, 400 ps top | 173 ps | 337 ps | own check |
+| Clock skew, own budget | 30 ps | 8.7 ps | 24.5 ps (tiles' spread 26.8 ps) | own check |
+| Spine global-route overflow | 0 | | 0 and 0 | own check on the top's global route |
+| Router and DRC violations | 0 | 0 and 0 | 0 and 0 | sign-off |
 | Cells after synthesis | about 24,000 and 18,000 | 17,745 | 45,176 | sign-off size |
-| Coverage, lines and branches | 90% | 100%, 100% | | sign-off coverage |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, 97.0% | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 14 of 17 | passes | sign-off mutants |
 
 The unwrapped phase carry closes in one cycle by construction (a 2-bit select
@@ -43,27 +45,24 @@ and add at R14) and meets timing with the rest of the top.
 
 ## Status
 
-The tile is signed off: `make tile-signoff` gave SIGNOFF PASS with every
-check passing (run "tile signoff 1", runs/cpr_tile_route_1.rst).
+Both levels are signed off. `signoff run` gave SIGNOFF PASS with every
+check passing on the tile (run "tile signoff 2") and on the top (run "top
+signoff 2", runs/azalea_cpr_route_2.rst), in both modes at SS and FF. The
+project's own checks pass on the same build: scan shift through every chain
+of the final netlists, the four-state simulation, flat timing, the clock
+budgets, the SLVT share, the spine's overflow and the drop of both levels
+together. Nothing is pending.
 
-The top is routed to GDS but is **not signed off**. In its last sign-off run
-(run "top signoff 1", runs/azalea_cpr_route_1.rst) slack, clocks,
-electrical, equivalence, RTL, LVS, routing, gate-level simulation, power,
-levels, goals and the testbench passed; structure and crossings passed on a
-later run once their listings were added. Open, and listed in
-signoff/pending with their figures:
-
-- the static IR drop of the top's grid, 4.89% on VDD and 2.56% on VSS
-  against the top's 1.5% share, not yet diagnosed;
-- the DRC deck's verdict on the merged GDS, whose run had not finished;
-- the top's clock tree against the plan's own budgets (487 ps of insertion
-  against 400 ps, 35.6 ps of register spread against 30 ps).
-
-Flat timing of the routed levels passes at both corners, and every tile's
-paths through the center keep at least 252.8 ps of setup and 27.8 ps of hold
-(runs/flat_timing_1.rst). The top's hand-off views (LEF of the L with the
-notch free, SS and FF Liberty, netlist, SPEF and SDC) are built by `make
-top-views`; they are preliminary until the top signs off.
+The tile's sign-off figures equal those of its first run at `d0a9203`. At
+the top, the worst static drop came down from 4.95%, counted without the
+tiles' load, to 1.30% with it, once a mesh strap of each rail lay in every
+gap between macro rows. The clock tree came down from 468 to 337 ps by
+starting the advance gates at the root and giving each tile a chain of its
+own (runs/azalea_cpr_route_2.rst). Every tile's paths through the center
+keep at least 300.3 ps of setup and 28.1 ps of hold in flat timing. The top's
+hand-off views (LEF of the L with the notch free, SS and FF Liberty, netlist,
+SPEF and SDC) are built by `make top-views`; no design above has read them
+yet. The DRC reads a fifth of the die's windows, as the sign-off draws them.
 
 The RTL is frozen at commit `dc1442c`, its last change, with the outline
 the floorplan derives: a 380.16 um square box, the notch its north-east
