@@ -164,6 +164,35 @@ def check_clean_channel():
     report("clean channel, derotated symbols", error <= 10, f"largest error {error} LSB")
 
 
+def check_quadrant_meaning():
+    """Previous quadrant 0 and data 1, 1, 1 are sent as quadrants 1, 2, 3.
+
+    A coherent vector hands the FEC the sent quadrants and a differential one the data, so the FEC must
+    follow fec_differential.
+    """
+    rng = np.random.default_rng(15)
+    vectors = 40
+    example = 20
+    schedule = encoder.Schedule()
+    schedule.idle(16, rst_n=False)
+    schedule.idle(model.STARTUP_CYCLES)
+    schedule.full_rate(vectors)
+    schedule.idle(8)
+    forced_info = [(example, lane, 1) for lane in (5, 6, 7)]
+    frame = encoder.transmit(rng, np.full(vectors, 40), rng.integers(0, 4, vectors), forced_info, [(example, 4, 0)])
+    phase = encoder.phase_track(rng, vectors, offset=0.5, drift=1e-4)
+    stimulus = encoder.assemble(rng, schedule, frame, *encoder.receive(rng, frame, phase))
+    decoded = {}
+    for word, mode in ((0x100F, "coherent"), (0x1180, "differential")):
+        results = model.expected_vectors(model.run(stimulus, model.Thresholds.from_word(word)))
+        result = next(result for result in results if stimulus.vector[result.cycle] == example)
+        decoded[mode] = (bool(result.differential), result.quadrant[4:8].tolist())
+    passed = (frame.quadrant[example, 4:8].tolist() == [0, 1, 2, 3] and decoded["coherent"] == (False, [0, 1, 2, 3])
+              and decoded["differential"][0] and decoded["differential"][1][1:] == [1, 1, 1])
+    report("fec_quadrant by mode", passed, f"sent 0 1 2 3, coherent {decoded['coherent'][1]}, "
+           f"differential {decoded['differential'][1]}")
+
+
 def first_data_at_or_after(frame, vector, lane):
     while True:
         if frame.info[vector, lane] >= 0:
@@ -533,6 +562,7 @@ def main():
     check_symbol_cost_range()
     check_quarter_turns()
     check_clean_channel()
+    check_quadrant_meaning()
     check_slip_cost()
     check_acquisition()
     check_acceptance()
