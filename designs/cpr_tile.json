@@ -58,7 +58,8 @@
       "+test=reset_apb +apb_phase_ps=800",
       "+test=thresholds +apb_phase_ps=0",
       "+test=thresholds +apb_phase_ps=330",
-      "+test=thresholds +apb_phase_ps=670"
+      "+test=thresholds +apb_phase_ps=670",
+      "+test=restart +apb_phase_ps=500"
     ],
     "timescale": "1ns/1ps"
   },

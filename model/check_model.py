@@ -515,6 +515,55 @@ def check_reset_core(case, expected, segments):
     report("reset_core", passed, f"THRESHOLD 0x{case.word:04x}, at the two resets: {'; '.join(details)}")
 
 
+def run_keeping(stimulus, thresholds, kept):
+    """The model with a core reset that leaves the named receiver fields as they were."""
+    clear = model.Receiver.reset
+
+    def reset(receiver):
+        saved = {name: getattr(receiver, name) for name in kept if hasattr(receiver, name)}
+        clear(receiver)
+        vars(receiver).update(saved)
+
+    model.Receiver.reset = reset
+    try:
+        return model.run(stimulus, thresholds)
+    finally:
+        model.Receiver.reset = clear
+
+
+def check_restart(case, expected):
+    """The first vector after each core reset, decoded differentially from its own pilot.
+
+    Any of the fields below, if a reset left it from before, would change some first vector's outputs.
+    """
+    thresholds = model.Thresholds.from_word(case.word)
+    segments = model.run(case.stimulus, thresholds)
+    firsts = [segment.results[0] for segment in segments[1:]]
+    reloaded = [firsts[reset] for reset in gen_cases.RESTART_RELOADS]
+    passed = (len(segments) == gen_cases.RESTART_RESETS + 1
+              and all(result.pilot and result.differential and not result.slip for result in firsts)
+              and sorted(result.anchor for result in reloaded) == [0, 1, 2, 3]
+              and [int(case.stimulus.fs_pilot_lane[result.cycle]) for result in reloaded]
+              == list(gen_cases.RESTART_PILOT_LANES))
+    report("restart: first vectors after a core reset", passed,
+           f"{len(firsts)} resets, anchors after the reloads alone {[result.anchor for result in reloaded]}")
+
+    def outputs(result):
+        return (result.quadrant.tolist(), result.symbol_i.tolist(), result.symbol_q.tolist(), result.likelihood,
+                result.differential, result.pilot, result.slip)
+
+    kinds = {"group 7 costs, index and flatness": ("previous_costs", "previous_index", "previous_flat"),
+             "tile-0 reference": ("reference",),
+             "carry and acquisition": ("carry", "anchored")}
+    changed = {}
+    for name, kept in kinds.items():
+        stale = run_keeping(case.stimulus, thresholds, kept)
+        changed[name] = sum(outputs(segment.results[0]) != outputs(result)
+                            for segment, result in zip(stale[1:], firsts))
+    report("restart: stale state would show", all(count > 0 for count in changed.values()),
+           ", ".join(f"{name} in {count}" for name, count in changed.items()) + f" of {len(firsts)} first vectors")
+
+
 def check_alternatives(name, case, expected, alternative):
     """The two files differ only in the mode and the data quadrants that it changes."""
     passed = len(expected) == len(alternative) and all(result.pilot for result in expected)
@@ -552,7 +601,8 @@ def check_cases():
     check_pilot_indices(*generated["clipped"][:2])
     case, expected, _ = generated["reset_core"]
     check_reset_core(case, expected, model.run(case.stimulus, model.Thresholds.from_word(case.word)))
-    for name in ("reset_apb", "thresholds"):
+    check_restart(*generated["restart"][:2])
+    for name in ("reset_apb", "thresholds", "restart"):
         check_alternatives(name, *generated[name])
 
 

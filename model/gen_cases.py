@@ -655,6 +655,59 @@ def build_thresholds():
     return Case("thresholds", stimulus, frame, alternative_word=0x118C)
 
 
+# Core resets of the restart case. The bench writes no threshold at the resets in RESTART_RELOADS, so
+# the reload alone brings back meta[2]. Each running period starts the channel in its own quadrant, and
+# the periods after those resets take all four.
+RESTART_RESETS = 12
+RESTART_RELOADS = (0, 2, 4, 6)
+RESTART_PILOT_LANES = (0, 1, 40, 63)
+RESTART_QUADRANTS = (1, 0, 2, 1, 3, 2, 0, 3, 1, 2, 3, 0, 1)
+RESTART_RUN = 50
+RESTART_PULSE = 50
+RESTART_TAIL = 450
+RESTART_FIRST_INDEX = 2.3
+RESTART_LAST_INDEX = 12.0
+
+
+def build_restart():
+    rng = np.random.default_rng(1008)
+    schedule = encoder.Schedule()
+    start(schedule)
+    periods = []
+    for period in range(RESTART_RESETS + 1):
+        first = schedule.vectors
+        schedule.full_rate(RESTART_RUN if period < RESTART_RESETS else RESTART_RUN + RESTART_TAIL)
+        periods.append((first, schedule.vectors))
+        if period < RESTART_RESETS:
+            schedule.full_rate(RESTART_PULSE, rst_n=False)
+            schedule.full_rate(model.STARTUP_CYCLES)
+    finish(schedule)
+
+    # Each period ramps from index 2 to index 12 in its own quadrant, and the vectors dropped in the
+    # reset and the start-up stay where it ended. Anything left from before a reset would then make an
+    # ambiguous step, a wrong carry or a wrong reference for the first vector after it.
+    phase = np.empty((schedule.vectors, LANES))
+    position = np.arange(LANES) / LANES
+    ends = [first for first, _ in periods[1:]] + [schedule.vectors]
+    begin = 0
+    for (first, last), end, quadrant in zip(periods, ends, RESTART_QUADRANTS):
+        last = last if end < schedule.vectors else end
+        span = (np.arange(begin, end)[:, None] - first + position) / (last - first)
+        fine = RESTART_FIRST_INDEX + (RESTART_LAST_INDEX - RESTART_FIRST_INDEX) * np.clip(span, 0.0, 1.0)
+        phase[begin:end] = quadrant * QUARTER + fine * INDEX_STEP
+        begin = end
+
+    plan = Plan(rng, schedule.vectors, lane=0)
+    plan.pilot_lane[:] = rng.integers(0, LANES, schedule.vectors)
+    for reset, lane in zip(RESTART_RELOADS, RESTART_PILOT_LANES):
+        plan.pilot_lane[periods[reset + 1][0]] = lane
+    frame = plan.transmit()
+    received = encoder.receive(rng, frame, phase, gain=1.0, noise=0.0)
+    stimulus = encoder.assemble(rng, schedule, frame, *received)
+    return Case("restart", stimulus, frame, word=0x1180, alternative_word=model.DEFAULT_THRESHOLD_WORD,
+                notes={"periods": periods})
+
+
 BUILDERS = {
     "workload": build_workload,
     "linerate": build_linerate,
@@ -663,6 +716,7 @@ BUILDERS = {
     "reset_core": build_reset_core,
     "reset_apb": build_reset_apb,
     "thresholds": build_thresholds,
+    "restart": build_restart,
 }
 
 

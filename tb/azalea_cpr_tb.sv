@@ -637,6 +637,54 @@ module azalea_cpr_tb;
     end
   endtask
 
+  // Core resets with THRESHOLD writes around the reload, then APB resets
+  // alone. meta[2] makes every valid pilot select differential decoding and
+  // meta[3] is the reset value, so each vector shows which one the core
+  // used. Resets 0, 2, 4 and 6 get no write, and the reload alone must bring
+  // back meta[2] for the first vector. At every other reset the bench writes
+  // meta[3] while rst_n is low and meta[2] again at an offset in APB cycles
+  // from the rise of rst_n. The offsets move that write from the reset,
+  // past the reload, to the end of the start-up.
+  localparam int RESTART_OFFSETS [8] = '{-2, 0, 1, 2, 3, 4, 5, 6};
+  localparam int APB_RESET_SPACING = 140;
+
+  task automatic restart_traffic();
+    int apb_cycles = int'(apb_period / clk_period);
+    int sweep = 0;
+    int tail;
+    realtime fall_time;
+
+    if (reset_fall_lines.size() != 12 || reset_rise_lines.size() != 12)
+      fail($sformatf("%s holds %0d core resets in traffic, 12 expected", case_name, reset_fall_lines.size()));
+
+    foreach (reset_fall_lines[k]) begin
+      int fall = reset_fall_lines[k];
+      int rise = reset_rise_lines[k];
+      if (k < 8 && k % 2 == 0) continue;
+
+      wait (cycle >= base + fall + 1);
+      scoreboard.add_window(base + fall + 1, base + fall + 1, 2'b11, 1);
+      write_threshold(scoreboard.meta[3], 4'b1111, 0, LOAD_WAITS_MAX, "THRESHOLD reset value during rst_n");
+
+      wait (cycle >= base + rise + RESTART_OFFSETS[sweep] * apb_cycles);
+      switch_threshold(0, 0, 1'b0, $sformatf("THRESHOLD %0d APB cycles from the rise of rst_n",
+                                             RESTART_OFFSETS[sweep]));
+      sweep++;
+    end
+
+    // APB resets alone, each undoing meta[2] in the core
+    tail = reset_rise_lines[reset_rise_lines.size() - 1] + START_UP_CYCLES + 80;
+    for (int round = 0; round < 3; round++) begin
+      wait (cycle >= base + tail + round * APB_RESET_SPACING);
+      assert_apb_reset(fall_time);
+      scoreboard.add_window(first_cycle_within(fall_time, CROSSING_CYCLES), apb_reset_landed(fall_time), 2'b11, 1);
+      finish_apb_reset();
+      expect_read(ADDR_THRESHOLD, THRESHOLD_DEFAULT, '1, LOAD_WAITS_MAX, "THRESHOLD after apb_presetn alone");
+      repeat (4) @(posedge apb_pclk);
+      switch_threshold(0, 0, 1'b0, "THRESHOLD after apb_presetn alone");
+    end
+  endtask
+
   // Watchdog
   initial begin
     #3ps;
@@ -677,6 +725,7 @@ module azalea_cpr_tb;
       "reset_core": core_reset_traffic();
       "reset_apb": apb_reset_traffic();
       "thresholds": threshold_traffic();
+      "restart": restart_traffic();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
