@@ -7,6 +7,11 @@ the faults they could show. Every finding below changed the plan, and the
 specification carries the fix. The last column names the test or run that
 must show the fix holding.
 
+A second reading of the plan after the RTL freeze raised DR-13 to DR-15. We
+wrote a test for each and ran it on the frozen RTL. None of them failed, so
+the RTL stayed as it was, and the specification now states plainly what each
+case had found open.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -120,3 +125,40 @@ must show the fix holding.
        turn applied before rounding, and a pilot at the origin counts as
        missing.
      - Bench clipped run with pilots on each axis and at the origin
+   * - DR-13
+     - Data 1, 1, 1 after quadrant 0 is sent as quadrants 1, 2, 3. A clean
+       channel delivers 1, 2, 3 in coherent mode and 1, 1, 1 in differential
+       mode, so the meaning of ``fec_quadrant`` follows the estimator, while
+       the Verification section said a clean channel returns the data.
+     - low
+     - None to the function. Coherent decoding sends the absolute quadrant,
+       as the specification already stated, and ``fec_differential`` marks
+       the mode of every vector. The Verification section and the interface now
+       say what the FEC gets in each mode.
+     - Model self-check "fec_quadrant by mode" (the example above) and the
+       clean-channel checks
+   * - DR-14
+     - An APB reset alone was read as leaving the core's copy at a written
+       12 while APB reads 8. A write completing 10 ns after ``rst_n`` rises
+       was read as lost, with the core reloading early and the APB end of the
+       handshake held in reset.
+     - none
+     - None. An APB reset returns the core's copy to the defaults, and a core
+       reset never resets the APB end, whose reload waits until it sees the
+       core running and carries every write before it. A write that meets the
+       reload delays it to E + 70 at most. Both rules are now stated in
+       "Clocks, resets and modes".
+     - Bench run restart (writes from 2 APB cycles before the rise of
+       ``rst_n`` to 6 after it, three APB resets alone)
+   * - DR-15
+     - After a core reset in traffic, the empty slot ahead of vector 0 was
+       read as writing group 7's costs and index, the tile-0 reference and the
+       carry from a pre-reset SRAM word, and the first pilot as reporting a
+       slip in three starting quadrants of four.
+     - none
+     - None. Only real vectors write the state carried between vectors, and
+       the first valid pilot after a reset acquires the count. The reset
+       values of that state are now stated for every reset, not only the
+       first.
+     - Bench run restart (first vector differential from its own pilot in
+       each of the four starting quadrants, compared bit for bit)

@@ -52,7 +52,10 @@ Port                       Dir  Width  Clock         Use
 =========================  ===  =====  ============  ===========================
 
 The sideband comes in the same cycle as its vector and is ignored when
-``eq_valid`` is low. Every output is driven from a register. While
+``eq_valid`` is low. ``fec_quadrant`` carries the absolute quadrant of every
+lane in a coherent vector and the decoded data in a differential one, and
+``fec_differential`` says which. The pilot lane keeps its absolute quadrant
+in both. Every output is driven from a register. While
 ``fec_valid`` is low the data outputs hold the last real vector, or zero
 after a reset. ``fec_valid`` is high for exactly one cycle per real vector.
 
@@ -148,6 +151,11 @@ Any access while the APB domain is in reset   ``apb_pready`` low until the reset
 ============================================  ====================================================
 
 A threshold write during a core reset is kept in the APB register and loaded
-when the core leaves reset. Counters clear only on a core reset. The order of
+when the core leaves reset. A write during the start-up can meet that reload.
+Whichever is sent first is loaded first and the other waits for its
+acknowledge (on the same ``apb_pclk`` edge they are one load). Both carry the
+register's value, so the core ends with the last value written. A write that completes before the first accepted vector
+applies from that vector (see *Azalea-CPR specification*, "Core reset
+alone"). Counters clear only on a core reset. The order of
 accesses is free: a counter read never waits for a threshold load, and a
 threshold write never waits for a snapshot.

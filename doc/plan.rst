@@ -125,9 +125,9 @@ For each group the step from the previous group is::
             0 otherwise
 
 A step of exactly ``N/2`` in either direction is no quadrant step. ``N/2``
-is an integer division wherever it appears. Before the
-first real vector ``k[7]`` of the previous vector is 0 and its window counts
-as not flat.
+is an integer division wherever it appears. Before the first real vector
+after reset ``k[7]`` of the previous vector is 0 and its window counts as not
+flat.
 
 The quadrant count of group ``t`` before any pilot correction is::
 
@@ -242,6 +242,12 @@ After reset the reference is 0. The
 pilot lane is skipped whenever ``fs_pilot_valid`` is high, valid pilot or
 missing, because it never carries data.
 
+The FEC therefore gets the absolute quadrants of a coherent vector and the
+data of a differential one, and ``fec_differential`` tells it which. For
+example, after a data quadrant of 0, the data 1, 1, 1 is sent as quadrants
+1, 2, 3. On a clean channel a coherent vector delivers 1, 2, 3 and a
+differential one 1, 1, 1.
+
 Outputs
 ~~~~~~~
 
@@ -251,7 +257,8 @@ Every real vector leaves with:
 Output                      Value
 ==========================  ================================================
 ``fec_symbol_i``, ``_q``    The derotated symbols, 8 bits a lane
-``fec_quadrant``            The decoded quadrants, 2 bits a lane
+``fec_quadrant``            The decoded quadrants, 2 bits a lane, as
+                            `Differential decoding`_ gives them
 ``fec_slip_likelihood``     ``L`` after this vector's update
 ``fec_differential``        The mode applied to this vector
 ``fec_pilot``               1 when the vector had a valid pilot
@@ -373,14 +380,31 @@ reset. At the stated APB clock the reload lands between E + 39 and E + 60,
 inside the start-up time. If the APB domain is in reset, the core starts with
 the defaults.
 
+A THRESHOLD write during the reset or the start-up is never lost. The reload
+sends the register as it stands when the reload is sent, so it carries every
+write accepted before then. A write accepted after the core has left its
+reset loads through the crossing as in running operation. If that write
+comes just before the reload, the reload waits for its load and lands by
+E + 70 instead, with the same value. A write that
+completes before E + 72 therefore applies from the first accepted vector, and
+a later one follows the crossing rule in `Crossings`_.
+
+The pipeline stages ahead of the first accepted vector are empty. They may
+hold anything, SRAM words from before the reset among them, but only real
+vectors write the state that passes from one vector to the next: group 7's
+costs, index and flatness, the carry and whether a pilot has been acquired,
+the tile-0 reference, the estimator and the counters. The first vector after
+a reset therefore meets the reset values that `Function`_ gives.
+
 APB reset alone
 ~~~~~~~~~~~~~~~
 
 ``apb_presetn`` low returns every APB register to its default. The core keeps
 running. Its copy of the thresholds returns to the defaults within 4 ``clk``
 cycles of the APB domain entering reset, as if written, and the counters are
-kept. ``apb_pready`` stays low while the APB domain is in reset, including
-the start-up cycles after ``apb_presetn`` rises, so a transfer started then
+kept. Register and core copy then agree, so no reload follows the APB reset.
+``apb_pready`` stays low while the APB domain is in reset, including the
+start-up cycles after ``apb_presetn`` rises, so a transfer started then
 completes once the logic is out of reset.
 
 Crossings
@@ -838,8 +862,10 @@ a stimulus given cycle by cycle. A separate transmitter-side encoder builds
 the stimulus: random 16QAM data, differential encoding outside the pilots, one
 pilot per vector, and a channel with phase drift, phase noise, slips, noise,
 gain and clipping. It never calls the model, so on a clean channel the
-model's decoded output must equal the transmitted data, which the model's
-self-check confirms. The generator writes seven cases into ``tests/cases``.
+model's decoded output must equal what was sent: the data in a differential
+vector and the transmitted quadrants in a coherent one (see `Differential
+decoding`_). The model's self-check confirms both. The generator writes eight
+cases into ``tests/cases``.
 
 The top-level testbench reads a case, drives it cycle by cycle, and compares
 every output in every cycle: a delivered vector must equal the next expected
@@ -862,6 +888,12 @@ reset_core (two runs)    reset_core      Core reset alone in traffic, reads duri
 reset_apb (two runs)     reset_apb       APB reset alone during a snapshot and a load
 thresholds (three runs)  thresholds      Threshold changes and counter reads in traffic
                                          at three ``apb_pclk`` phase offsets (DR-11)
+restart                  restart         Twelve core resets in traffic, the first vector
+                                         after each decoded differentially from its own
+                                         pilot in all four starting quadrants, threshold
+                                         writes from the reset through the reload to
+                                         the end of the start-up, and APB resets alone
+                                         (DR-14, DR-15)
 =======================  ==============  ============================================
 
 The sign-off command also measures line and branch coverage over all runs
