@@ -7,10 +7,10 @@ the faults they could show. Every finding below changed the plan, and the
 specification carries the fix. The last column names the test or run that
 must show the fix holding.
 
-A second reading of the plan after the RTL freeze raised DR-13 to DR-15. We
-wrote a test for each and ran it on the frozen RTL. None of them failed, so
-the RTL stayed as it was, and the specification now states plainly what each
-case had found open.
+A second reading of the plan after the RTL freeze raised DR-13 to DR-16. We
+wrote a test or check for each and ran it on the frozen design. None of them
+failed, so the RTL stayed as it was, and the specification now states
+plainly what each case had found open.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +162,15 @@ case had found open.
        first.
      - Bench run restart (first vector differential from its own pilot in
        each of the four starting quadrants, compared bit for bit)
+   * - DR-16
+     - The top's 1.5% share of the static drop named a load for the SRAMs
+       alone. The tiles hold most of the cells and draw their current
+       through the top's mesh, so a top run that counts no tile load passes
+       while the real drop is larger.
+     - medium
+     - The sign-off counts each tile at the power of its own full-rate run
+       (9.43 mW) when that run is in the build folder, and none without it,
+       as two drop-only runs of the top did. The power plan now states the
+       load, and ``make top-signoff`` stops until the tile's run exists.
+     - Top sign-off run 2: 1.16% on VDD and 1.30% on VSS with the tiles'
+       load, 1.56% with the tile's own drop (own IR share check)
