@@ -51,7 +51,10 @@ signoff 2", runs/azalea_cpr_route_2.rst), in both modes at SS and FF. The
 project's own checks pass on the same build: scan shift through every chain
 of the final netlists, the four-state simulation, flat timing, the clock
 budgets, the SLVT share, the spine's overflow and the drop of both levels
-together. Nothing is pending.
+together. Nothing is pending. The restart run was added to the testbench
+after that sign-off, for DR-13 to DR-16 of the design review, and passed the
+sign-off's bench check at both levels with the RTL unchanged
+(runs/restart_1.rst).
 
 The tile's sign-off figures equal those of its first run at `d0a9203`. At
 the top, the worst static drop came down from 4.95%, counted without the
