@@ -52,7 +52,7 @@ project's own checks pass on the same build: scan shift through every chain
 of the final netlists, the four-state simulation, flat timing, the clock
 budgets, the SLVT share, the spine's overflow and the drop of both levels
 together. Nothing is pending. The restart run was added to the testbench
-after that sign-off, for DR-13 to DR-16 of the design review, and passed the
+after that sign-off, for DR-13 to DR-15 of the design review, and passed the
 sign-off's bench check at both levels with the RTL unchanged
 (runs/restart_1.rst).
 
