@@ -99,8 +99,12 @@ with its RTL, the scan shift simulation of both levels, the floorplan checks
 and the early sign-off of both levels.
 
 `make tile-gds` and `make top-gds` build a level to GDS, `make tile-signoff`
-and `make top-signoff` run the full sign-off, and `make checks
-CHECK_STAGE=7_final` runs the project's own checks on the routed levels.
+and `make top-signoff` run the full sign-off (the tile's first, since the
+top takes the tiles' power from it), and `make checks CHECK_STAGE=7_final`
+runs the project's own checks on the routed levels. `make signoff` does all
+of that in order, with the scan shift and four-state simulations of the
+final netlists. `make tile-route-image`, `top-route-image` and
+`top-spine-image` draw the pictures in runs/.
 Every stage reruns only when the content of its inputs has changed.
 
 The project needs the machine's sign-off command, `signoff`, and the tools
