@@ -79,3 +79,10 @@ min = 64.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 24
+
+# Outline at RTL freeze: the 380.16 um square box of the L, from tiles at 58%
+# starting utilization, 12 um channels and the hub, spines and strips; the
+# die area counts the bounding box, notch included
+[[goal]]
+figure = "die_area_um2"
+max = 144522
