@@ -1,12 +1,17 @@
-Integration notes
-=================
+Azalea-CPR integration notes
+============================
 
 Azalea-CPR is delivered as one hard macro, ``azalea_cpr``, which the DSP
 places once for each polarization. The macro is an L: a square bounding box
-of 380.16 um with its north-east quarter left to the frame synchronizer. This
-page says what the integrator receives and what the macro expects from its
-surroundings. The function and the ports are defined in the *Azalea-CPR
-specification* and the *Azalea-CPR interface*.
+of 380.16 um with its north-east quarter left to the frame synchronizer. These
+notes give what the DSP's team needs to place, connect, clock, supply and test
+the macro. The function behind the ports is defined in the *Azalea-CPR
+specification* and the ports and registers in the *Azalea-CPR interface*.
+
+Figures come from the reference build, the signed-off layout of commit
+``721b6c1`` (runs "tile signoff 2" and "top signoff 2"), unless a row names
+another run. Paths such as ``build/azalea_cpr/8_abstract.lef`` are those that
+``make top-views`` and ``make signoff`` write in the build folder.
 
 Outline
 -------
@@ -16,8 +21,8 @@ Item                        Value
 ==========================  ====================================================
 Bounding box                380.16 um x 380.16 um, origin at the south-west corner
 Notch                       x from 190.08 to 380.16 um, y from 190.08 to 380.16 um
-Routing layers used         M1 to M7 for signals; M8 and M9 for the supply mesh
-Supply nets                 ``VDD`` and ``VSS``, pins on M9 (and M8) over the L
+Routing layers used         M1 to M7 for signals, M8 and M9 for the supply mesh
+Supply nets                 ``VDD`` and ``VSS``, pins on M9 over the L
 ==========================  ====================================================
 
 The kit's technology LEF has no overlap layer, so the LEF cannot describe an L
@@ -25,7 +30,64 @@ as its outline. The LEF gives the bounding box as the macro's size, and it
 covers the notch with nothing: no pin, no obstruction and no shape lies in
 it, on any layer. The integrator must therefore treat the notch as free area
 and place the frame synchronizer there. In the GDS the notch is empty too.
-Inside the L every layer from M1 to M9 is obstructed in the LEF.
+Inside the L every layer from M1 to Pad is obstructed in the LEF. The macro
+has no shape on Pad. That obstruction comes from the notch's routing blockage
+when the abstract is written, and the supply connection from above needs Pad
+over the M9 pins (see `Supply`_).
+
+Orientation
+-----------
+
+The macro may be placed in R0, MY, MX or R180. It must never be turned by 90
+degrees, because its pins, its M9 straps and the SRAMs inside it depend on the
+kit's fixed layer directions: the M4 pins would land on horizontal edges and
+the M9 straps would run against M9's vertical direction. The LEF of the
+reference build carries no SYMMETRY statement, so a placer that reads it
+strictly offers R0 alone and must be allowed X and Y symmetry.
+
+=========  ======  ==========================  ====================  =====================  ==================
+Placement  Notch   ``eq_`` inputs              ``fec_`` outputs      ``apb_``, ``scan_``,   Origin on the
+                                                                     ``rst_n``              0.048 um grid
+=========  ======  ==========================  ====================  =====================  ==================
+R0         NE      West edge, lane 0 at the    South edge, lane 0    East edge of the       x and y
+                   north end                   at the west end       southern arm
+MY         NW      East edge, lane 0 at the    South edge, lane 0    West edge of the       y, and x at
+                   north end                   at the east end       southern arm           +0.024
+MX         SE      West edge, lane 0 at the    North edge, lane 0    East edge of the       x, and y at
+                   south end                   at the west end       northern arm           +0.024
+R180       SW      East edge, lane 0 at the    North edge, lane 0    West edge of the       x and y at
+                   south end                   at the east end       northern arm           +0.024
+=========  ======  ==========================  ====================  =====================  ==================
+
+The pilot sideband (``fs_``) always lies on the notch edge that the arm with
+the ``fec_`` pins forms, and ``clk`` on the other notch edge, 2.5 um from the
+inner corner. Every signal pin of the LEF sits on an M4 or M5 track at
+0.012 um plus a multiple of 0.048 um from the macro's origin, as the kit's
+tracks do from the die's. Mirroring the 380.16 um box moves the pins to the
+other half of the track pitch, so a mirrored axis needs its origin 0.024 um
+off the 0.048 um grid, as the last column gives.
+
+For two instances side by side, one per polarization, the choice of the pair
+sets where the frame synchronizer, the equalizer and the APB wiring go:
+
+===============  ====================================  ==============================  ==============================
+West, east       Notches                               Equalizer                       APB, scan and resets
+===============  ====================================  ==============================  ==============================
+R0, MY           Meet above the gap as one free area   Outer edges                     Face each other across the gap
+MY, R0           At the two outer corners              Face each other across the gap  Outer edges
+R0, R0           North-east of each                    West edge of each, the east     East edge of each
+                                                       one facing the west one's APB
+                                                       edge
+===============  ====================================  ==============================  ==============================
+
+For example, with the X polarization in R0 at (0, 0) and the Y polarization in
+MY at (380.16 + g + 0.024, 0) for a gap ``g`` that is a multiple of 0.048 um,
+both notches join into one area from x = 190.08 to 570.264 + g, where the frame
+synchronizer reaches both sidebands and both ``clk`` pins. The gap must then
+hold the APB, scan and reset wires of both instances, 126 pins on each side
+between y = 22.08 and 187.39 um. Note that the Y instance delivers its FEC
+lanes in the opposite order along the south edge, lane 0 at its east end.
+Pairs in MX and R180 do the same with the FEC on the north edge.
 
 Pins
 ----
@@ -65,8 +127,8 @@ Scan (shift mode only)   3 ns of the 10 ns cycle outside
 asynchronous and are synchronized inside. Both clocks must run for a reset to
 take effect, since every flip-flop resets synchronously.
 
-Power
------
+Supply
+------
 
 The static drop of each rail is held to 3% of the supply from the macro's
 supply pins to every cell, shared as 1.5% in the top's grid and 1.5% inside
