@@ -105,6 +105,58 @@ Notch edges                    ``fs_pilot_valid``, ``fs_pilot_lane``,
 Southern arm, east edge        ``apb_``, ``scan_`` and ``rst_n``
 =============================  =================================================
 
+Quadrants at the FEC
+--------------------
+
+Every real vector leaves with ``fec_valid`` high for one cycle, and the
+``k``-th vector out is the ``k``-th vector accepted since the last core reset,
+so the FEC can pair vectors by count. Each lane carries its derotated symbol and a 2-bit
+``fec_quadrant``. What the quadrant means follows the decoding mode, which
+the slip estimator sets at each valid pilot and ``fec_differential`` gives
+for every vector:
+
+=====================  ============================  ================================
+Lane                   Coherent vector               Differential vector
+=====================  ============================  ================================
+Pilot lane             Its absolute quadrant         Its absolute quadrant
+Data lane              Its absolute quadrant         The data, its quadrant minus that
+                                                     of the previous data lane, mod 4
+=====================  ============================  ================================
+
+The transmitter encodes the data differentially and skips the pilots, so in a
+coherent vector the FEC decodes the data itself: each data lane's quadrant
+minus that of the previous data lane, mod 4, skipping the pilot lane and
+running on across vectors. In a differential vector the FEC takes the data as
+it comes. To decode the first data lane of a coherent vector, the FEC keeps a
+reference, the quadrant of the last data lane of the previous vector. After a
+coherent vector that is the last data lane's quadrant. After a differential
+vector it is the old reference plus every data value of the vector, mod 4.
+After a core reset the reference is 0 at the macro's side, and the FEC should
+start from 0 as well.
+
+The macro does not output the pilot's lane. The FEC takes it from the frame
+synchronizer, which drove ``fs_pilot_lane`` with the same vector. A lane with
+``fs_pilot_valid`` high never carries data, even where the pilot was found
+missing and ``fec_pilot`` is low.
+
+For example, take lanes 59 to 63 with the pilot at lane 62 (transmitted
+quadrant 2). Lane 59 carries quadrant 0, and lanes 60, 61 and 63 carry the
+data 1, 3 and 2, which the transmitter sends as quadrants 1, 0 and 2:
+
+=====  ======  ===============  =====================  ================
+Lane   Sent    Coherent output  FEC, coherent          Differential
+                                                       output
+=====  ======  ===============  =====================  ================
+60     1       1                1 - 0 = 1              1
+61     0       0                0 - 1 = 3              3
+62     2       2                pilot, skipped         2
+63     2       2                2 - 0 = 2              2
+=====  ======  ===============  =====================  ================
+
+Both ways the next vector's reference is 2. A slip detected at a pilot
+re-anchors its whole vector and costs one symbol in differential mode
+(*Azalea-CPR specification*, "Differential decoding").
+
 Timing
 ------
 

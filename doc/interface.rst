@@ -55,7 +55,8 @@ The sideband comes in the same cycle as its vector and is ignored when
 ``eq_valid`` is low. ``fec_quadrant`` carries the absolute quadrant of every
 lane in a coherent vector and the decoded data in a differential one, and
 ``fec_differential`` says which. The pilot lane keeps its absolute quadrant
-in both. Every output is driven from a register. While
+in both. The FEC's part in each mode is given in the *Azalea-CPR
+integration notes*, "Quadrants at the FEC". Every output is driven from a register. While
 ``fec_valid`` is low the data outputs hold the last real vector, or zero
 after a reset. ``fec_valid`` is high for exactly one cycle per real vector.
 
