@@ -182,12 +182,70 @@ take effect, since every flip-flop resets synchronously.
 Supply
 ------
 
-The static drop of each rail is held to 3% of the supply from the macro's
-supply pins to every cell, shared as 1.5% in the top's grid and 1.5% inside
-the tiles, since the two drops add. Each SRAM is counted at 2.5 mW. The DSP's
-own grid must feed the macro's pins with its own drop on top of that.
+The macro has one supply, ``VDD`` with ``VSS``, and its only supply pins are
+the straps of its top mesh on M9. They run north to south over the whole L
+and stop short of the notch, in pairs of a ``VSS`` and a ``VDD`` strap at a
+fixed pitch and offset. The pitch and offset are settings of the top's grid
+(``mesh_m9`` in ``flow/top/settings.tcl``), and the grid generator trims the
+straps at the notch and adds three shorter pairs in the channels between the
+tile columns. Below them, the
+top's M8 mesh runs east to west at a 10.8 um pitch. Where an M9 strap crosses
+a tile it reaches the tile's own M6 straps by via stacks, so the drop inside
+each tile follows where the pitch falls on it.
 
-The supply pins are the macro's M9 straps, 1.6 um wide on a 21.6 um pitch
-for each rail, running north to south over the whole L except the notch. The
-sign-off feeds them along their full length, so the DSP's grid should reach
-every strap. The top's own M8 mesh below them runs east to west at 10.8 um.
+The LEF (``build/azalea_cpr/8_abstract.lef``) lists every strap and is the
+reference for their positions. The figures of the reference build are these:
+
+===========================  =========================================  ==================
+Item                         Reference build                            Source
+===========================  =========================================  ==================
+Width, layer                 1.6 um on M9                               LEF
+Pair                         ``VSS`` to the west, ``VDD`` 2.0 um east   LEF
+                             of it
+Pitch of the pairs           21.6 um, twice the M8 pitch                LEF, ``mesh_m9``
+First pair                   ``VSS`` at x = 4.28 um, ``VDD`` at 7.88    LEF
+Regular pairs                18                                         LEF
+Extent in the west arm       y from 1.071 to 379.089 um                 LEF
+Extent in the southern arm   y from 1.071 to 189.08 um                  LEF
+Channel pairs                3, ``VDD`` to the west, at x = 84.276      LEF
+                             (y 221 to 379.089) and 296.356 (y 7.8 to
+                             90.4 and 91.4 to 171.4)
+Pin shapes per rail          21                                         LEF, sign-off ir
+===========================  =========================================  ==================
+
+The DSP's grid must reach every one of these shapes on both rails, the channel
+pairs included, and along its whole length. Sign-off takes each shape as an
+ideal source over its full length ("top signoff 2"), so sparse connections
+would add a drop that the figures below do not hold. The layer above M9 is
+Pad, which the macro leaves empty although its LEF obstructs it (see
+`Outline`_), so the DSP's grid comes down through V9.
+
+The requirements allow 3% of static drop on each rail and share it between
+the levels, since their drops add. Inside the macro the top takes 1.5% and
+each tile 1.5% (``ir_drop_pct`` in ``signoff/azalea_cpr.limits.toml`` and
+``signoff/cpr_tile.limits.toml``), counted from the M9 pins at the typical
+corner's 0.7 V, where 1.5% is 10.5 mV. The project's IR share check
+(``scripts/ir_share.py``, ``make check-ir``) adds each level's worse rail from
+its sign-off report and holds the sum to 3%.
+
+=====================  =====================  ======================================
+Drop                   Reference build        Source
+=====================  =====================  ======================================
+Top, ``VDD``           1.16% (8.15 mV)        "top signoff 2", at ``u_tile_2``
+Top, ``VSS``           1.305% (9.14 mV)       "top signoff 2", at ``u_tile_2``
+Tile, worse rail       0.25% (1.77 mV)        "tile signoff 2"
+Both levels            1.56%                  IR share check on the reference build
+Left under 3%          1.44% (10.1 mV)        3% less the line above
+=====================  =====================  ======================================
+
+These figures are estimates. Each SRAM is taken at 2.5 mW, since its view has
+no power data, and each tile at the 9.43 mW of its own full-rate run. The
+whole macro draws 169.5 mW in the workload run at the typical corner
+("top signoff 2", also an estimate), about 0.24 A at 0.7 V.
+
+By budget the two levels' shares fill the whole 3%, so the macro leaves no
+drop to the DSP's grid. The DSP's drop up to the M9 pins comes on top of the
+macro's and must come out of the DSP's own budget. Measured, the reference
+build leaves 1.44% below the 3%. Any change of the M9 straps changes both
+the drop and that margin. The least margin is on ``VSS`` at the supply pins
+of tiles 2 and 3 (9.14 mV against 10.5).
