@@ -157,6 +157,56 @@ Both ways the next vector's reference is 2. A slip detected at a pilot
 re-anchors its whole vector and costs one symbol in differential mode
 (*Azalea-CPR specification*, "Differential decoding").
 
+Clocks and resets
+-----------------
+
+``clk`` runs at 1.0 GHz and enters on the notch edge beside the inner corner.
+``apb_pclk`` runs at 100 MHz, asynchronous to ``clk``, and enters on the APB
+edge with the rest of the APB port. Both resets are active low and
+asynchronous at the pins. Each passes a two-stage synchronizer in its own
+domain and is synchronized into the other domain too, and every flip-flop
+behind them resets synchronously.
+
+The integrator must keep both clocks running while either reset is low, or
+the reset never reaches the registers, and hold each reset low for at least
+two periods of its own clock so that its synchronizer sees it. The order of
+the two resets is free. At power-on both are asserted together, and they may
+be released in either order. The core then starts with the default
+thresholds.
+
+=============================  ============================================================
+After the release of           What the integrator sees
+=============================  ============================================================
+``rst_n``, at edge E           The core reloads every threshold from the APB register and
+                               accepts its first vector at edge E + 72 of ``clk``. Vectors
+                               presented before that are dropped and ``fec_valid`` stays
+                               low. The counters read zero.
+``apb_presetn``                Every APB register returns to its default, and the core's
+                               copy of the thresholds follows within 4 ``clk`` cycles of the
+                               APB reset. The core keeps running and the counters are kept.
+=============================  ============================================================
+
+The first APB access can come at any time after either reset:
+
+* While the APB domain is in reset or in its start-up cycles, ``apb_pready``
+  stays low, and the access completes once the APB logic is out of reset.
+* While the core is in reset or start-up (``STATUS[0]`` = 1), ``ID``,
+  ``STATUS`` and ``THRESHOLD`` answer at once, and a ``THRESHOLD`` write is
+  kept and loaded. A write that completes before edge E + 72 applies from the
+  first accepted vector. A counter read completes at once with
+  ``apb_pslverr`` and zero data, so software should wait for ``STATUS[0]`` = 0
+  before it reads the counters.
+* After an APB reset alone the thresholds are back at their defaults, so
+  software must write ``THRESHOLD`` again if it used other values.
+
+A core reset in traffic drops ``fec_valid`` at most 5 cycles after ``rst_n``
+is sampled low. The vectors still inside are lost, and the last vector
+accepted before the reset never leaves. The first vectors after the reset
+start from the reset state (carry, reference and likelihood 0, coherent
+mode), and the first valid pilot sets the quadrant count without reporting a
+slip. The rules in full are in the *Azalea-CPR specification*, "Clocks,
+resets and modes".
+
 Timing
 ------
 
@@ -174,10 +224,6 @@ Interface                Budget
 APB                      5 ns of the 10 ns ``apb_pclk`` cycle outside
 Scan (shift mode only)   3 ns of the 10 ns cycle outside
 =======================  ===========================================
-
-``apb_pclk`` is asynchronous to ``clk``. ``rst_n`` and ``apb_presetn`` are
-asynchronous and are synchronized inside. Both clocks must run for a reset to
-take effect, since every flip-flop resets synchronously.
 
 Supply
 ------
