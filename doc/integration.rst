@@ -13,6 +13,21 @@ Figures come from the reference build, the signed-off layout of commit
 another run. Paths such as ``build/azalea_cpr/8_abstract.lef`` are those that
 ``make top-views`` and ``make signoff`` write in the build folder.
 
+=======================  ===========================================================
+View                     File
+=======================  ===========================================================
+Layout                   ``build/azalea_cpr/7_final.gds``, the tiles merged in
+Abstract                 ``build/azalea_cpr/8_abstract.lef``
+Timing, SS, TT and FF    ``build/azalea_cpr/8_abstract_ss.lib``, ``_tt.lib``, ``_ff.lib``
+Netlist                  ``build/azalea_cpr/7_final.v`` with ``build/cpr_tile/7_final.v``
+Parasitics               ``build/azalea_cpr/7_final.spef``
+Constraints              ``constraints/azalea_cpr.func.sdc``, ``azalea_cpr.shift.sdc``
+=======================  ===========================================================
+
+The kit ships no layout of its SRAM (``fakeram7_64x256``), so the GDS holds
+the eight SRAMs as empty cells, and the integrator must merge the SRAM's own
+layout in their place.
+
 Outline
 -------
 
@@ -225,6 +240,74 @@ APB                      5 ns of the 10 ns ``apb_pclk`` cycle outside
 Scan (shift mode only)   3 ns of the 10 ns cycle outside
 =======================  ===========================================
 
+The views are ``build/azalea_cpr/8_abstract_ss.lib``, ``_tt.lib`` and
+``_ff.lib``, written from the routed top with its own parasitics, one corner
+to a session. The constraints of the two modes are
+``constraints/azalea_cpr.func.sdc`` and ``constraints/azalea_cpr.shift.sdc``.
+Every port has a register behind it, so the views' arcs end at the port
+registers.
+
+==========================  ==========================  =================================
+Figure                      Reference build             Source
+==========================  ==========================  =================================
+Setup slack, SS             +81.7 ps                    "top signoff 2"
+Hold slack, FF              +13.1 ps                    "top signoff 2"
+Flat setup, SS              +32.9 ps, inside a tile     ``make check-flat``
+Flat hold, FF               +10.4 ps, inside a tile     ``make check-flat``
+Clock arrival, SS           312.8 to 337.3 ps           ``make check-clocks``
+Clock arrival, FF           196.0 to 218.8 ps           ``make check-clocks``
+Skew at port registers, FF  13.0 ps                     "top signoff 2"
+==========================  ==========================  =================================
+
+The limits of these views:
+
+* The SRAMs have only a typical view, which timing at SS and FF uses with
+  twice the derate (10%). Every path into or out of an SRAM is therefore an
+  estimate at SS and FF, and so is the slack at those corners wherever such a
+  path sets it.
+* The top's sign-off times the tiles by their own views, so its slack rests
+  on an abstract and is an estimate. The flat timing check times the routed
+  tiles in place and agrees with it within a picosecond.
+* One set of RC rules serves the slow and the fast corner.
+* Only the shift mode times ``scan_en``. Capture at 1.0 GHz is not
+  constrained.
+* No design above has read the views yet.
+
+Scan
+----
+
+Scan is full scan with ``SDFH`` flip-flops, which have only an inverting
+output, so every link inverts the shifted data. There are 17 chains. Chain
+``c`` of 0 to 15 runs on ``clk`` from ``scan_in[c]`` through a part of the
+top's own flip-flops, then through chain ``c mod 2`` of tile ``c/2``, to
+``scan_out[c]``. The top's parts are cut from its flip-flops in columns from
+west to east and differ by one flop at most. Chain 16 holds the APB domain's
+flip-flops and runs on ``apb_pclk``. The SRAMs are on no chain, and the macro
+has no memory test of its own.
+
+In shift both clocks run at 100 MHz, and ``scan_en`` is held at 1 for the
+whole shift. It opens every clock gate through its test enable and holds the
+SRAMs' chip enables off. ``scan_en`` is synchronous to ``clk`` with the 3 ns
+budget of the scan pins, so it must change only while the clocks run at the
+shift rate or stand still. In functional operation it must stay at 0.
+
+The lengths below were counted in the final netlists of the reference build
+(``build/azalea_cpr/7_final.v`` with ``build/cpr_tile/7_final.v``) by
+``scripts/scan_chains.py``, as ``make final-scan`` runs it, and that run's
+shift simulation passed on every chain. Any change to the RTL or the
+placement changes them, and the chain report of the build delivered
+(``build/azalea_cpr/scan/chains.txt``) is the reference.
+
+==============  ========  ===========  ===========  ======  =========
+Chains          Clock     Top's part   Tile chain   Length  Inverts
+==============  ========  ===========  ===========  ======  =========
+0 to 3, 6, 7    ``clk``   873          1052         1925    yes
+4, 5, 8 to 15   ``clk``   872          1052         1924    no
+16              APB       63                        63      yes
+==============  ========  ===========  ===========  ======  =========
+
+In all, the chains hold 30,853 flip-flops, 2,104 in each tile.
+
 Supply
 ------
 
@@ -295,3 +378,19 @@ macro's and must come out of the DSP's own budget. Measured, the reference
 build leaves 1.44% below the 3%. Any change of the M9 straps changes both
 the drop and that margin. The least margin is on ``VSS`` at the supply pins
 of tiles 2 and 3 (9.14 mV against 10.5).
+
+What was not checked
+--------------------
+
+Besides the limits of the timing views above, these were not checked on the
+reference build:
+
+* The DRC ran on 305 of the die's 1,521 windows, as the sign-off draws them.
+  The kit has no antenna rules.
+* The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
+  cells' pins, took the SRAMs as their LEF pins and the tiles at their pins.
+* Equivalence was proved with ``scan_en`` at 0 alone, and the search for
+  clock-domain crossings left out the shift mode.
+* Power leaves out glitches, and the SRAMs' power is the assumed 2.5 mW.
+* ``make signoff`` was not run as one command. Its steps ran one by one on
+  one build folder.
