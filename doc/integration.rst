@@ -25,8 +25,8 @@ Constraints              ``constraints/azalea_cpr.func.sdc``, ``azalea_cpr.shift
 =======================  ===========================================================
 
 The kit ships no layout of its SRAM (``fakeram7_64x256``), so the GDS holds
-the eight SRAMs as empty cells, and the integrator must merge the SRAM's own
-layout in their place.
+the eight SRAMs as empty cells, and the integrator must merge the layout of
+the memory that stands in their place.
 
 Outline
 -------
@@ -49,6 +49,26 @@ Inside the L every layer from M1 to Pad is obstructed in the LEF. The macro
 has no shape on Pad. That obstruction comes from the notch's routing blockage
 when the abstract is written, and the supply connection from above needs Pad
 over the M9 pins (see `Supply`_).
+
+Pins
+----
+
+In R0 the pins lie as below. Pins on the west, east and notch-west edges are
+on M4, those on the south and notch-south edges on M5, 0.24 um long.
+
+=========================  =====  ==========================================
+Edge                       Layer  Ports
+=========================  =====  ==========================================
+West                       M4     ``eq_valid``, ``eq_symbol_i`` and
+                                  ``eq_symbol_q``, lanes 0 to 31 on the
+                                  northern half
+South                      M5     Every ``fec_`` port, lanes 0 to 31 on the
+                                  western half
+Notch, south edge          M5     ``fs_pilot_valid``, ``fs_pilot_lane`` and
+                                  ``fs_pilot_quadrant``
+Notch, west edge           M4     ``clk``, beside the inner corner
+Southern arm, east edge    M4     ``apb_``, ``scan_`` and ``rst_n``
+=========================  =====  ==========================================
 
 Orientation
 -----------
@@ -104,29 +124,13 @@ between y = 22.08 and 187.39 um. Note that the Y instance delivers its FEC
 lanes in the opposite order along the south edge, lane 0 at its east end.
 Pairs in MX and R180 do the same with the FEC on the north edge.
 
-Pins
-----
-
-=============================  =================================================
-Edge                           Ports
-=============================  =================================================
-West                           ``eq_valid``, ``eq_symbol_i``, ``eq_symbol_q``;
-                               lanes 0 to 31 on the northern half
-South                          every ``fec_`` port; lanes 0 to 31 on the
-                               western half
-Notch edges                    ``fs_pilot_valid``, ``fs_pilot_lane``,
-                               ``fs_pilot_quadrant``, and ``clk`` beside the
-                               inner corner
-Southern arm, east edge        ``apb_``, ``scan_`` and ``rst_n``
-=============================  =================================================
-
 Quadrants at the FEC
 --------------------
 
 Every real vector leaves with ``fec_valid`` high for one cycle, and the
-``k``-th vector out is the ``k``-th vector accepted since the last core reset,
-so the FEC can pair vectors by count. Each lane carries its derotated symbol and a 2-bit
-``fec_quadrant``. What the quadrant means follows the decoding mode, which
+``k``-th vector out is the ``k``-th vector accepted since the last core
+reset, so the FEC can pair vectors by count. Each lane carries its derotated
+symbol and a 2-bit ``fec_quadrant``. What the quadrant means follows the decoding mode, which
 the slip estimator sets at each valid pilot and ``fec_differential`` gives
 for every vector:
 
@@ -267,7 +271,8 @@ The limits of these views:
   path sets it.
 * The top's sign-off times the tiles by their own views, so its slack rests
   on an abstract and is an estimate. The flat timing check times the routed
-  tiles in place and agrees with it within a picosecond.
+  tiles in place with their own parasitics, and its worst paths lie inside
+  the tiles, as the table gives.
 * One set of RC rules serves the slow and the fast corner.
 * Only the shift mode times ``scan_en``. Capture at 1.0 GHz is not
   constrained.
@@ -277,8 +282,8 @@ Scan
 ----
 
 Scan is full scan with ``SDFH`` flip-flops, which have only an inverting
-output, so every link inverts the shifted data. There are 17 chains. Chain
-``c`` of 0 to 15 runs on ``clk`` from ``scan_in[c]`` through a part of the
+output, so every link inverts the shifted data. There are 17 chains. Each
+chain ``c`` from 0 to 15 runs on ``clk`` from ``scan_in[c]`` through a part of the
 top's own flip-flops, then through chain ``c mod 2`` of tile ``c/2``, to
 ``scan_out[c]``. The top's parts are cut from its flip-flops in columns from
 west to east and differ by one flop at most. Chain 16 holds the APB domain's
@@ -317,8 +322,8 @@ and stop short of the notch, in pairs of a ``VSS`` and a ``VDD`` strap at a
 fixed pitch and offset. The pitch and offset are settings of the top's grid
 (``mesh_m9`` in ``flow/top/settings.tcl``), and the grid generator trims the
 straps at the notch and adds three shorter pairs in the channels between the
-tile columns. Below them, the
-top's M8 mesh runs east to west at a 10.8 um pitch. Where an M9 strap crosses
+tile columns. Below them, the top's M8 mesh runs east to west at a 10.8 um
+pitch. Where an M9 strap crosses
 a tile it reaches the tile's own M6 straps by via stacks, so the drop inside
 each tile follows where the pitch falls on it.
 
@@ -367,8 +372,8 @@ Both levels            1.56%                  IR share check on the reference bu
 Left under 3%          1.44% (10.1 mV)        3% less the line above
 =====================  =====================  ======================================
 
-These figures are estimates. Each SRAM is taken at 2.5 mW, since its view has
-no power data, and each tile at the 9.43 mW of its own full-rate run. The
+These figures are estimates. Each SRAM is taken at the 2.5 mW that the
+requirements give, and each tile at the 9.43 mW of its own full-rate run. The
 whole macro draws 169.5 mW in the workload run at the typical corner
 ("top signoff 2", also an estimate), about 0.24 A at 0.7 V.
 
