@@ -201,7 +201,10 @@ top-route-image: $(BUILD)/azalea_cpr/7_final.png
 top-spine-image: $(BUILD)/azalea_cpr/spine_congestion.png
 
 # Targets by level
+# SIGNOFF_FLAGS passes more options to the sign-off runs of make signoff and
+# the level targets, such as --record or --release.
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 SIGNOFF_cpr_tile ?= signoff/cpr_tile.toml
 SIGNOFF_azalea_cpr ?= signoff/azalea_cpr.toml
 
@@ -236,7 +239,7 @@ $(1)-function:
 $(1)-slack: $(BUILD)/$(2)/7_final.def
 	signoff run $(SIGNOFF_$(2)) --only slack,electrical -j $(THREADS) --out $(BUILD)/signoff/$(2).slack
 $(1)-signoff: $(BUILD)/$(2)/7_final.gds $$($(2)_SIGNOFF_NEEDS)
-	signoff run $(SIGNOFF_$(2)) -j $(THREADS)
+	signoff run $(SIGNOFF_$(2)) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 endef
 $(eval $(call level_targets,tile,cpr_tile))
 $(eval $(call level_targets,top,azalea_cpr))
@@ -442,15 +445,17 @@ final-checks:
 	$(MAKE) --no-print-directory checks CHECK_STAGE=7_final
 
 signoff:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; started=$$(date +%s); \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "signoff: $$step"; \
+	    step_start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step; then \
 	        passed=$$((passed + 1)); \
+	        echo "signoff: $$step passed in $$(( $$(date +%s) - step_start )) s"; \
 	    else \
 	        failed=$$((failed + 1)); \
-	        echo "signoff: $$step failed"; \
+	        echo "signoff: $$step failed in $$(( $$(date +%s) - step_start )) s"; \
 	    fi; \
 	done; \
-	echo "signoff: $$passed passed, $$failed failed"; \
+	echo "signoff: $$passed passed, $$failed failed, $$(( $$(date +%s) - started )) s"; \
 	test $$failed -eq 0
