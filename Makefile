@@ -200,6 +200,20 @@ tile-route-image: $(BUILD)/cpr_tile/7_final.png
 top-route-image: $(BUILD)/azalea_cpr/7_final.png
 top-spine-image: $(BUILD)/azalea_cpr/spine_congestion.png
 
+# Delay cells of each level by the class of hold path that they serve
+# A report, not a check: it reads the checkpoint that CHECK_STAGE names.
+$(BUILD)/%/delay_cells.log: export LEVEL_STAGE = $(CHECK_STAGE_$*)
+$(BUILD)/%/delay_cells.log: export EXTRA_LIBS_FF = $(subst _ss.lib,_ff.lib,$($*_EXTRA_LIBS))
+$(BUILD)/%/delay_cells.log: export CHECK_BLOCKS = $($*_BLACKBOXES)
+$(BUILD)/%/delay_cells.log: export SRAM_MASTERS := fakeram7_*
+
+$(BUILD)/%/delay_cells.log: $(BUILD)/%/check_parasitics.log FORCE
+	$(call run_layout_script,scripts/delay_cells.tcl,$@)
+	@cat $(@D)/checks/$(CHECK_STAGE_$*)_delay_cells.rpt
+
+.PHONY: delay-cells
+delay-cells: $(BUILD)/cpr_tile/delay_cells.log $(BUILD)/azalea_cpr/delay_cells.log
+
 # Targets by level
 SIGNOFF_CORES ?= 8
 SIGNOFF_cpr_tile ?= signoff/cpr_tile.toml
