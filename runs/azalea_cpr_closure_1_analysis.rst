@@ -136,7 +136,7 @@ Scan links are the largest class, 6,021 cells. Their requirement is that of
 ordinary registers (33.2 ps against 33.5), but a link is a wire from one
 flop's output to the next one's scan input, with nothing in between but the
 clock-to-output delay. Without the delay cells the links would keep about
-3.5 ps of slack on average, so about half of them would miss. Chains ordered
+3.5 ps of slack on average. Chains ordered
 by leaf buffer would see less skew per link. We did not measure how many
 cells that would save.
 
@@ -145,7 +145,7 @@ path outside the delay cells is only 6 ps, since the input registers stand
 by their pins, and the budget's zero minimum delay counts
 from 193.9 ps while the input registers capture at 221.2 ps with the late
 derate. The tree could clock the input registers earlier than the mean
-arrival, which would take up to 27 ps from each of these paths. These paths
+arrival and take part of the 27 ps from each of these paths. These paths
 end with 53.6 ps of slack on average against the 10 ps margin of the
 repair, so about half of their delay is beyond what FF asks in this mode.
 We did not find out which stage or mode added it.

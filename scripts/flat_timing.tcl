@@ -7,9 +7,9 @@ set prefix $checks/$::env(LEVEL_STAGE)_flat_timing
 file mkdir $checks
 
 # One session a corner
-# With both corners loaded in one session the fast corner took parasitics and
-# clock arrivals that were partly the slow corner's, so each corner is timed
-# in a session of its own, as the sign-off does.
+# Each corner is timed in a session of its own, as the sign-off does. With
+# both corners loaded, the port budgets at FF, which count from the mean
+# clock arrival, came out a few ps off.
 set results {}
 foreach corner $corners {
     set log ${prefix}_$corner.log
