@@ -102,6 +102,57 @@ puts $report [join $lines \n]
 close $report
 puts [join $lines \n]
 
+# Congestion map
+# Capacity and usage of every gcell on each signal layer, as the router left
+# them, for the congestion picture. The router counts blocked tracks as used,
+# so the notch and the layers under a macro's obstructions read as full.
+set tech [ord::get_db_tech]
+lassign [split $signal_layers -] bottom_layer top_layer
+set bottom_level [[$tech findLayer $bottom_layer] getRoutingLevel]
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+set map_layers {}
+foreach layer [$tech getLayers] {
+    set level [$layer getRoutingLevel]
+    if {$level >= $bottom_level && $level <= $top_level} {
+        lappend map_layers $layer
+    }
+}
+set gcell_grid [$block getGCellGrid]
+set grid_x [$gcell_grid getGridX]
+set grid_y [$gcell_grid getGridY]
+lappend grid_x [$die xMax]
+lappend grid_y [$die yMax]
+
+set map [open $reports/route_congestion.csv w]
+puts $map [join [concat x1 y1 x2 y2 {*}[lmap layer $map_layers {
+    list [$layer getName]_capacity [$layer getName]_usage
+}]] ,]
+set worst 0.0
+set gcells_over 0
+for {set column 0} {$column < [llength $grid_x] - 1} {incr column} {
+    for {set row 0} {$row < [llength $grid_y] - 1} {incr row} {
+        set box [list [lindex $grid_x $column] [lindex $grid_y $row] [lindex $grid_x $column+1] [lindex $grid_y $row+1]]
+        set fields [lmap value $box {format %.3f [expr {$value / double($dbu)}]}]
+        set over 0
+        foreach layer $map_layers {
+            set capacity [expr {int([$gcell_grid getCapacity $layer $column $row])}]
+            set usage [expr {int([$gcell_grid getUsage $layer $column $row])}]
+            lappend fields $capacity $usage
+            if {$usage > $capacity} {
+                set over 1
+            }
+            if {$capacity > 0} {
+                set worst [expr {max($worst, double($usage) / $capacity)}]
+            }
+        }
+        incr gcells_over $over
+        puts $map [join $fields ,]
+    }
+}
+close $map
+puts [format "route: congestion map of %d x %d gcells on %s, usage at most %.1f%% of capacity, %d gcells over" \
+    [expr {[llength $grid_x] - 1}] [expr {[llength $grid_y] - 1}] $signal_layers [expr {100 * $worst}] $gcells_over]
+
 estimate_parasitics -global_routing
 report_corners route_repair $repair_corners
 report_groups route_repair $repair_corners
@@ -161,7 +212,6 @@ foreach obstruction $notch_obstructions {
 
 # Detailed route
 # Over the tiles only M7 is free, since their views block M1 to M6.
-lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route \
     -output_drc $reports/route_drc.rpt \
     -bottom_routing_layer $bottom_layer \
