@@ -185,14 +185,12 @@ $(BUILD)/%/7_final.png: $(BUILD)/%/7_final.def scripts/save_image.tcl
 	magick $@ -dither None -colors 64 PNG8:$@
 
 # Congestion picture of the top's spine
-# The placed design with its clock tree is routed globally with the spine
-# check's layers and margins, and the router's congestion is drawn over the L.
-$(BUILD)/azalea_cpr/spine_congestion.png: $(BUILD)/%/spine_congestion.png: $(BUILD)/%/5_cts.def scripts/spine_heatmap.tcl flow/top/settings.tcl
-	@mkdir -p $(@D)/logs
-	$(LEVEL_ENV) DEF=$< IMAGE=$@ IMAGE_WIDTH=1300 \
-	QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit scripts/spine_heatmap.tcl \
-	    > $(@D)/logs/spine_heatmap.log 2>&1 || { tail -n 20 $(@D)/logs/spine_heatmap.log; exit 1; }
-	@grep '^spine_heatmap' $(@D)/logs/spine_heatmap.log
+# The route stage writes the router's capacity and usage of every gcell once the
+# repair's incremental route is done, next to the 6_1_global checkpoint, and
+# the picture is drawn from that map.
+$(BUILD)/azalea_cpr/spine_congestion.png: $(BUILD)/%/spine_congestion.png: $(BUILD)/%/6_route.def scripts/congestion_image.py
+	python3 scripts/congestion_image.py --map $(@D)/reports/route_congestion.csv --def $(@D)/6_1_global.def \
+	    --lef $($*_EXTRA_LEFS) --design $* --width 1300 -o $@
 	magick $@ -dither None -colors 64 PNG8:$@
 
 .PHONY: tile-route-image top-route-image top-spine-image
