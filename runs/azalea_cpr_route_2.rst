@@ -162,6 +162,49 @@ Global route overflow          0, spines 0 and 0
 Router faults, antennas        0, 0
 =============================  ====================================
 
+Global route congestion
+-----------------------
+
+.. image:: azalea_cpr_spine_congestion.png
+
+The picture shows the top's own global route as the route stage leaves it,
+after the repair's incremental route (``make top-spine-image``). Each 0.57 um
+gcell is colored by the tracks in use on M2 to M7 against their capacity. The
+router counts the tracks under a macro's obstructions as used, so over a tile
+only M7 is counted and over an SRAM only M5 to M7. The notch is grey, and a
+gcell over capacity on any layer would be magenta. There is none.
+
+We drew it from the reference build of commit ``721b6c1``, routed again in a
+build folder of its own with the map written. Writing the map left the route
+as it was: the ``6_1_global`` and ``6_route`` DEFs came out byte for byte those
+of the reference build, with 1,383,296 um of wire and the same slacks after
+the repair (SS hold +36.3 ps, FF hold +11.1 ps). The route stage and the
+picture print the same figures from the map::
+
+    route: congestion map of 666 x 666 gcells on M2-M7, usage at most 100.0% of capacity, 0 gcells over
+    congestion_image azalea_cpr: congestion map of 666 x 666 gcells on M2-M7, usage at most 100.0% of capacity, 0 gcells over
+    congestion_image azalea_cpr: spine_a 155.5 190.1 190.1 380.2 usage at most 86.7%, mean 18.8%, 0 gcells over
+    congestion_image azalea_cpr: spine_b 190.1 164.2 380.2 190.1 usage at most 86.1%, mean 23.7%, 0 gcells over
+
+The 100% is that of blocked tracks. The full gcells left in the picture lie
+inside the tiles, where the via stacks of the supply mesh take M7, and along
+macro edges, whose gcells reach over the outline.
+
+The earlier picture came from a second global route of the placed top with
+its clock tree (``5_cts``), in OpenROAD, capped at 12 passes and with the
+clock tree's spacing rule removed. That route ended with 776 gcell edges over,
+and the red channels and hub in it were its own, not those of the route that
+was signed off.
+
+=====================  ==============================  ==============================
+Congestion picture     Earlier                         Now
+=====================  ==============================  ==============================
+Route drawn            second route of ``5_cts``,      the route stage's, after the
+                       12 passes, no spacing rule      repair's incremental route
+Over capacity          776 gcell edges                 0 gcells on any layer
+Spine A, spine B       orange to red in places         at most 86.7% and 86.1%
+=====================  ==============================  ==============================
+
 Flat timing
 -----------
 
@@ -244,6 +287,10 @@ Not checked or open
   the rest were not checked. A DRC-only run on the build before the tree
   change was stopped after 104 of its 305 windows. By our own reading of
   its marker files, every marker inside a window lay in the stock classes.
+- The congestion picture shows the route stage's global route. The two ECO
+  passes route the nets that they change again, and those routes are not in
+  it. A route stage that stops on overflow leaves its map in ``reports/`` but
+  no picture.
 - ``make signoff`` was not run as one command. Its steps were run one by one
   on the same build folder: the tile to GDS and views, the tile's sign-off,
   the top to GDS and views, the top's sign-off, the four-state simulation,
