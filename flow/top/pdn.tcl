@@ -11,6 +11,108 @@ proc strap {grid layer settings} {
         -pitch [dict get $settings pitch] -offset [dict get $settings offset]
 }
 
+# M9 straps over the tiles
+# The mesh's M9 straps are the tiles' only supply, by stacks down to the
+# tiles' M6 straps, and with one pitch for the whole die the number of straps
+# that lie wholly over a tile's M6 straps depended on where the tile stood.
+# Here the pitch and offset come from the tiles' places: every tile gets the
+# same number of whole straps of each rail and no cut one, with the most room
+# to the ends of its M6 straps. Offsets count from the core's corner to the
+# first strap's center, as pdngen takes them.
+proc tile_supply_spans {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set spans {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getName] ne "cpr_tile"} {
+            continue
+        }
+        set low {}
+        set high {}
+        foreach term [$master getMTerms] {
+            if {[$term getSigType] ni {POWER GROUND}} {
+                continue
+            }
+            foreach pin [$term getMPins] {
+                foreach box [$pin getGeometry] {
+                    if {[[$box getTechLayer] getName] ne "M6"} {
+                        continue
+                    }
+                    set rect [$box getBox]
+                    [$inst getTransform] apply $rect
+                    lappend low [expr {[$rect xMin] / double($dbu)}]
+                    lappend high [expr {[$rect xMax] / double($dbu)}]
+                }
+            }
+        }
+        if {![llength $low]} {
+            error "pdn: [$inst getName] has no M6 supply straps"
+        }
+        lappend spans [list [tcl::mathfunc::max {*}$low] [tcl::mathfunc::min {*}$high]]
+    }
+    if {[llength $spans] != 8} {
+        error "pdn: expected 8 tiles, found [llength $spans]"
+    }
+    return $spans
+}
+
+proc m9_pitch_and_offset {spans core_x width spacing straps range step} {
+    set best {}
+    set best_room -1
+    lassign $range first last
+    for {set pitch $first} {$pitch <= $last + 1e-9} {set pitch [expr {$pitch + $step}]} {
+        for {set offset 0.0} {$offset < $pitch - 1e-9} {set offset [expr {$offset + $step}]} {
+            set room 1e9
+            set fits 1
+            foreach rail [list 0.0 [expr {$width + $spacing}]] {
+                foreach span $spans {
+                    lassign $span low high
+                    set whole 0
+                    set center [expr {$core_x + $offset + $rail}]
+                    set first_strap [expr {int(floor(($low - $width - $center) / $pitch))}]
+                    for {set k $first_strap} {$center + $k * $pitch - $width / 2 < $high} {incr k} {
+                        set left [expr {$center + $k * $pitch - $width / 2}]
+                        set right [expr {$left + $width}]
+                        if {$right <= $low} {
+                            continue
+                        }
+                        if {$left < $low || $right > $high} {
+                            set fits 0
+                            break
+                        }
+                        incr whole
+                        set room [tcl::mathfunc::min $room [expr {$left - $low}] [expr {$high - $right}]]
+                    }
+                    if {!$fits || $whole != $straps} {
+                        set fits 0
+                        break
+                    }
+                }
+                if {!$fits} {
+                    break
+                }
+            }
+            if {$fits && $room > $best_room + 1e-9} {
+                set best_room $room
+                set best [list [format %.3f $pitch] [format %.3f $offset]]
+            }
+        }
+    }
+    if {![llength $best]} {
+        error "pdn: no M9 pitch in $range gives every tile $straps whole straps of each rail"
+    }
+    puts "pdn: M9 pitch [lindex $best 0] offset [lindex $best 1], $straps straps of each rail over every tile, [format %.2f $best_room] um to spare"
+    return $best
+}
+
+set core_x [expr {[[[ord::get_db_block] getCoreArea] xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+lassign [m9_pitch_and_offset [tile_supply_spans] $core_x \
+    [dict get $mesh_m9 width] [dict get $mesh_m9 spacing] \
+    $mesh_m9_straps_per_tile $mesh_m9_pitch_range $mesh_m9_step] m9_pitch m9_offset
+dict set mesh_m9 pitch $m9_pitch
+dict set mesh_m9 offset $m9_offset
+
 # Supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

@@ -69,7 +69,13 @@ set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 # VSS strap inside the 7.2 um gap between the SRAM row and tiles 1 and 3, and
 # inside the 10.8 um gaps between the tile rows of both groups.
 set mesh_m8 {width 1.6 spacing 1.2 pitch 10.8 offset 4.72}
-set mesh_m9 {width 1.6 spacing 2.0 pitch 21.6 offset 4.0}
+# The M9 pitch and offset are not set here: the power grid script takes them
+# from the tiles' positions, for this many whole straps of each rail over
+# every tile, searching pitches in this range on this step.
+set mesh_m9 {width 1.6 spacing 2.0}
+set mesh_m9_straps_per_tile 4
+set mesh_m9_pitch_range {10.8 21.6}
+set mesh_m9_step 0.04
 set sram_strap_m5 {width 0.216 spacing 0.24 pitch 4.32 offset 1.0}
 
 # Placement
