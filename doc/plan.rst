@@ -825,14 +825,26 @@ M5                 V      0.12       5.4        Straps over the cell rows
 M6                 H      0.288      5.4        Straps over the cell rows
 M5 (SRAM)          V      0.216      4.32       Straps over each SRAM
 M8                 H      1.6        10.8       Mesh, 1.2 um between VDD and VSS
-M9                 V      1.6        21.6       Mesh and pins
+M9                 V      1.6        14.16      Mesh and pins, pitch from the tiles
 =================  =====  =========  =========  ==================================
 
 The rails reach M5, and M5 reaches M6, as in the tile. M6 and M8 run the same
 way, so the mesh joins the cell grid where M8 crosses the M5 straps. Over a
 tile the M9 straps cross the tile's own M6 straps and reach them by via stacks
 through M7 and M8, which leaves M7 free for the top's signals except at those
-stacks. Over an SRAM the M5 straps land on its M4 supply stripes and go up to
+stacks. Those stacks are a tile's only supply, so the M9 pitch and offset are
+taken from the tiles' places rather than set by hand. The power grid script
+searches pitches from 10.8 to 21.6 um for the one that puts four whole straps
+of each rail over the M6 straps of every tile, and none cut by a tile's edge,
+with the most room to spare. Tiles 0 to 3 and 4 to 7 stand 212.544 um apart,
+which no usable pitch divides, so the straps lie differently over the two
+groups but every tile gets the same 48 stacks of each rail, one where each
+strap crosses one of its 12 M6 straps of that rail. On the floorplan of the
+RTL freeze the search gives 14.16 um at an offset of 12.8 um, with
+5.2 um to spare. The earlier 21.6 um pitch gave tiles 2 and 3 two whole VSS
+straps and the other tiles three, and left tiles 2 and 3 the worst drop.
+
+Over an SRAM the M5 straps land on its M4 supply stripes and go up to
 the M8 straps. The via stacks from M5 to M8 and from M6 to M9 use a cut pitch
 of 0.08 um and those from M8 to M9 one of 0.114 um, to keep the kit's via
 spacing. The channels between tiles and the gap beside group B have no rows,

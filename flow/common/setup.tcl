@@ -9,8 +9,17 @@ source $flow_common/checks.tcl
 # Libraries of one corner, the slow one unless CORNER names another
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 
+# A level's extra libraries may differ by corner (EXTRA_LIBS_SS and so on);
+# where they don't, EXTRA_LIBS serves every corner.
+proc extra_libs {corner} {
+    if {[info exists ::env(EXTRA_LIBS_$corner)]} {
+        return $::env(EXTRA_LIBS_$corner)
+    }
+    return $::env(EXTRA_LIBS)
+}
+
 proc read_libraries {} {
-    foreach lib [concat $::env(LIBS_$::corner) $::env(EXTRA_LIBS)] {
+    foreach lib [concat $::env(LIBS_$::corner) [extra_libs $::corner]] {
         read_liberty $lib
     }
 }

@@ -1,17 +1,11 @@
 # Corners, reports and tool hooks for the stages from the clock tree on
 
 # Several corners in one session
-# A level's extra libraries may differ by corner (EXTRA_LIBS_SS and so on);
-# where they don't, EXTRA_LIBS serves every corner.
 proc load_corners {checkpoint corners} {
     read_db $::build/$checkpoint.odb
     define_corners {*}$corners
     foreach corner $corners {
-        set extra $::env(EXTRA_LIBS)
-        if {[info exists ::env(EXTRA_LIBS_$corner)]} {
-            set extra $::env(EXTRA_LIBS_$corner)
-        }
-        foreach lib [concat $::env(LIBS_$corner) $extra] {
+        foreach lib [concat $::env(LIBS_$corner) [extra_libs $corner]] {
             read_liberty -corner $corner $lib
         }
     }

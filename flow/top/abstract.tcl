@@ -51,13 +51,26 @@ proc write_outline_lef {file} {
 
     # Within OBS, each layer's rectangles become the arms of the L. Rectangles
     # that lie wholly in the notch are dropped, others are clipped to the arms.
+    # The macro draws nothing above M9, but the notch's blockage covers every
+    # layer and would bring Pad into OBS, which bars the DSP's supply from
+    # reaching the M9 pins. Layers above M9 are left out of OBS.
+    set free_layers {Pad}
     set output [open $file w]
     set in_obs 0
+    set skip_layer 0
     foreach line $lines {
         if {[regexp {^\s*OBS\s*$} $line]} {
             set in_obs 1
         } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
             set in_obs 0
+            set skip_layer 0
+        } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+            set skip_layer [expr {$layer in $free_layers}]
+            if {$skip_layer} {
+                continue
+            }
+        } elseif {$in_obs && $skip_layer} {
+            continue
         } elseif {$in_obs && [regexp {^(\s*)RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;} $line -> indent x1 y1 x2 y2]} {
             foreach arm [list [list 0 0 $width $notch_y] [list 0 $notch_y $notch_x $height]] {
                 lassign $arm ax1 ay1 ax2 ay2
@@ -72,6 +85,10 @@ proc write_outline_lef {file} {
             continue
         }
         puts $output $line
+        # The macro may be placed mirrored in either axis
+        if {[regexp {^\s*SIZE\s} $line]} {
+            puts $output "  SYMMETRY X Y ;"
+        }
     }
     close $output
     file delete $raw
