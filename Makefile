@@ -246,6 +246,31 @@ $(eval $(call level_targets,top,azalea_cpr))
 .PHONY: top-views
 top-views: $(BUILD)/azalea_cpr/8_abstract.lef $(BUILD)/azalea_cpr/7_final.v $(BUILD)/azalea_cpr/7_final.spef
 
+# Hand-off set
+# The signed-off top's views for the DSP, gathered into $(HANDOFF) with a
+# manifest. Only the constraints are written here, from the routed database.
+# Every other view is taken as the build left it, and one that is missing or
+# empty fails the target. HANDOFF_COMMIT names the commit that built the
+# layout, if the checkout has moved on since.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_COMMIT ?= $(shell git rev-parse HEAD)
+
+$(BUILD)/%/8_func.sdc: export HANDOFF_MODE := func
+$(BUILD)/%/8_shift.sdc: export HANDOFF_MODE := shift
+
+$(BUILD)/%/8_func.sdc: FORCE
+	$(call run_layout_script,flow/$($*_LEVEL)/handoff_sdc.tcl,$(@D)/logs/handoff_sdc_func.log)
+	test -s $@
+
+$(BUILD)/%/8_shift.sdc: FORCE
+	$(call run_layout_script,flow/$($*_LEVEL)/handoff_sdc.tcl,$(@D)/logs/handoff_sdc_shift.log)
+	test -s $@
+
+.PHONY: handoff
+handoff: $(BUILD)/azalea_cpr/8_func.sdc $(BUILD)/azalea_cpr/8_shift.sdc
+	python3 scripts/handoff_collect.py --build $(BUILD) --out $(HANDOFF) \
+	    --commit $(HANDOFF_COMMIT) --checkout $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo +changes)
+
 # Early sign-off on each level's placed DEF
 tile-early: $(BUILD)/cpr_tile/4_place.def
 	signoff run $(SIGNOFF_cpr_tile) --early $<
