@@ -271,6 +271,43 @@ handoff: $(BUILD)/azalea_cpr/8_func.sdc $(BUILD)/azalea_cpr/8_shift.sdc
 	python3 scripts/handoff_collect.py --build $(BUILD) --out $(HANDOFF) \
 	    --commit $(HANDOFF_COMMIT) --checkout $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo +changes)
 
+# Read-back of the hand-off set, as the level above reads it
+# The views are checked against each other, the pin table and the notch, and
+# the Liberty of each corner is timed on two instances against the budgets.
+# The routed top's clock insertion comes from the clock check of the final
+# stage (make check-clocks CHECK_STAGE=7_final).
+HANDOFF_CHECK := $(BUILD)/handoff_check
+HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
+INSERTION_TOLERANCE_PS := 5
+
+define handoff_timing
+	CORNER=$(1) HANDOFF=$(2) WRAPPER=$(HANDOFF_CHECK)/wrapper.v KIT_LIBS="$(filter %INVBUF_LVT_$(1)_nldm_220122.lib.gz,$(LIBS_$(1)))" \
+	    ROUTED_CLOCK_REPORT=$(BUILD)/azalea_cpr/checks/7_final_clock_tree.rpt INSERTION_TOLERANCE=$(INSERTION_TOLERANCE_PS) \
+	    sta -no_splash -exit scripts/handoff_timing.tcl || failed=$$((failed + 1));
+endef
+
+.PHONY: handoff-check handoff-check-bad
+handoff-check:
+	@mkdir -p $(HANDOFF_CHECK)
+	@failed=0; \
+	$(HANDOFF_PYTHON) scripts/handoff_readback.py $(HANDOFF) --wrapper $(HANDOFF_CHECK)/wrapper.v || failed=$$((failed + 1)); \
+	$(foreach corner,SS TT FF,$(call handoff_timing,$(corner),$(HANDOFF))) \
+	echo "handoff-check: $$failed of 4 steps failed"; \
+	test $$failed -eq 0
+
+# The same read-back must fail on a LEF with fs_pilot_valid moved 5 um into the notch.
+handoff-check-bad:
+	@mkdir -p $(HANDOFF_CHECK)
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    text = re.sub(r"(PIN fs_pilot_valid\n(?:.*\n)*?\s*RECT\s+)(\S+) (\S+) (\S+) (\S+)", \
+	        lambda m: m.group(1) + " ".join(f"{float(v) + d:.3f}" for v, d in zip(m.groups()[1:], (0, 5, 0, 5))), text, count=1); \
+	    open(sys.argv[2], "w").write(text)' $(HANDOFF)/azalea_cpr.lef $(HANDOFF_CHECK)/moved_pin.lef
+	! $(HANDOFF_PYTHON) scripts/handoff_readback.py $(HANDOFF) --lef $(HANDOFF_CHECK)/moved_pin.lef \
+	    > $(HANDOFF_CHECK)/moved_pin.log
+	grep -E '^(PASS|FAIL) (pin_places|notch lef)' $(HANDOFF_CHECK)/moved_pin.log
+	grep -q '^FAIL notch lef' $(HANDOFF_CHECK)/moved_pin.log
+	grep -q '^FAIL pin_places' $(HANDOFF_CHECK)/moved_pin.log
+
 # Early sign-off on each level's placed DEF
 tile-early: $(BUILD)/cpr_tile/4_place.def
 	signoff run $(SIGNOFF_cpr_tile) --early $<

@@ -1,0 +1,192 @@
+# Times the hand-off Liberty of one corner on two instances of the macro, as the DSP places them
+
+set corner $::env(CORNER)
+set view [string tolower $corner]
+set failed 0
+
+proc result {ok name text} {
+    puts "[expr {$ok ? "PASS" : "FAIL"}] $name: $text"
+    if {!$ok} {
+        incr ::failed
+    }
+}
+
+proc finish {} {
+    puts "handoff_timing $::corner: [expr {$::failed ? "$::failed failed" : "all passed"}]"
+    exit [expr {$::failed ? 1 : 0}]
+}
+
+# Both polarizations
+foreach lib $::env(KIT_LIBS) {
+    read_liberty $lib
+}
+read_liberty $::env(HANDOFF)/azalea_cpr_$view.lib
+read_verilog $::env(WRAPPER)
+link_design azalea_cpr_pair
+set macros [lmap cell [get_cells *] {
+    expr {[get_property $cell ref_name] eq "azalea_cpr" ? [get_full_name $cell] : [continue]}
+}]
+result [expr {[lsort $macros] eq {u_x u_y}}] "link $corner" \
+    "[llength $macros] instances of azalea_cpr ([join [lsort $macros]]), [llength [get_ports *]] ports on the pair"
+if {$corner ni {SS FF}} {
+    finish
+}
+
+# Clocks as the macro's own constraints give them
+create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name apb_clk -period 10000 [get_ports apb_pclk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+set_propagated_clock [all_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk apb_pclk}]
+
+# Clock at the macro's pin and inside it, midway between early and late
+# The DSP's tree must bring the macro's registers level with its own, so the
+# budgets count from the pin's arrival plus the model's own insertion.
+proc latency {clock} {
+    # The report is caught into a global, since the command can't reach a proc's own variable here.
+    with_output_to_variable ::latency_report [list report_clock_latency -include_internal_latency -clock $clock -digits 3]
+    set text $::latency_report
+    set rise [lindex [regexp -inline {rise -> rise(.*?)fall -> fall} $text] 1]
+    set network [regexp -all -inline -line {^\s*([-0-9.]+)\s+network latency u_x/} $rise]
+    if {[llength $network] != 4
+            || ![regexp -line {^\s*([-0-9.]+)\s+([-0-9.]+) internal clock latency} $rise -> early late]} {
+        puts "FAIL latency $::corner $clock: unparsed report"
+        puts $text
+        incr ::failed
+        finish
+    }
+    set pin [expr {([lindex $network 1] + [lindex $network 3]) / 2.0}]
+    list $pin [expr {($early + $late) / 2.0}] $early $late
+}
+
+lassign [latency clk] core_pin core_insertion core_early core_late
+lassign [latency apb_clk] apb_pin apb_insertion
+puts [format "handoff_timing %s: clk reaches the pins at %.1f ps, the model's insertion %.1f to %.1f ps, midway %.1f ps" \
+    $corner $core_pin $core_early $core_late $core_insertion]
+
+# Against the routed top's own clock tree, from the project's clock check
+set report [open $::env(ROUTED_CLOCK_REPORT)]
+set routed [lindex [regexp -inline -line "^azalea_cpr $corner: .* mean (\[-0-9.\]+) ps" [read $report]] 1]
+close $report
+if {$routed eq ""} {
+    result 0 "insertion $corner" "no mean arrival for $corner in $::env(ROUTED_CLOCK_REPORT)"
+} else {
+    set gap [expr {$core_insertion - $routed}]
+    result [expr {abs($gap) <= $::env(INSERTION_TOLERANCE)}] "insertion $corner" \
+        [format "model %.1f ps, routed top %.1f ps, %+.1f ps, limit %s ps" $core_insertion $routed $gap $::env(INSERTION_TOLERANCE)]
+}
+
+# Budgets of the specification, shifted to the clock at the macro's pins
+# name clock period budget pin-latency insertion ports
+set inputs [list \
+    eq_ clk 1000 400 $core_pin $core_insertion {eq_*} \
+    fs_ clk 1000 450 $core_pin $core_insertion {fs_*} \
+    apb_ apb_clk 10000 5000 $apb_pin $apb_insertion {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* apb_pprot*}]
+set outputs [list \
+    fec_ clk 1000 500 $core_pin $core_insertion {fec_*} \
+    apb_ apb_clk 10000 5000 $apb_pin $apb_insertion {apb_prdata* apb_pready apb_pslverr}]
+
+proc ports_of {patterns} {
+    get_ports [concat {*}[lmap pattern $patterns {list x_$pattern y_$pattern}]]
+}
+
+foreach {name clock period budget pin insertion patterns} $inputs {
+    set_input_delay -clock $clock -max [expr {$budget + $pin + $insertion}] [ports_of $patterns]
+    set_input_delay -clock $clock -min [expr {$pin + $insertion}] [ports_of $patterns]
+}
+foreach {name clock period budget pin insertion patterns} $outputs {
+    set_output_delay -clock $clock -max [expr {$budget - $pin - $insertion}] [ports_of $patterns]
+    set_output_delay -clock $clock -min [expr {-$pin - $insertion}] [ports_of $patterns]
+    set_load 4 [ports_of $patterns]
+}
+set_load 10 [ports_of fec_*]
+
+# Worst path of a port group, and how many of its ports have one
+proc worst {ports direction delay} {
+    set paths [find_timing_paths -$direction $ports -path_delay $delay -group_path_count 100000 -endpoint_path_count 1]
+    set worst {}
+    set covered {}
+    foreach path $paths {
+        set slack [get_property $path slack]
+        set pin [get_full_name [get_property $path endpoint]]
+        set port [get_full_name [get_property $path [expr {$direction eq "from" ? "startpoint" : "endpoint"}]]]
+        dict set covered $port 1
+        if {$worst eq {} || $slack < [lindex $worst 0]} {
+            set worst [list $slack $pin]
+        }
+    }
+    # A port without a path passes only if the model gives its pin no arc at
+    # all, which is an input that nothing inside reads.
+    set unused {}
+    set missing {}
+    foreach port $ports {
+        set name [get_full_name $port]
+        if {[dict exists $covered $name]} {
+            continue
+        }
+        regexp {^(x|y)_(.*)$} $name -> instance pin
+        set pin [get_pins u_$instance/$pin]
+        set arcs [llength [get_timing_edges -from $pin]]
+        foreach clock_pin {clk apb_pclk} {
+            incr arcs [llength [get_timing_edges -from [get_pins u_$instance/$clock_pin] -to $pin]]
+        }
+        if {$arcs == 0} {
+            lappend unused $name
+        } else {
+            lappend missing $name
+        }
+    }
+    list $missing $unused {*}$worst
+}
+
+# Bus names with their bit counts, for one polarization
+proc unused_names {names} {
+    set counts {}
+    foreach name $names {
+        if {[regexp {^x_(\w+?)(\[\d+\])?$} $name -> bus]} {
+            dict incr counts $bus
+        }
+    }
+    join [lmap {bus count} $counts {expr {"$bus x$count"}}] ", "
+}
+
+foreach {name clock period budget pin insertion patterns} $inputs {
+    set ports [ports_of $patterns]
+    set count [llength $ports]
+    foreach {check delay bound formula} [list \
+            setup max [expr {$period - 30 - $budget - $insertion}] [format "%d - 30 - %d - %.1f" $period $budget $insertion] \
+            hold min [expr {$insertion - 8}] [format "%.1f - 8" $insertion]] {
+        lassign [worst $ports from $delay] missing unused slack at
+        if {[llength $missing]} {
+            result 0 "budget $corner $name $check" "[llength $missing] of $count inputs have no $check path [lrange $missing 0 3]"
+            continue
+        }
+        result [expr {$slack >= 0}] "budget $corner $name $check" [format \
+            "%d inputs, worst %s %.1f ps at %s, at most %.1f ps (%s), slack %.1f ps%s" \
+            [expr {$count - [llength $unused]}] $check [expr {$bound - $slack}] $at $bound $formula $slack \
+            [expr {[llength $unused] ? ", [llength $unused] unread by the model ([unused_names $unused])" : ""}]]
+    }
+}
+
+foreach {name clock period budget pin insertion patterns} $outputs {
+    set ports [ports_of $patterns]
+    set count [llength $ports]
+    foreach {check delay bound formula} [list \
+            latest max [expr {$period - 30 - $budget + $insertion}] [format "%d - 30 - %d + %.1f" $period $budget $insertion] \
+            earliest min [expr {$insertion + 8}] [format "%.1f + 8" $insertion]] {
+        lassign [worst $ports to $delay] missing unused slack at
+        if {[llength $missing] || [llength $unused]} {
+            set absent [concat $missing $unused]
+            result 0 "budget $corner $name $check" "[llength $absent] of $count outputs have no $check path [lrange $absent 0 3]"
+            continue
+        }
+        set arc [expr {$delay eq "max" ? $bound - $slack : $bound + $slack}]
+        set relation [expr {$delay eq "max" ? "at most" : "at least"}]
+        result [expr {$slack >= 0}] "budget $corner $name $check" [format \
+            "%d outputs, %s clock to output %.1f ps at %s, %s %.1f ps (%s), slack %.1f ps" \
+            $count $check $arc $at $relation $bound $formula $slack]
+    }
+}
+
+finish
