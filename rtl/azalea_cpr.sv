@@ -156,7 +156,6 @@ module azalea_cpr (
 
   cpr_feeder u_feeder (
     .clk           (clk),
-    .rst_n         (core_rst_n),
     .advance       (feeder_advance),
     .scan_en       (scan_en),
     .vector_i      (vector_i),
@@ -276,7 +275,6 @@ module azalea_cpr (
 
   cpr_tile u_tile_0 (
     .clk               (clk),
-    .rst_n             (core_rst_n),
     .feed_advance      (tile_advance[0]),
     .feed_test_i       (test_i[12*0 +: 12]),
     .feed_test_q       (test_q[12*0 +: 12]),
@@ -300,7 +298,6 @@ module azalea_cpr (
 
   cpr_tile u_tile_1 (
     .clk               (clk),
-    .rst_n             (core_rst_n),
     .feed_advance      (tile_advance[1]),
     .feed_test_i       (test_i[12*1 +: 12]),
     .feed_test_q       (test_q[12*1 +: 12]),
@@ -324,7 +321,6 @@ module azalea_cpr (
 
   cpr_tile u_tile_2 (
     .clk               (clk),
-    .rst_n             (core_rst_n),
     .feed_advance      (tile_advance[2]),
     .feed_test_i       (test_i[12*2 +: 12]),
     .feed_test_q       (test_q[12*2 +: 12]),
@@ -348,7 +344,6 @@ module azalea_cpr (
 
   cpr_tile u_tile_3 (
     .clk               (clk),
-    .rst_n             (core_rst_n),
     .feed_advance      (tile_advance[3]),
     .feed_test_i       (test_i[12*3 +: 12]),
     .feed_test_q       (test_q[12*3 +: 12]),
@@ -372,7 +367,6 @@ module azalea_cpr (
 
   cpr_tile u_tile_4 (
     .clk               (clk),
-    .rst_n             (core_rst_n),
     .feed_advance      (tile_advance[4]),
     .feed_test_i       (test_i[12*4 +: 12]),
     .feed_test_q       (test_q[12*4 +: 12]),
@@ -396,7 +390,6 @@ module azalea_cpr (
 
   cpr_tile u_tile_5 (
     .clk               (clk),
-    .rst_n             (core_rst_n),
     .feed_advance      (tile_advance[5]),
     .feed_test_i       (test_i[12*5 +: 12]),
     .feed_test_q       (test_q[12*5 +: 12]),
@@ -420,7 +413,6 @@ module azalea_cpr (
 
   cpr_tile u_tile_6 (
     .clk               (clk),
-    .rst_n             (core_rst_n),
     .feed_advance      (tile_advance[6]),
     .feed_test_i       (test_i[12*6 +: 12]),
     .feed_test_q       (test_q[12*6 +: 12]),
@@ -444,7 +436,6 @@ module azalea_cpr (
 
   cpr_tile u_tile_7 (
     .clk               (clk),
-    .rst_n             (core_rst_n),
     .feed_advance      (tile_advance[7]),
     .feed_test_i       (test_i[12*7 +: 12]),
     .feed_test_q       (test_q[12*7 +: 12]),

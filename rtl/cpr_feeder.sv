@@ -2,7 +2,6 @@
 
 module cpr_feeder (
   input  logic                                 clk,
-  input  logic                                 rst_n,
   input  logic                                 advance,
   input  logic                                 scan_en,
 
@@ -19,19 +18,12 @@ module cpr_feeder (
   output logic [cpr_pkg::LANES*8-1:0]          write_symbol_q
 );
 
-  // Local reset
-  logic reset_n;
-
-  always_ff @(posedge clk) begin
-    reset_n <= rst_n;
-  end
-
   // Advance clock gate
   logic gated_clk;
 
   cpr_clock_gate u_clock_gate (
     .clk        (clk),
-    .enable     (advance | ~reset_n),
+    .enable     (advance),
     .test_enable(scan_en),
     .gated_clk  (gated_clk)
   );

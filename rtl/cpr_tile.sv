@@ -2,12 +2,12 @@
 // The two test symbols are costed at every phase and the sums leave at R7. The phase
 // found by the center comes back at R16 with the delayed raw lanes, which are derotated,
 // decided and chained to the neighbor tiles before the decoded quadrants leave at R20.
-// Every pipeline register sits behind one clock gate, open on feed_advance and in reset.
+// Every pipeline register sits behind one clock gate, open on feed_advance. None has a
+// reset value, so the tile takes no reset.
 module cpr_tile #(
   parameter int NUM_PHASES = cpr_pkg::NUM_PHASES
 ) (
   input  logic                                     clk,
-  input  logic                                     rst_n,
   input  logic                                     feed_advance,
   input  logic [11:0]                              feed_test_i,
   input  logic [11:0]                              feed_test_q,
@@ -29,17 +29,12 @@ module cpr_tile #(
   output logic [1:0]                               scan_out
 );
 
-  // Reset leaf and clock gate
-  logic tile_rst_n;
+  // Clock gate
   logic gated_clk;
-
-  always_ff @(posedge clk) begin
-    tile_rst_n <= rst_n;
-  end
 
   cpr_clock_gate u_clock_gate (
     .clk        (clk),
-    .enable     (feed_advance || !tile_rst_n),
+    .enable     (feed_advance),
     .test_enable(scan_en),
     .gated_clk  (gated_clk)
   );
