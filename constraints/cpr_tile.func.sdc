@@ -31,10 +31,6 @@ set outside [at_mean_arrival clk]
 set input_budget [expr {0.6 * $period}]
 set output_budget [expr {0.6 * $period}]
 
-# Reset from the top's distribution tree
-set_input_delay {*}$outside -max $input_budget [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
-
 # Feeder: advance and test symbols
 set_input_delay {*}$outside -max $input_budget [get_ports feed_*]
 set_input_delay {*}$outside -min 0 [get_ports feed_*]

@@ -36,7 +36,7 @@ set_output_delay {*}$outside -max $output_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Functional ports, which keep moving while the chains shift
-set_input_delay {*}$outside -max $input_budget [get_ports {rst_n feed_* phase_* delay_* link_quadrant_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n feed_* phase_* delay_* link_quadrant_in*}]
+set_input_delay {*}$outside -max $input_budget [get_ports {feed_* phase_* delay_* link_quadrant_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {feed_* phase_* delay_* link_quadrant_in*}]
 set_output_delay {*}$outside -max $output_budget [get_ports {cost_out* link_quadrant_out* out_*}]
 set_output_delay {*}$outside -min 0 [get_ports {cost_out* link_quadrant_out* out_*}]

@@ -17,11 +17,7 @@
       "target_ns": 1.0
     }
   ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": true
-  },
+  "reset": null,
   "bench": {
     "top": "azalea_cpr_tb",
     "files": [

@@ -10,8 +10,8 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Tree
-# One tree from the clk pin through the tile's clock gate. The gate and the reset
-# flop sit on its root net, and every other register lies behind the gate.
+# One tree from the clk pin through the tile's clock gate. The gate sits on its
+# root net, and every register lies behind it.
 set cts_options {}
 source_hook cts
 clock_tree_synthesis \

@@ -29,7 +29,7 @@ set pin_regions {
     {left   0.25 0.29 {link_quadrant_in}}
     {left   0.31 0.34 {scan_in}}
     {left   0.48 0.52 {clk}}
-    {left   0.55 0.60 {rst_n scan_en}}
+    {left   0.55 0.60 {scan_en}}
     {right  0.25 0.29 {link_quadrant_out}}
     {right  0.31 0.34 {scan_out}}
     {right  0.38 0.48 {phase_index phase_quadrant phase_differential phase_pilot phase_pilot_lane}}
