@@ -67,13 +67,14 @@ All eight tiles are one module, ``cpr_tile``, with ``NUM_PHASES`` = ``N``
 and every output comes from a register. ``feed_advance`` is the exception: it
 drives the enable of the tile's clock gate directly, so it must come from a
 register of the top, and the top's input stage keeps one copy for each tile.
-``rst_n`` is registered once inside the tile.
+The tile has no reset, since none of its registers has a reset value. After a
+core reset it may hold anything from before the reset, which the top's output
+stage never passes on.
 
 =========================  ===  =====  ===========================================
 Port                       Dir  Width  Use
 =========================  ===  =====  ===========================================
 ``clk``                    in   1      Core clock
-``rst_n``                  in   1      Synchronous reset from the top's tree
 ``feed_advance``           in   1      Registered advance for this tile
 ``feed_test_i``            in   12     Test symbols, 6 bits each, lane ``8t`` low
 ``feed_test_q``            in   12     As ``feed_test_i``

@@ -278,9 +278,19 @@ Pipeline
 The pipeline moves only on real vectors. Two free-running input stages carry
 a valid bit, replicated once for each tile and each unit of the top, and that
 registered copy is the unit's advance signal. Every later register is behind
-a clock gate whose enable is the advance signal or the core reset, so a
-synchronous reset reaches every gated register. When an invalid cycle reaches
+a clock gate whose enable is the advance signal. When an invalid cycle reaches
 the second stage, every later stage holds for that cycle.
+
+No vector is valid during a reset, so a gate that opened on the advance signal
+alone would keep its synchronous reset from the registers behind it. The
+units that hold registers with reset values (the delay line, the phase
+network, the slip estimator and the output stage) therefore also open their
+gates while the core reset is asserted. The pilot check does the same,
+although none of its registers has a reset value. The feeder and the tiles
+have no register with a reset value and no reset, and their gates open on the
+advance signal alone. What they hold after a reset never reaches an output,
+because the output stage passes only real vectors and neither unit carries
+anything from one vector to the next.
 
 The table counts register stages from the input pins. Stage ``Rn`` is loaded
 at the ``n``-th rising edge after the vector was presented, at full rate.
@@ -349,7 +359,8 @@ see the raw pins.
 Reset              Path
 =================  ===========================================================
 ``rst_n``          Two-stage ``cpr_sync`` in the ``clk`` domain, then a root
-                   register and one register for each unit and tile
+                   register and one register in each unit of the top except
+                   the feeder (the tiles take no reset)
 ``apb_presetn``    Two-stage ``cpr_sync`` in the ``apb_clk`` domain, then one
                    register
 =================  ===========================================================
@@ -493,12 +504,11 @@ and has no delay. The scan ports keep the functional budgets too: their flops
 still time ``SI`` and drive ``scan_out`` in ``func``, and an input without a
 delay would leave that path unconstrained.
 
-The tightest tile input is ``feed_advance``, which reaches the enable of the
-tile's clock gate through an OR with the reset. The gate sits ahead of the
-registers in the clock tree, so that path loses the gate's share of the
-insertion delay once the tree is built. At placement (20 phases) it needed
-60 ps of its 370 ps besides the gate's 45 ps setup, and the slowest output
-(``cost_out``) needed 167 ps.
+``feed_advance`` drives the enable of the tile's clock gate directly. The
+gate sits ahead of the registers in the clock tree, so that path loses the
+gate's share of the insertion delay once the tree is built. At placement
+(``make tile-place``, 20 phases) it needed 26 ps of its 370 ps besides the
+gate's 47 ps setup, and the slowest output (``cost_out``) needed 166 ps.
 
 Clock tree budgets
 ------------------
@@ -702,7 +712,7 @@ center runs west on M2, M4 and M6 in the band between group B and the notch.
 Group A's band runs south on M3, M5 and M7. The band is sized by its track
 count at 20 phases. A tile sends 10 bits of cost per phase, and takes 12 bits
 of phase and mode and 25 bits of test symbols and advance. Each band also
-carries about 20 bits of sideband, reset, scan and link.
+carries about 20 bits of sideband, scan and link.
 
 =========================  =========  =========
 Group B's band             16 phases  20 phases
