@@ -12,6 +12,9 @@ wrote a test or check for each and ran it on the frozen design. None of them
 failed, so the RTL stayed as it was, and the specification now states
 plainly what each case had found open.
 
+A review of the RTL after it had landed raised DR-17, which changed the RTL
+of the tile and the feeder.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -40,7 +43,8 @@ plainly what each case had found open.
        closed and a gated register never sees its synchronous reset. The
        carry, likelihood and mode stay unknown after reset.
      - high
-     - A gate's enable is the advance signal or the unit's reset.
+     - In every unit that holds registers with reset values, a gate's enable
+       is the advance signal or the unit's reset.
      - Four-state simulation with ``eq_valid`` low through reset, and the
        bench's core reset in traffic with a non-zero carry and the
        likelihood above the threshold
@@ -174,3 +178,17 @@ plainly what each case had found open.
        load, and ``make top-signoff`` stops until the tile's run exists.
      - Top sign-off run 2: 1.16% on VDD and 1.30% on VSS with the tiles'
        load, 1.56% with the tile's own drop (own IR share check)
+   * - DR-17
+     - The tile's and the feeder's reset reach no register with a reset
+       value. They only open the clock gate during a reset, and what the
+       registers behind it capture then never reaches an output, so the
+       reset, the tile's ``rst_n`` port and its distribution to the nine leaf
+       registers serve nothing.
+     - low
+     - Removed from the RTL: the tile's ``rst_n`` port, the leaf registers of
+       the tile and the feeder, and the OR with the reset in both gate
+       enables.
+     - Bench runs, coverage and mutants of both levels (``make
+       tile-function`` and ``make top-function``: 30 of 30 mutants caught at
+       each level, 20 of 20 in the top's control draw) and the four-state
+       simulation (``make four-state``), all passing after the change
