@@ -7,30 +7,14 @@ read_netlist $build/1_synth.v
 read_constraints $::env(SDC_FUNC)
 check_constrained
 
-# Die from the synthesized area
+# Die
 set block [ord::get_db_block]
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
 }
-# The die steps are coarse, so the heights next to a square are tried and the size
-# closest to the target utilization is kept.
-set core_target [expr {$cell_area / $core_utilization}]
-set square_steps [expr {round((sqrt($core_target) + 2 * $core_margin) / $die_step_y)}]
-set best_error 1.0
-for {set steps [expr {$square_steps - 2}]} {$steps <= $square_steps + 2} {incr steps} {
-    set height [expr {$steps * $die_step_y}]
-    set core_height [expr {$height - 2 * $core_margin}]
-    set width [expr {round(($core_target / $core_height + 2 * $core_margin) / $die_step_x) * $die_step_x}]
-    set core_width [expr {$width - 2 * $core_margin}]
-    set error [expr {abs($cell_area / ($core_width * $core_height) - $core_utilization)}]
-    if {abs($core_width / $core_height - 1.0) <= $max_aspect_error && $error < $best_error} {
-        set best_error $error
-        set die_width $width
-        set die_height $height
-    }
-}
+lassign $die_size die_width die_height
 
 initialize_floorplan \
     -die_area [list 0 0 $die_width $die_height] \

@@ -1,14 +1,15 @@
 # cpr_tile layout settings
 
 # Floorplan
+# The outline was frozen at the RTL freeze, so the die keeps that size, and the
+# floorplan check holds the synthesized area to the target utilization. Its sides
+# are whole steps of 1.728 um across (vertical tracks and sites) and 2.16 um up
+# (rows and M4), so that mirrored copies stay on the top's tracks.
+set die_size {63.936 66.960}
 set core_utilization 0.58
 set max_utilization 0.70
 set max_aspect_error 0.05
 set core_margin 1.08
-# Die steps that keep mirrored copies on the top's tracks: 1.728 um is the
-# least common step of the vertical tracks and sites, 2.16 um that of the rows and M4.
-set die_step_x 1.728
-set die_step_y 2.16
 set signal_layers M2-M6
 set clock_layers M5-M6
 set macro_orientations {}
