@@ -507,8 +507,8 @@ delay would leave that path unconstrained.
 ``feed_advance`` drives the enable of the tile's clock gate directly. The
 gate sits ahead of the registers in the clock tree, so that path loses the
 gate's share of the insertion delay once the tree is built. At placement
-(``make tile-place``, 20 phases) it needed 26 ps of its 370 ps besides the
-gate's 47 ps setup, and the slowest output (``cost_out``) needed 166 ps.
+(``make tile-place``, 20 phases) it needed 22 ps of its 370 ps besides the
+gate's 46 ps setup, and the slowest output (``cost_out``) needed 158 ps.
 
 Clock tree budgets
 ------------------
