@@ -13,7 +13,7 @@ failed, so the RTL stayed as it was, and the specification now states
 plainly what each case had found open.
 
 A review of the RTL after it had landed raised DR-17, which changed the RTL
-of the tile and the feeder.
+of the tile, the feeder and the pilot check.
 
 .. list-table::
    :header-rows: 1
@@ -179,15 +179,15 @@ of the tile and the feeder.
      - Top sign-off run 2: 1.16% on VDD and 1.30% on VSS with the tiles'
        load, 1.56% with the tile's own drop (own IR share check)
    * - DR-17
-     - The tile's and the feeder's reset reach no register with a reset
-       value. They only open the clock gate during a reset, and what the
-       registers behind it capture then never reaches an output, so the
-       reset, the tile's ``rst_n`` port and its distribution to the nine leaf
-       registers serve nothing.
+     - The reset of the tile, the feeder and the pilot check reaches no
+       register with a reset value. It only opens the clock gate during a
+       reset, and what the registers behind it capture then never reaches an
+       output, so the reset, the tile's ``rst_n`` port and its distribution
+       to the ten leaf registers serve nothing.
      - low
      - Removed from the RTL: the tile's ``rst_n`` port, the leaf registers of
-       the tile and the feeder, and the OR with the reset in both gate
-       enables.
+       the tile, the feeder and the pilot check, and the OR with the reset in
+       their gate enables.
      - Bench runs, coverage and mutants of both levels (``make
        tile-function`` and ``make top-function``: 30 of 30 mutants caught at
        each level, 20 of 20 in the top's control draw) and the four-state

@@ -285,12 +285,11 @@ No vector is valid during a reset, so a gate that opened on the advance signal
 alone would keep its synchronous reset from the registers behind it. The
 units that hold registers with reset values (the delay line, the phase
 network, the slip estimator and the output stage) therefore also open their
-gates while the core reset is asserted. The pilot check does the same,
-although none of its registers has a reset value. The feeder and the tiles
-have no register with a reset value and no reset, and their gates open on the
-advance signal alone. What they hold after a reset never reaches an output,
-because the output stage passes only real vectors and neither unit carries
-anything from one vector to the next.
+gates while the core reset is asserted. The feeder, the pilot check and the
+tiles have no register with a reset value and no reset, and their gates open
+on the advance signal alone. What they hold after a reset never reaches an
+output, because the output stage passes only real vectors and none of them
+carries anything from one vector to the next.
 
 The table counts register stages from the input pins. Stage ``Rn`` is loaded
 at the ``n``-th rising edge after the vector was presented, at full rate.

@@ -220,7 +220,6 @@ module azalea_cpr (
 
   cpr_pilot_check u_pilot_check (
     .clk             (clk),
-    .rst_n           (core_rst_n),
     .advance         (pilot_advance),
     .scan_en         (scan_en),
     .pilot_valid     (pilot_valid),

@@ -6,7 +6,6 @@ module cpr_pilot_check #(
   parameter int NUM_PHASES = cpr_pkg::NUM_PHASES
 ) (
   input  logic                                           clk,
-  input  logic                                           rst_n,
   input  logic                                           advance,
   input  logic                                           scan_en,
 
@@ -32,19 +31,12 @@ module cpr_pilot_check #(
   localparam int TILES = cpr_pkg::TILES;
   localparam int INDEX_BITS = cpr_pkg::INDEX_BITS;
 
-  // Reset leaf and clock gate
-  // Nothing here holds state, so the reset only opens the gate as in the other units.
-  logic local_rst_n;
-
-  always_ff @(posedge clk) begin
-    local_rst_n <= rst_n;
-  end
-
+  // Clock gate
   logic gated_clk;
 
   cpr_clock_gate u_clock_gate (
     .clk        (clk),
-    .enable     (advance || !local_rst_n),
+    .enable     (advance),
     .test_enable(scan_en),
     .gated_clk  (gated_clk)
   );
