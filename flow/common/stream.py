@@ -20,6 +20,24 @@ design = layout.cell(top)
 if design is None:
     sys.exit(f"stream: the DEF holds no cell {top}")
 
+# Outline as the L
+# A placement blockage over a corner of the die is a notch that the level above
+# owns. It is cut from the outline, and every placement blockage is dropped, so
+# that neither marker lies in the notch once the GDS is merged.
+outline = layout.find_layer(options.lefdef_config.cell_outline_layer)
+blockages = layout.find_layer(options.lefdef_config.placement_blockage_layer)
+if blockages is not None:
+    if outline is not None:
+        die = design.bbox_per_layer(outline)
+        corners = [die.p1, die.p2, pya.Point(die.left, die.top), pya.Point(die.right, die.bottom)]
+        notches = [polygon for polygon in pya.Region(design.shapes(blockages)).each_merged()
+                   if any(polygon.inside(corner) for corner in corners)]
+        if notches:
+            remaining = pya.Region(design.shapes(outline)) - pya.Region(notches)
+            design.shapes(outline).clear()
+            design.shapes(outline).insert(remaining)
+    design.shapes(blockages).clear()
+
 # Cells from their GDS
 # The DEF reader draws each cell from its LEF. Those drawings are cleared, so
 # that the library's GDS fills the same cells. Via cells stay as read.
