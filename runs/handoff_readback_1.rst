@@ -90,6 +90,42 @@ read ``EXTRA_LIBS_<corner>`` in the views' sessions and write the TT and FF
 views again. The FF port budgets above pass on the wrong insertion, and
 they must be read again after the fix.
 
+Notch fix
+---------
+
+The stream of the GDS now takes the notch from the DEF. A placement blockage
+that covers a corner of the die is cut from the outline, and every placement
+blockage of the design's own cell is then dropped. The outline on 235/0 is
+the L and 31/0 is gone. The tile has no placement blockage, and its GDS
+streamed again is identical to the old one byte for byte.
+
+We streamed the reference top of ``721b6c1`` again with the stream of
+``e556d63`` and compared both files cell by cell and layer by layer (shape
+count, area and the sorted list of shapes). Of 3,379 entries, 3,377 are
+identical, and the two that differ are the markers:
+
+=================================  ========================  ==========================
+Layer of ``azalea_cpr`` itself     Before                    After
+=================================  ========================  ==========================
+235/0 (DIEAREA)                    1 box, 144,521.6 um2      1 polygon (L), 108,391.2 um2
+31/0 (placement blockage)          1 box, 36,130.4 um2       none
+=================================  ========================  ==========================
+
+``make handoff`` and ``make handoff-check`` on the new GDS then give::
+
+    PASS notch gds top_cell: 44 layers, 0 shapes of azalea_cpr itself in the notch
+    PASS notch gds flat: 0 shapes of any cell in the notch
+    PASS notch gds instances: 0 instances placed in the notch
+
+The FF insertion is unchanged (+32.4 ps) and is still the one failing step.
+Because the GDS is a sign-off input, we ran the sign-off's ``lvs`` on the
+new top GDS. It passed (7 of 7 items, 627 s, with its notes that the
+SRAMs are black boxes and that ``cpr_tile`` is traced to its pins only). The
+top's ``drc`` was started at two jobs and stopped while it was still cutting
+its 305 windows, because it needs about an hour at twelve. DRC has therefore
+not been run on the new GDS, and it must be run before the set is handed
+over.
+
 Failing input
 -------------
 
