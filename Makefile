@@ -305,17 +305,19 @@ CI_STEPS := model-check top-function tile-function four-state tile-place tile-eq
 
 .PHONY: ci
 ci:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; begin=$$(date +%s); \
 	for step in $(CI_STEPS); do \
 	    echo "ci: $$step"; \
+	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step; then \
 	        passed=$$((passed + 1)); \
+	        echo "ci: $$step passed in $$(($$(date +%s) - start)) s"; \
 	    else \
 	        failed=$$((failed + 1)); \
-	        echo "ci: $$step failed"; \
+	        echo "ci: $$step failed in $$(($$(date +%s) - start)) s"; \
 	    fi; \
 	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	echo "ci: $$passed passed, $$failed failed in $$(($$(date +%s) - begin)) s"; \
 	test $$failed -eq 0
 
 # Project checks
