@@ -29,14 +29,18 @@ cpr_tile_SDC_FUNC := constraints/cpr_tile.func.sdc
 cpr_tile_SDC_SHIFT := constraints/cpr_tile.shift.sdc
 cpr_tile_IMAGE_GROUPS := 0 u_bps_cost_0* 1 u_bps_cost_1* 2 g_lane* 3 u_decider* 4 g_cost*
 
+# The top reads the routed tile's views. CI sets TILE_VIEWS=4_place_abstract to
+# place the top against the placed tile's views instead.
+TILE_VIEWS ?= 8_abstract
+
 azalea_cpr_LEVEL := top
 azalea_cpr_SDC_FUNC := constraints/azalea_cpr.func.sdc
 azalea_cpr_SDC_SHIFT := constraints/azalea_cpr.shift.sdc
-azalea_cpr_EXTRA_LIBS := $(LIB_DIR)/fakeram7_64x256.lib $(BUILD)/cpr_tile/8_abstract_ss.lib
-azalea_cpr_EXTRA_LEFS := $(LEF_DIR)/fakeram7_64x256.lef $(BUILD)/cpr_tile/8_abstract.lef
+azalea_cpr_EXTRA_LIBS := $(LIB_DIR)/fakeram7_64x256.lib $(BUILD)/cpr_tile/$(TILE_VIEWS)_ss.lib
+azalea_cpr_EXTRA_LEFS := $(LEF_DIR)/fakeram7_64x256.lef $(BUILD)/cpr_tile/$(TILE_VIEWS).lef
 azalea_cpr_BLACKBOXES := cpr_tile
 azalea_cpr_PLACE_INPUTS := flow/top/scan_stitch.tcl
-azalea_cpr_BLOCK_VIEWS := $(BUILD)/cpr_tile/8_abstract_ss.lib $(BUILD)/cpr_tile/8_abstract.lef
+azalea_cpr_BLOCK_VIEWS := $(BUILD)/cpr_tile/$(TILE_VIEWS)_ss.lib $(BUILD)/cpr_tile/$(TILE_VIEWS).lef
 # The platform ships no layout of the SRAM, so it stays an empty cell in the GDS.
 azalea_cpr_EXTRA_GDS := $(BUILD)/cpr_tile/7_final.gds
 azalea_cpr_EMPTY_CELLS := fakeram7_64x256
@@ -148,6 +152,19 @@ $(BUILD)/%/8_abstract.lef $(BUILD)/%/8_abstract_ss.lib $(BUILD)/%/8_abstract_tt.
 	$(call run_stage,abstract,TT)
 	$(call run_stage,abstract,FF)
 
+# Views of the placed level, for the placement of the level above in CI
+# Its pins are fixed at the floorplan, so the level above is placed against the
+# same outline and pins as with the routed views.
+$(BUILD)/%/4_place_abstract.stamp: $(BUILD)/%/4_place.def FORCE
+	$(call stamp,$< flow/$($*_LEVEL)/abstract.tcl flow/$($*_LEVEL)/abstract_placed.tcl $(wildcard $(FLOW_HOOKS)/abstract.tcl) \
+	    $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS))
+
+$(BUILD)/%/4_place_abstract.lef $(BUILD)/%/4_place_abstract_ss.lib $(BUILD)/%/4_place_abstract_tt.lib \
+	    $(BUILD)/%/4_place_abstract_ff.lib: $(BUILD)/%/4_place_abstract.stamp
+	$(call run_stage,abstract_placed,SS)
+	$(call run_stage,abstract_placed,TT)
+	$(call run_stage,abstract_placed,FF)
+
 # Equivalence of the placed netlist with the RTL
 $(BUILD)/%/equiv.stamp: $(BUILD)/%/4_place.v FORCE
 	$(call stamp,$< $(call design_files,$*),$(LAYOUT_SETTINGS))
@@ -251,7 +268,7 @@ tile-early: $(BUILD)/cpr_tile/4_place.def
 	signoff run $(SIGNOFF_cpr_tile) --early $<
 
 top-early: $(BUILD)/azalea_cpr/4_place.def
-	signoff run $(SIGNOFF_azalea_cpr) --early $<
+	signoff run $(SIGNOFF_azalea_cpr) -D tile_views=$(TILE_VIEWS) --early $<
 
 # Reference model: self-check and generated cases up to date
 .PHONY: model-check

@@ -1,6 +1,9 @@
 include = "signoff/azalea_cpr.limits.toml"
 design = "design.json"
 
+[vars]
+tile_views = "8_abstract"
+
 # Delay line SRAMs
 [[macro]]
 name = "fakeram7_64x256"
@@ -28,11 +31,12 @@ name = "shift"
 sdc = ["constraints/azalea_cpr.shift.sdc"]
 
 # Hardened tile, by the views of its routed layout, the LEF being the one the
-# top was placed and routed with
+# top was placed and routed with. The early run in CI reads the placed tile's
+# views (-D tile_views=4_place_abstract).
 [[macro]]
 name = "cpr_tile"
-lef = "build/cpr_tile/8_abstract.lef"
-lib = { slow = "build/cpr_tile/8_abstract_ss.lib", typical = "build/cpr_tile/8_abstract_tt.lib", fast = "build/cpr_tile/8_abstract_ff.lib" }
+lef = "build/cpr_tile/$tile_views.lef"
+lib = { slow = "build/cpr_tile/${tile_views}_ss.lib", typical = "build/cpr_tile/${tile_views}_tt.lib", fast = "build/cpr_tile/${tile_views}_ff.lib" }
 gds = "build/cpr_tile/7_final.gds"
 
 # Clock-domain crossings
