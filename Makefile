@@ -265,10 +265,10 @@ top-views: $(BUILD)/azalea_cpr/8_abstract.lef $(BUILD)/azalea_cpr/7_final.v $(BU
 
 # Early sign-off on each level's placed DEF
 tile-early: $(BUILD)/cpr_tile/4_place.def
-	signoff run $(SIGNOFF_cpr_tile) --early $<
+	signoff run $(SIGNOFF_cpr_tile) -j $(THREADS) --early $<
 
 top-early: $(BUILD)/azalea_cpr/4_place.def
-	signoff run $(SIGNOFF_azalea_cpr) -D tile_views=$(TILE_VIEWS) --early $<
+	signoff run $(SIGNOFF_azalea_cpr) -D tile_views=$(TILE_VIEWS) -j $(THREADS) --early $<
 
 # Reference model: self-check and generated cases up to date
 .PHONY: model-check
@@ -316,26 +316,49 @@ $(BUILD)/azalea_cpr/four_state.log: FORCE
 four-state: $(BUILD)/azalea_cpr/four_state.log
 
 # CI
-# Every step runs, in order, and the run fails if any of them failed.
-CI_STEPS := model-check top-function tile-function four-state tile-place tile-equiv tile-check tile-early tile-scan \
-	tile-abstract top-place top-check top-early top-scan
+# The steps of a lane run one after another, and the lanes run side by side at
+# thread counts that add up to 12. Every layout step stays in one lane, because
+# two makes that check the same stage stamps at once can trip over each other.
+# The top is placed against the placed tile's views, which carry their own
+# names. Every step runs, its output is kept in $(BUILD)/ci/STEP.log, and the
+# run fails if any step failed.
+CI_LANES := top tile layout
+CI_STEPS_top := top-function
+CI_STEPS_tile := tile-function model-check four-state
+CI_STEPS_layout := tile-place tile-equiv tile-check tile-early tile-scan \
+	tile-abstract-placed top-place top-check top-early top-scan
+CI_SETTINGS_top := SIGNOFF_CORES=6
+CI_SETTINGS_tile := SIGNOFF_CORES=2 THREADS=2
+CI_SETTINGS_layout := THREADS=4 TILE_VIEWS=4_place_abstract
+CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_STEPS_$(lane)))
+CI_LOGS := $(BUILD)/ci
 
-.PHONY: ci
+.PHONY: ci tile-abstract-placed
+tile-abstract-placed: $(BUILD)/cpr_tile/4_place_abstract.lef
+
 ci:
-	@passed=0; failed=0; begin=$$(date +%s); \
-	for step in $(CI_STEPS); do \
-	    echo "ci: $$step"; \
-	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); \
-	        echo "ci: $$step passed in $$(($$(date +%s) - start)) s"; \
-	    else \
-	        failed=$$((failed + 1)); \
-	        echo "ci: $$step failed in $$(($$(date +%s) - start)) s"; \
-	    fi; \
-	done; \
-	echo "ci: $$passed passed, $$failed failed in $$(($$(date +%s) - begin)) s"; \
-	test $$failed -eq 0
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS) && : > $(CI_LOGS)/failed; \
+	begin=$$(date +%s); \
+	run_lane() { \
+	    settings=$$1; \
+	    shift; \
+	    for step in "$$@"; do \
+	        echo "ci: $$step started"; \
+	        start=$$(date +%s); \
+	        if $(MAKE) --no-print-directory $$settings $$step > $(CI_LOGS)/$$step.log 2>&1; then \
+	            echo "ci: $$step passed in $$(($$(date +%s) - start)) s"; \
+	        else \
+	            echo "ci: $$step failed in $$(($$(date +%s) - start)) s, last lines of $(CI_LOGS)/$$step.log:"; \
+	            tail -n 20 $(CI_LOGS)/$$step.log; \
+	            echo $$step >> $(CI_LOGS)/failed; \
+	        fi; \
+	    done; \
+	}; \
+	$(foreach lane,$(CI_LANES),run_lane "$(CI_SETTINGS_$(lane))" $(CI_STEPS_$(lane)) & ) \
+	wait; \
+	failed=$$(wc -l < $(CI_LOGS)/failed); \
+	echo "ci: $$(($(words $(CI_STEPS)) - failed)) passed, $$failed failed in $$(($$(date +%s) - begin)) s"; \
+	test $$failed -eq 0 || { echo "ci: failed: $$(cat $(CI_LOGS)/failed | tr '\n' ' ')"; exit 1; }
 
 # Project checks
 # The targets that the sign-off command doesn't measure, each with a PASS or
