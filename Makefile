@@ -326,7 +326,7 @@ CI_LANES := top tile layout
 CI_STEPS_top := top-function
 CI_STEPS_tile := tile-function model-check four-state
 CI_STEPS_layout := tile-place tile-equiv tile-check tile-early tile-scan \
-	tile-abstract-placed top-place top-check top-early top-scan
+	tile-abstract-placed top-place top-equiv top-check top-early top-scan
 CI_SETTINGS_top := SIGNOFF_CORES=6
 CI_SETTINGS_tile := SIGNOFF_CORES=2 THREADS=2
 CI_SETTINGS_layout := THREADS=4 TILE_VIEWS=4_place_abstract
