@@ -44,6 +44,10 @@ endef
 # glitches and crossings are left to the sign-off.
 EQ_DIR = $(realpath $(@D))/eq
 
+# The checker reads its libraries from EQ_DIR, so their paths are made absolute.
+# A missing file keeps its name and fails the check.
+EQ_LIBS = $(foreach lib,$(LIBS_SS) $($*_EXTRA_LIBS),$(or $(realpath $(lib)),$(abspath $(lib))))
+
 define run_equivalence
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top $* $(addprefix --lib ,$(LIBS_SS) $($*_EXTRA_LIBS)) --remove-port scan_out \
@@ -58,7 +62,7 @@ define run_equivalence
 	    "  - ['in/net.v', 'in/ref.v.boxes']" \
 	    "verilog_design1_top: '$*'" \
 	    "verilog_design2_top: '$*'" \
-	    "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(LIBS_SS) $($*_EXTRA_LIBS)))]" \
+	    "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(EQ_LIBS)))]" \
 	    "mode: replace" \
 	    "golden_x: free" \
 	    "coarse_cells: true" \
