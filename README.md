@@ -92,11 +92,30 @@ starting utilization, channels of at most 10.80 um, SRAM pairs of 81.63 x
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
-needs. It runs the model's self-check, the testbench with coverage and
-mutants at both levels, the four-state simulation, the tile through routing
-and its views, the top through placement, equivalence of the placed tile
-with its RTL, the scan shift simulation of both levels, the floorplan checks
-and the early sign-off of both levels.
+needs. It runs three lanes side by side, at 12 threads in all:
+
+* the top's testbench with coverage and mutants (6 cores),
+* the tile's testbench with coverage and mutants, the model's self-check and
+  the four-state simulation (2 cores),
+* the layout (4 threads): the tile through placement, then the top through
+  placement, each level with its equivalence proof of the placed netlist
+  against the RTL, its floorplan and scan check, its early sign-off and its
+  scan shift simulation.
+
+The tile is not routed in CI. The top is placed against views written from
+the placed tile (`4_place_abstract.*`), since the tile's pins are fixed at
+the floorplan and its LEF comes out the same as the routed one. Those views
+have an ideal clock and estimated wires, so the top's slack at placement in
+CI is an estimate. `make signoff` and every target outside CI use the routed
+tile's views.
+In the top's proof the tiles and SRAMs are boxes compared at their pins.
+Each step prints its wall time and keeps its log in `build/ci/`.
+
+A clean clone of commit `8efcec3` with an empty HOME passed CI in 12.6
+minutes (753 s), against 30.3 minutes when the steps ran one after another.
+The top's function run sets that time, with the layout lane close behind.
+Other work loaded the machine during both runs, so these are upper figures.
+runs/ci_1.rst gives the time of each step.
 
 `make tile-gds` and `make top-gds` build a level to GDS, `make tile-signoff`
 and `make top-signoff` run the full sign-off (the tile's first, since the
