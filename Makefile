@@ -318,7 +318,7 @@ four-state: $(BUILD)/azalea_cpr/four_state.log
 # CI
 # The steps of a lane run one after another, and the lanes run side by side at
 # thread counts that add up to 12. Every layout step stays in one lane, because
-# two makes that check the same stage stamps at once can trip over each other.
+# two makes that check the same stage stamp at once can fail on its temporary file.
 # The top is placed against the placed tile's views, which carry their own
 # names. Every step runs, its output is kept in $(BUILD)/ci/STEP.log, and the
 # run fails if any step failed.

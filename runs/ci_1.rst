@@ -9,12 +9,12 @@ did only to write the views that the top is placed against, cost 49 s more.
 We now run three lanes side by side at 12 threads in all. The top's function
 run has 6 cores, the tile's function run with the model check and the
 four-state simulation has 2, and the layout steps stay in one lane at 4
-threads, because two makes that check the same stage stamps at once can
-collide. The tile is no longer routed in CI. Its views are written from the
-placed database under names of their own (``4_place_abstract.*``), and the
-LEF came out the same as the routed tile's, since the pins are fixed at the
-floorplan. The top's placed netlist is now proved against the RTL as well,
-with the tiles and SRAMs as boxes.
+threads, because two makes that check the same stage stamp at once can fail on
+its temporary file. The tile is no longer routed in CI. Its views are written
+from the placed database under names of their own (``4_place_abstract.*``),
+and the LEF came out the same as the routed tile's, since the pins are fixed
+at the floorplan. The top's placed netlist is now proved against the RTL as
+well, with the tiles and SRAMs as boxes.
 
 The first run with lanes failed that proof in 11 s::
 
