@@ -29,14 +29,18 @@ cpr_tile_SDC_FUNC := constraints/cpr_tile.func.sdc
 cpr_tile_SDC_SHIFT := constraints/cpr_tile.shift.sdc
 cpr_tile_IMAGE_GROUPS := 0 u_bps_cost_0* 1 u_bps_cost_1* 2 g_lane* 3 u_decider* 4 g_cost*
 
+# The top reads the routed tile's views. CI sets TILE_VIEWS=4_place_abstract to
+# place the top against the placed tile's views instead.
+TILE_VIEWS ?= 8_abstract
+
 azalea_cpr_LEVEL := top
 azalea_cpr_SDC_FUNC := constraints/azalea_cpr.func.sdc
 azalea_cpr_SDC_SHIFT := constraints/azalea_cpr.shift.sdc
-azalea_cpr_EXTRA_LIBS := $(LIB_DIR)/fakeram7_64x256.lib $(BUILD)/cpr_tile/8_abstract_ss.lib
-azalea_cpr_EXTRA_LEFS := $(LEF_DIR)/fakeram7_64x256.lef $(BUILD)/cpr_tile/8_abstract.lef
+azalea_cpr_EXTRA_LIBS := $(LIB_DIR)/fakeram7_64x256.lib $(BUILD)/cpr_tile/$(TILE_VIEWS)_ss.lib
+azalea_cpr_EXTRA_LEFS := $(LEF_DIR)/fakeram7_64x256.lef $(BUILD)/cpr_tile/$(TILE_VIEWS).lef
 azalea_cpr_BLACKBOXES := cpr_tile
 azalea_cpr_PLACE_INPUTS := flow/top/scan_stitch.tcl
-azalea_cpr_BLOCK_VIEWS := $(BUILD)/cpr_tile/8_abstract_ss.lib $(BUILD)/cpr_tile/8_abstract.lef
+azalea_cpr_BLOCK_VIEWS := $(BUILD)/cpr_tile/$(TILE_VIEWS)_ss.lib $(BUILD)/cpr_tile/$(TILE_VIEWS).lef
 # The platform ships no layout of the SRAM, so it stays an empty cell in the GDS.
 azalea_cpr_EXTRA_GDS := $(BUILD)/cpr_tile/7_final.gds
 azalea_cpr_EMPTY_CELLS := fakeram7_64x256
@@ -147,6 +151,19 @@ $(BUILD)/%/8_abstract.lef $(BUILD)/%/8_abstract_ss.lib $(BUILD)/%/8_abstract_tt.
 	$(call run_stage,abstract,SS)
 	$(call run_stage,abstract,TT)
 	$(call run_stage,abstract,FF)
+
+# Views of the placed level, for the placement of the level above in CI
+# Its pins are fixed at the floorplan, so the level above is placed against the
+# same outline and pins as with the routed views.
+$(BUILD)/%/4_place_abstract.stamp: $(BUILD)/%/4_place.def FORCE
+	$(call stamp,$< flow/$($*_LEVEL)/abstract.tcl flow/$($*_LEVEL)/abstract_placed.tcl $(wildcard $(FLOW_HOOKS)/abstract.tcl) \
+	    $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS))
+
+$(BUILD)/%/4_place_abstract.lef $(BUILD)/%/4_place_abstract_ss.lib $(BUILD)/%/4_place_abstract_tt.lib \
+	    $(BUILD)/%/4_place_abstract_ff.lib: $(BUILD)/%/4_place_abstract.stamp
+	$(call run_stage,abstract_placed,SS)
+	$(call run_stage,abstract_placed,TT)
+	$(call run_stage,abstract_placed,FF)
 
 # Equivalence of the placed netlist with the RTL
 $(BUILD)/%/equiv.stamp: $(BUILD)/%/4_place.v FORCE
@@ -325,10 +342,10 @@ handoff-check-bad:
 
 # Early sign-off on each level's placed DEF
 tile-early: $(BUILD)/cpr_tile/4_place.def
-	signoff run $(SIGNOFF_cpr_tile) --early $<
+	signoff run $(SIGNOFF_cpr_tile) -j $(THREADS) --early $<
 
 top-early: $(BUILD)/azalea_cpr/4_place.def
-	signoff run $(SIGNOFF_azalea_cpr) --early $<
+	signoff run $(SIGNOFF_azalea_cpr) -D tile_views=$(TILE_VIEWS) -j $(THREADS) --early $<
 
 # Reference model: self-check and generated cases up to date
 .PHONY: model-check
@@ -376,24 +393,49 @@ $(BUILD)/azalea_cpr/four_state.log: FORCE
 four-state: $(BUILD)/azalea_cpr/four_state.log
 
 # CI
-# Every step runs, in order, and the run fails if any of them failed.
-CI_STEPS := model-check top-function tile-function four-state tile-place tile-equiv tile-check tile-early tile-scan \
-	tile-abstract top-place top-check top-early top-scan
+# The steps of a lane run one after another, and the lanes run side by side at
+# thread counts that add up to 12. Every layout step stays in one lane, because
+# two makes that check the same stage stamp at once can fail on its temporary file.
+# The top is placed against the placed tile's views, which carry their own
+# names. Every step runs, its output is kept in $(BUILD)/ci/STEP.log, and the
+# run fails if any step failed.
+CI_LANES := top tile layout
+CI_STEPS_top := top-function
+CI_STEPS_tile := tile-function model-check four-state
+CI_STEPS_layout := tile-place tile-equiv tile-check tile-early tile-scan \
+	tile-abstract-placed top-place top-equiv top-check top-early top-scan
+CI_SETTINGS_top := SIGNOFF_CORES=6
+CI_SETTINGS_tile := SIGNOFF_CORES=2 THREADS=2
+CI_SETTINGS_layout := THREADS=4 TILE_VIEWS=4_place_abstract
+CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_STEPS_$(lane)))
+CI_LOGS := $(BUILD)/ci
 
-.PHONY: ci
+.PHONY: ci tile-abstract-placed
+tile-abstract-placed: $(BUILD)/cpr_tile/4_place_abstract.lef
+
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    echo "ci: $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); \
-	    else \
-	        failed=$$((failed + 1)); \
-	        echo "ci: $$step failed"; \
-	    fi; \
-	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS) && : > $(CI_LOGS)/failed; \
+	begin=$$(date +%s); \
+	run_lane() { \
+	    settings=$$1; \
+	    shift; \
+	    for step in "$$@"; do \
+	        echo "ci: $$step started"; \
+	        start=$$(date +%s); \
+	        if $(MAKE) --no-print-directory $$settings $$step > $(CI_LOGS)/$$step.log 2>&1; then \
+	            echo "ci: $$step passed in $$(($$(date +%s) - start)) s"; \
+	        else \
+	            echo "ci: $$step failed in $$(($$(date +%s) - start)) s, last lines of $(CI_LOGS)/$$step.log:"; \
+	            tail -n 20 $(CI_LOGS)/$$step.log; \
+	            echo $$step >> $(CI_LOGS)/failed; \
+	        fi; \
+	    done; \
+	}; \
+	$(foreach lane,$(CI_LANES),run_lane "$(CI_SETTINGS_$(lane))" $(CI_STEPS_$(lane)) & ) \
+	wait; \
+	failed=$$(wc -l < $(CI_LOGS)/failed); \
+	echo "ci: $$(($(words $(CI_STEPS)) - failed)) passed, $$failed failed in $$(($$(date +%s) - begin)) s"; \
+	test $$failed -eq 0 || { echo "ci: failed: $$(cat $(CI_LOGS)/failed | tr '\n' ' ')"; exit 1; }
 
 # Project checks
 # The targets that the sign-off command doesn't measure, each with a PASS or
