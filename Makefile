@@ -544,12 +544,13 @@ checks:
 	test $$failed -eq 0
 
 # Full sign-off
-# Rebuilds both levels to GDS, runs the sign-off command on the tile and then
-# the top, and the project's own checks on the routed levels: the targets the
-# command doesn't measure, scan shift through the final netlists and the
-# four-state simulation. Every step runs, and the run fails if any failed.
-SIGNOFF_STEPS := tile-gds tile-abstract tile-signoff top-gds top-views top-signoff \
-	four-state final-scan final-checks
+# Rebuilds both levels to GDS with their views, runs the sign-off command on
+# the tile and then the top, and the project's own checks on the routed
+# levels: the targets the command doesn't measure, scan shift through the
+# final netlists and the four-state simulation. Last, the hand-off set is
+# gathered and read back. Every step runs, and the run fails if any failed.
+SIGNOFF_STEPS := tile-gds tile-abstract top-gds top-views tile-signoff top-signoff \
+	four-state final-scan final-checks handoff handoff-check
 
 .PHONY: final-scan final-checks signoff
 final-scan:
