@@ -68,6 +68,9 @@ proc remove_constant {net} {
 # west to east, so that no tile input changes from the synthesized netlist
 # and the equivalence of the tiles' pins still holds. A chain must not end on
 # a synchronizer's first stage, so such a flop moves to the front of its part.
+# The database keeps the netlist's escaped brackets in instance names, and the
+# match takes both forms: with the plain form alone a synchronizer stayed at
+# the end of chain 11 and the sign-off's crossing check failed on it.
 set core_flops [serpentine [scan_flops_of clk]]
 set part_size [expr {[llength $core_flops] / 16}]
 set remainder [expr {[llength $core_flops] % 16}]
@@ -86,7 +89,7 @@ foreach entry $chains {
     set last [expr {$first + $part_size + ($part < $remainder) - 1}]
     set flops [lrange $core_flops $first $last]
     set end [lindex $flops end]
-    if {[regexp {\.stage\[0\]} [$end getName]]} {
+    if {[regexp {\.stage\\?\[0\\?\]} [$end getName]]} {
         set flops [linsert [lrange $flops 0 end-1] 0 $end]
     }
 
@@ -111,7 +114,7 @@ foreach entry $chains {
 # must not end on a synchronizer's first stage, so such a flop moves forward.
 set apb_flops [serpentine [scan_flops_of apb_clk]]
 set last [lindex $apb_flops end]
-if {[regexp {\.stage\[0\]} [$last getName]]} {
+if {[regexp {\.stage\\?\[0\\?\]} [$last getName]]} {
     set apb_flops [linsert [lrange $apb_flops 0 end-1] 0 $last]
 }
 set scan_in [$block findBTerm "scan_in\[16\]"]
