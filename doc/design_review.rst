@@ -188,7 +188,7 @@ of the tile, the feeder and the pilot check.
      - Removed from the RTL: the tile's ``rst_n`` port, the leaf registers of
        the tile, the feeder and the pilot check, and the OR with the reset in
        their gate enables.
-     - Bench runs, coverage and mutants of both levels (``make
-       tile-function`` and ``make top-function``: 30 of 30 mutants caught at
-       each level, 20 of 20 in the top's control draw) and the four-state
-       simulation (``make four-state``), all passing after the change
+     - The clean build's sign-off of both levels ("tile signoff 3" and "top
+       signoff 3"): bench, gate-level runs, coverage and mutants (30 of 30
+       at each level, 20 of 20 in the top's control draw), and the
+       four-state simulation, all passing after the change

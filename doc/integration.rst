@@ -8,9 +8,9 @@ notes give what the DSP's team needs to place, connect, clock, supply and test
 the macro. The function behind the ports is defined in the *Azalea-CPR
 specification* and the ports and registers in the *Azalea-CPR interface*.
 
-Figures come from the reference build, the signed-off layout of commit
-``721b6c1`` (runs "tile signoff 2" and "top signoff 2"), unless a row names
-another run. Paths such as ``build/azalea_cpr/8_abstract.lef`` are those that
+Figures come from the delivered build, the clean build of commit ``78f5b3e``
+that ``make signoff`` took to SIGNOFF PASS (runs "tile signoff 3" and "top
+signoff 3"), unless a row names another run. Paths such as ``build/azalea_cpr/8_abstract.lef`` are those that
 ``make top-views`` and ``make signoff`` write in the build folder.
 
 =======================  ===========================================================
@@ -45,10 +45,9 @@ as its outline. The LEF gives the bounding box as the macro's size, and it
 covers the notch with nothing: no pin, no obstruction and no shape lies in
 it, on any layer. The integrator must therefore treat the notch as free area
 and place the frame synchronizer there. In the GDS the notch is empty too.
-Inside the L every layer from M1 to Pad is obstructed in the LEF. The macro
-has no shape on Pad. That obstruction comes from the notch's routing blockage
-when the abstract is written, and the supply connection from above needs Pad
-over the M9 pins (see `Supply`_).
+Inside the L every layer from M1 to M9 is obstructed in the LEF. Pad, the
+layer above, is left free, since the macro has no shape on it and the supply
+connection from above needs Pad over the M9 pins (see `Supply`_).
 
 Pins
 ----
@@ -76,9 +75,8 @@ Orientation
 The macro may be placed in R0, MY, MX or R180. It must never be turned by 90
 degrees, because its pins, its M9 straps and the SRAMs inside it depend on the
 kit's fixed layer directions: the M4 pins would land on horizontal edges and
-the M9 straps would run against M9's vertical direction. The LEF of the
-reference build carries no SYMMETRY statement, so a placer that reads it
-strictly offers R0 alone and must be allowed X and Y symmetry.
+the M9 straps would run against M9's vertical direction. The LEF states
+``SYMMETRY X Y``, so a placer offers the four placements below.
 
 =========  ======  ==========================  ====================  =====================  ==================
 Placement  Notch   ``eq_`` inputs              ``fec_`` outputs      ``apb_``, ``scan_``,   Origin on the
@@ -252,15 +250,16 @@ Every port has a register behind it, so the views' arcs end at the port
 registers.
 
 ==========================  ==========================  =================================
-Figure                      Reference build             Source
+Figure                      Delivered build             Source
 ==========================  ==========================  =================================
-Setup slack, SS             +81.7 ps                    "top signoff 2"
-Hold slack, FF              +13.1 ps                    "top signoff 2"
-Flat setup, SS              +32.9 ps, inside a tile     ``make check-flat``
-Flat hold, FF               +10.4 ps, inside a tile     ``make check-flat``
-Clock arrival, SS           312.8 to 337.3 ps           ``make check-clocks``
-Clock arrival, FF           196.0 to 218.8 ps           ``make check-clocks``
-Skew at port registers, FF  13.0 ps                     "top signoff 2"
+Setup slack, SS             +78.8 ps                    "top signoff 3"
+Hold slack, FF              +11.8 ps                    "top signoff 3"
+Flat setup, SS              +55.7 ps, inside a tile     ``make check-flat``
+Flat hold, FF               +9.7 ps, inside a tile      ``make check-flat``
+Clock arrival, SS           316.6 to 341.0 ps           ``make check-clocks``
+Clock arrival, FF           192.5 to 221.8 ps           ``make check-clocks``
+Skew at port registers, FF  9.5 ps                      "top signoff 3"
+Model insertion, SS and FF  331.2 and 207.3 ps          ``make handoff-check``
 ==========================  ==========================  =================================
 
 The limits of these views:
@@ -276,7 +275,9 @@ The limits of these views:
 * One set of RC rules serves the slow and the fast corner.
 * Only the shift mode times ``scan_en``. Capture at 1.0 GHz is not
   constrained.
-* No design above has read the views yet.
+* No design above has placed the LEF. The read-back (``make handoff-check``)
+  links the Liberty with two instances in a timing session and checks the
+  views against each other, the pin table and the notch.
 
 Scan
 ----
@@ -296,22 +297,25 @@ SRAMs' chip enables off. ``scan_en`` is synchronous to ``clk`` with the 3 ns
 budget of the scan pins, so it must change only while the clocks run at the
 shift rate or stand still. In functional operation it must stay at 0.
 
-The lengths below were counted in the final netlists of the reference build
+The lengths below were counted in the final netlists of the delivered build
 (``build/azalea_cpr/7_final.v`` with ``build/cpr_tile/7_final.v``) by
 ``scripts/scan_chains.py``, as ``make final-scan`` runs it, and that run's
 shift simulation passed on every chain. Any change to the RTL or the
 placement changes them, and the chain report of the build delivered
 (``build/azalea_cpr/scan/chains.txt``) is the reference.
 
-==============  ========  ===========  ===========  ======  =========
-Chains          Clock     Top's part   Tile chain   Length  Inverts
-==============  ========  ===========  ===========  ======  =========
-0 to 3, 6, 7    ``clk``   873          1052         1925    yes
-4, 5, 8 to 15   ``clk``   872          1052         1924    no
-16              APB       63                        63      yes
-==============  ========  ===========  ===========  ======  =========
+======================  ========  ===========  ===========  ======  =========
+Chains                  Clock     Top's part   Tile chain   Length  Inverts
+======================  ========  ===========  ===========  ======  =========
+0, 2                    ``clk``   873          1052         1925    yes
+1, 3                    ``clk``   873          1051         1924    no
+4, 6, 8, 10, 12, 14     ``clk``   872          1052         1924    no
+5, 7, 9, 11, 13, 15     ``clk``   872          1051         1923    yes
+16                      APB       63                        63      yes
+======================  ========  ===========  ===========  ======  =========
 
-In all, the chains hold 30,853 flip-flops, 2,104 in each tile.
+In all, the chains hold 30,843 flip-flops, 2,103 in each tile. No chain ends
+on a synchronizer's first stage.
 
 Supply
 ------
@@ -319,40 +323,39 @@ Supply
 The macro has one supply, ``VDD`` with ``VSS``, and its only supply pins are
 the straps of its top mesh on M9. They run north to south over the whole L
 and stop short of the notch, in pairs of a ``VSS`` and a ``VDD`` strap at a
-fixed pitch and offset. The pitch and offset are settings of the top's grid
-(``mesh_m9`` in ``flow/top/settings.tcl``), and the grid generator trims the
-straps at the notch and adds three shorter pairs in the channels between the
-tile columns. Below them, the top's M8 mesh runs east to west at a 10.8 um
-pitch. Where an M9 strap crosses
-a tile it reaches the tile's own M6 straps by via stacks, so the drop inside
-each tile follows where the pitch falls on it.
+fixed pitch and offset. The power grid script takes that pitch and offset
+from the tiles' places, so that every tile gets four whole straps of each
+rail and the same via stacks down to its own M6 straps (see the
+specification, "Power plan"). The grid generator trims the straps at the
+notch and adds a shorter strap of each rail near the west and east edges.
+Below them, the top's M8 mesh runs east to west at a 10.8 um pitch.
 
 The LEF (``build/azalea_cpr/8_abstract.lef``) lists every strap and is the
-reference for their positions. The figures of the reference build are these:
+reference for their positions. The figures of the delivered build are these:
 
 ===========================  =========================================  ==================
-Item                         Reference build                            Source
+Item                         Delivered build                            Source
 ===========================  =========================================  ==================
 Width, layer                 1.6 um on M9                               LEF
 Pair                         ``VSS`` to the west, ``VDD`` 2.0 um east   LEF
                              of it
-Pitch of the pairs           21.6 um, twice the M8 pitch                LEF, ``mesh_m9``
-First pair                   ``VSS`` at x = 4.28 um, ``VDD`` at 7.88    LEF
-Regular pairs                18                                         LEF
+Pitch of the pairs           14.16 um                                   LEF, pdn log
+First pair                   ``VSS`` at x = 13.08 um, ``VDD`` at 16.68  LEF
+                             (west edges)
+Regular pairs                26 (13 in the west arm's full height)      LEF
 Extent in the west arm       y from 1.071 to 379.089 um                 LEF
 Extent in the southern arm   y from 1.071 to 189.08 um                  LEF
-Channel pairs                3, ``VDD`` to the west, at x = 84.276      LEF
-                             (y 221 to 379.089) and 296.356 (y 7.8 to
-                             90.4 and 91.4 to 171.4)
-Pin shapes per rail          21                                         LEF, sign-off ir
+Short straps                 ``VDD`` at x = 7.876 (y 223.8 to 376.6),   LEF
+                             ``VSS`` at x = 375.796 (y 15.8 to 168.6)
+Pin shapes per rail          27                                         LEF
 ===========================  =========================================  ==================
 
 The DSP's grid must reach every one of these shapes on both rails, the channel
 pairs included, and along its whole length. Sign-off takes each shape as an
-ideal source over its full length ("top signoff 2"), so sparse connections
+ideal source over its full length ("top signoff 3"), so sparse connections
 would add a drop that the figures below do not hold. The layer above M9 is
-Pad, which the macro leaves empty although its LEF obstructs it (see
-`Outline`_), so the DSP's grid comes down through V9.
+Pad, which the macro leaves empty and its LEF leaves free, so the DSP's grid
+comes down through V9.
 
 The requirements allow 3% of static drop on each rail and share it between
 the levels, since their drops add. Inside the macro the top takes 1.5% and
@@ -363,39 +366,38 @@ corner's 0.7 V, where 1.5% is 10.5 mV. The project's IR share check
 its sign-off report and holds the sum to 3%.
 
 =====================  =====================  ======================================
-Drop                   Reference build        Source
+Drop                   Delivered build        Source
 =====================  =====================  ======================================
-Top, ``VDD``           1.16% (8.15 mV)        "top signoff 2", at ``u_tile_2``
-Top, ``VSS``           1.305% (9.14 mV)       "top signoff 2", at ``u_tile_2``
-Tile, worse rail       0.25% (1.77 mV)        "tile signoff 2"
-Both levels            1.56%                  IR share check on the reference build
-Left under 3%          1.44% (10.1 mV)        3% less the line above
+Top, ``VDD``           0.80% (5.63 mV)        "top signoff 3", at ``u_tile_5``
+Top, ``VSS``           0.80% (5.63 mV)        "top signoff 3", at ``u_tile_0``
+Tile, worse rail       0.22% (1.52 mV)        "tile signoff 3"
+Both levels            1.02%                  IR share check on the delivered build
+Left under 3%          1.98% (13.9 mV)        3% less the line above
 =====================  =====================  ======================================
 
 These figures are estimates. Each SRAM is taken at the 2.5 mW that the
-requirements give, and each tile at the 9.43 mW of its own full-rate run. The
-whole macro draws 169.5 mW in the workload run at the typical corner
-("top signoff 2", also an estimate), about 0.24 A at 0.7 V.
+requirements give, and each tile at the 8.46 mW of its own full-rate run. The
+whole macro draws 158.3 mW in the workload run at the typical corner
+("top signoff 3", also an estimate), about 0.23 A at 0.7 V.
 
 By budget the two levels' shares fill the whole 3%, so the macro leaves no
 drop to the DSP's grid. The DSP's drop up to the M9 pins comes on top of the
-macro's and must come out of the DSP's own budget. Measured, the reference
-build leaves 1.44% below the 3%. Any change of the M9 straps changes both
-the drop and that margin. The least margin is on ``VSS`` at the supply pins
-of tiles 2 and 3 (9.14 mV against 10.5).
+macro's and must come out of the DSP's own budget. Measured, the delivered
+build leaves 1.98% below the 3%. Any change of the M9 straps changes both
+the drop and that margin. Every tile reads 4.60 to 5.63 mV at its supply
+pins on either rail, so the least margin is 4.9 mV against the top's 10.5.
 
 What was not checked
 --------------------
 
 Besides the limits of the timing views above, these were not checked on the
-reference build:
+delivered build:
 
-* The DRC ran on 305 of the die's 1,521 windows, as the sign-off draws them.
-  The kit has no antenna rules.
+* The DRC ran on 305 of the die's 1,521 windows in each draw, as the
+  sign-off draws them (runs/drc_draws_1.rst gives the further draws). The
+  kit has no antenna rules.
 * The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins, took the SRAMs as their LEF pins and the tiles at their pins.
 * Equivalence was proved with ``scan_en`` at 0 alone, and the search for
   clock-domain crossings left out the shift mode.
 * Power leaves out glitches, and the SRAMs' power is the assumed 2.5 mW.
-* ``make signoff`` was not run as one command. Its steps ran one by one on
-  one build folder.

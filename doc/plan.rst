@@ -565,15 +565,22 @@ tile and about 210,000 in all.
 12                13,199  1,611       1,610.7         trial synthesis
 16                15,524  1,864       2,051.7         first flow synthesis
 20                17,745  2,104       2,334.8         flow synthesis, chosen
+20                17,962  2,103       2,347.7         without the tile's reset
 ================  ======  ==========  ==============  ============================
 
 Twenty phases, the most the requirements accept, come nearest the plan, so
 ``NUM_PHASES`` is 20. The top, synthesized with the tiles as black boxes,
-has 44,975 cells and 14,021 flip-flops. Its registers alone (input, feeder,
+has 44,935 cells and 14,019 flip-flops. Its registers alone (input, feeder,
 SRAM write and read, cost, window, minimum and output stages) put it well
 above the first estimate of 18,000, as the design review expected. In all the
-design holds 8 x 17,745 + 44,975 = 186,935 cells. Nothing is added or cut to
-move these figures.
+design holds 8 x 17,962 + 44,935 = 188,631 cells, against the 210,000 of
+the first estimate. Nothing is added or cut to move these figures.
+
+The last row is the synthesis after the tile lost its reset (design review
+DR-17), in the clean build that was signed off ("tile signoff 3"). It came
+out 217 cells and 12.9 um2 larger with one flop fewer. After placement, the
+tree and repair, the signed-off tile holds 19,472 cells and the top 72,097,
+taps and fill aside.
 
 Floorplan
 ---------
