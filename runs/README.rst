@@ -29,6 +29,10 @@ tile signoff 2      cpr_tile    sign-off     +40.8     0         +10.0     0    
 top cts 2           azalea_cpr  clock tree   +63.8     0         +10.1     -         -      -          azalea_cpr_route_2.rst
 top route 2         azalea_cpr  routed       +73.5     0         +13.3     0         0      -          azalea_cpr_route_2.rst
 top signoff 2       azalea_cpr  sign-off     +81.7     0         +13.1     0         0      10,314     azalea_cpr_route_2.rst
+tile signoff 3      cpr_tile    sign-off     +63.5     0         +9.6      0         0      2,647      azalea_cpr_closure_1.rst
+top signoff 3       azalea_cpr  sign-off     +78.8     0         +11.8     0         0      10,134     azalea_cpr_closure_1.rst
+tile release 1      cpr_tile    release      +63.5     0         +9.6      0         0      2,647      azalea_cpr_closure_1.rst
+top release 1       azalea_cpr  release      +78.8     0         +11.8     0         0      10,134     azalea_cpr_closure_1.rst
 ==================  ==========  ===========  ========  ========  ========  ========  =====  =========  ==============================
 
 Runs 1 are at ``NUM_PHASES`` = 16 and runs 2 at 20. The synthesis slacks come
@@ -50,7 +54,12 @@ reached +3.1 ps with the scan parts behind the tiles. Its routed row is after
 the ECO, and the sign-off row is from the run of every group but DRC on that
 layout.
 
-Runs 2 of the top and the tile's second sign-off are this project's final
+Runs 3 are the clean build: ``make signoff`` from an empty build folder on
+commit ``78f5b3e``, with the M9 straps taken from the tiles' places and the
+redundant resets removed. The release runs read the same build from commit
+``07c5cde``, which adds only that run's record.
+
+Runs 2 of the top and the tile's second sign-off were the earlier
 builds: the tile rebuilt from a clean build folder (its sign-off figures equal
 those of its first sign-off run), and the top with the 10.8 um mesh and the
 clock tree with its advance gates at the root.

@@ -186,6 +186,11 @@ picture print the same figures from the map::
     congestion_image azalea_cpr: spine_a 155.5 190.1 190.1 380.2 usage at most 86.7%, mean 18.8%, 0 gcells over
     congestion_image azalea_cpr: spine_b 190.1 164.2 380.2 190.1 usage at most 86.1%, mean 23.7%, 0 gcells over
 
+The picture in this folder was drawn again from the clean build of commit
+``78f5b3e`` (``azalea_cpr_closure_1.rst``), whose map reads the same at most
+100.0% and 0 gcells over, with spine A at most 86.7% (mean 19.0%) and spine B
+at most 84.7% (mean 23.5%).
+
 The 100% is that of blocked tracks. The full gcells left in the picture lie
 inside the tiles, where the via stacks of the supply mesh take M7, and along
 macro edges, whose gcells reach over the outline.
