@@ -136,6 +136,20 @@ with::
     FAIL pin_places: 2321 pins against 9 regions, 1 off their edge, stretch, layer or track fs_pilot_valid off the edge
     FAIL notch lef: 28 OBS and 2363 PIN shapes on 14 layers (LVTN LVTP M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad SLVTN SLVTP), 1 in the notch PIN fs_pilot_valid M5
 
+On the clean build
+------------------
+
+The fast and typical views were then written with the tiles' views of their
+own corner, and the LEF with Pad free and ``SYMMETRY X Y``. ``make signoff``
+on the clean build of commit ``78f5b3e`` gathered and read back the set, and
+every line passed, the insertion among them::
+
+    PASS insertion SS: model 331.2 ps, routed top 327.2 ps, +4.0 ps, limit 5 ps
+    PASS insertion FF: model 207.3 ps, routed top 209.7 ps, -2.4 ps, limit 5 ps
+    PASS notch gds flat: 0 shapes of any cell in the notch
+
+The rest of that run's lines are in ``azalea_cpr_closure_1.rst``.
+
 Not checked
 -----------
 
