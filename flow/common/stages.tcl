@@ -21,8 +21,10 @@ proc read_built_constraints {sdc} {
 }
 
 # Slack of each corner, with the paths that bound it
-# Latency is reported for each corner alone. The skew report would also count
-# the clock gate's early clock pin, which is no register.
+# The summary gives the worst slack over all path groups and names its group,
+# since the timer lists the groups in no order of slack. Latency is reported
+# for each corner alone. The skew report would also count the clock gate's
+# early clock pin, which is no register.
 proc report_corners {stage corners} {
     set reports $::build/reports
     file mkdir $reports
@@ -30,9 +32,18 @@ proc report_corners {stage corners} {
     foreach corner $corners {
         foreach {check delay} {setup max hold min} {
             with_output_to_variable text [list report_checks -path_delay $delay -scenes $corner -format slack_only]
-            set slack none
-            regexp -line {^\S+\s+(-?[0-9.]+)\s*$} $text -> slack
-            puts $summary "$corner $check $slack"
+            set worst {}
+            set worst_group none
+            foreach {line group slack} [regexp -all -inline -line {^(\S.*\S)\s+(-?[0-9.]+)$} $text] {
+                if {$worst eq {} || $slack < $worst} {
+                    set worst $slack
+                    set worst_group [string trim $group]
+                }
+            }
+            if {$worst eq {}} {
+                set worst none
+            }
+            puts $summary "$corner $check $worst $worst_group"
             report_checks -path_delay $delay -scenes $corner -group_path_count 5 -fields {fanout cap slew} -digits 1 \
                 > $reports/${stage}_${check}_$corner.rpt
         }
