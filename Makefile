@@ -71,6 +71,7 @@ define stamp
 endef
 
 LAYOUT_INPUTS = $(wildcard flow/common/*.tcl) flow/$($*_LEVEL)/settings.tcl $(wildcard flow/$($*_LEVEL)/checks.tcl) \
+	$(wildcard $(FLOW_HOOKS)/repair.tcl) \
 	$($*_SDC_FUNC) $($*_SDC_SHIFT) \
 	$($*_EXTRA_LIBS) $($*_EXTRA_LEFS)
 LAYOUT_SETTINGS = THREADS=$(THREADS) $(LEVEL_ENV)

@@ -74,3 +74,10 @@ proc source_hook {stage} {
         uplevel #0 [list source $::env(FLOW_HOOKS)/$stage.tcl]
     }
 }
+
+# Hold repair, with the layout tool's own settings for it from the repair hook
+proc repair_hold {margin} {
+    set ::hold_repair_options {}
+    source_hook repair
+    repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
+}

@@ -3,11 +3,17 @@
 source flow/common/setup.tcl
 source flow/common/stages.tcl
 source flow/tile/settings.tcl
+source flow/common/clock_lead.tcl
+source flow/common/scan_order.tcl
 
 load_corners 4_place $repair_corners
 read_constraints $::env(SDC_FUNC)
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Input registers ahead of the mean
+# Every input port is registered inside the tile.
+set input_registers [lead_input_registers [get_ports $input_lead_ports] $input_clock_lead]
 
 # Tree
 # One tree from the clk pin through the tile's clock gate. The gate sits on its
@@ -19,6 +25,18 @@ clock_tree_synthesis \
     -buf_list $cts_buffers \
     {*}$cts_options
 report_cts -out_file $build/reports/cts_tree.rpt
+set block [ord::get_db_block]
+
+# Scan chains in tree order
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    lappend chains [list [chain_head [$scan_in getNet]] [end_location [list bterm $scan_in]] \
+        [chain_tail [$block findBTerm "scan_out\[$chain\]"]]]
+}
+stitch_in_tree_order [[$block findBTerm clk] getNet] $chains [llength [scan_flops_of clk]]
+detailed_placement
+global_connect
 
 # Port budgets against the built tree
 read_built_constraints $::env(SDC_FUNC)
@@ -29,7 +47,6 @@ report_corners cts_tree $repair_corners
 # Repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

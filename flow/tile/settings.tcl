@@ -56,6 +56,11 @@ set clock_wire_layer M5
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set cts_max_skew 30
+# The input registers are clocked this much ahead of the rest (ps). At 15 the
+# ports kept 299 hold buffers, at 30 they took 147, one for each port that
+# still needs any.
+set input_clock_lead 30
+set input_lead_ports {feed_* phase_* delay_* link_quadrant_in}
 
 # Timing repair
 # Both corners are loaded from the clock tree on. The hold margin covers the

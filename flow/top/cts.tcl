@@ -4,6 +4,8 @@ source flow/common/setup.tcl
 source flow/common/stages.tcl
 source flow/top/settings.tcl
 source flow/top/checks.tcl
+source flow/common/clock_lead.tcl
+source flow/common/scan_order.tcl
 
 load_corners 4_place $repair_corners
 read_constraints $::env(SDC_FUNC)
@@ -111,16 +113,6 @@ report_cts -out_file $build/reports/cts_tree.rpt
 # Each SRAM gets a buffer of its own, fed sram_clock_lead levels above the
 # input of the leaf buffer nearest its clock pin. A leaf buffer alone would
 # take the SRAM's 25 fF on top of its registers.
-proc pin_location {iterm} {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-        set box [[$iterm getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    list $x $y
-}
-
 proc leaf_buffers {net} {
     set leaves {}
     foreach iterm [$net getITerms] {
@@ -150,7 +142,7 @@ if {![llength $leaves]} {
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set index 0
 foreach {pin net_name} $sram_pins {
-    lassign [pin_location $pin] pin_x pin_y
+    lassign [item_location $pin] pin_x pin_y
     set nearest {}
     set best {}
     foreach leaf $leaves {
@@ -161,14 +153,7 @@ foreach {pin net_name} $sram_pins {
             set nearest $leaf
         }
     }
-    set feed [[$nearest findITerm A] getNet]
-    for {set level 0} {$level < $sram_clock_lead} {incr level} {
-        set driver [$feed getFirstOutput]
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            break
-        }
-        set feed [[[$driver getInst] findITerm A] getNet]
-    }
+    set feed [tap_net [[$nearest findITerm A] getNet] $sram_clock_lead]
     set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
     set net [odb::dbNet_create $block sram_clock_$index]
     $net setSigType CLOCK
@@ -181,6 +166,22 @@ foreach {pin net_name} $sram_pins {
         [format %.1f [expr {$best / double($::dbu)}]] um from leaf [$nearest getName]"
     incr index
 }
+
+# Scan chains in tree order
+# Chains 0 to 15 start at their tile's scan_out pin and end at their port.
+# Chain 16 runs from its port through the apb_clk flops.
+set chains {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    set pin [[$block findInst u_tile_[expr {$chain / 2}]] findITerm "scan_out\[[expr {$chain % 2}]\]"]
+    lappend chains [list [$pin getNet] [item_location $pin] [chain_tail [$block findBTerm "scan_out\[$chain\]"]]]
+}
+set core_flops [llength [scan_flops_of clk]]
+stitch_in_tree_order [[$block findBTerm clk] getNet] $chains $core_flops
+set scan_in [$block findBTerm "scan_in\[16\]"]
+set chains [list [list [chain_head [$scan_in getNet]] [end_location [list bterm $scan_in]] \
+    [chain_tail [$block findBTerm "scan_out\[16\]"]]]]
+stitch_in_tree_order [[$block findBTerm apb_pclk] getNet] $chains [llength [scan_flops_of apb_clk]]
+
 detailed_placement
 global_connect
 
@@ -192,10 +193,12 @@ report_corners cts_tree $repair_corners
 report_groups cts_tree $repair_corners
 
 # Repair
+# Hold waits for the global route. The estimates here price the clock wires
+# by one layer, and on the routed trunks the input registers came some 16 ps
+# later against the mean, so hold cells put in here were sized for the wrong
+# skew.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

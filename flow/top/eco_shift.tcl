@@ -25,7 +25,7 @@ report_groups eco_shift_before $repair_corners
 # Hold repair
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
 repair_design
 detailed_placement
 global_route -end_incremental

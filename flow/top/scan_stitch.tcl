@@ -3,6 +3,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set column_width 10.0
+source flow/common/scan_order.tcl
 
 proc serpentine {insts} {
     set keyed {}
@@ -12,17 +13,6 @@ proc serpentine {insts} {
         lappend keyed [list $inst $column [expr {$column % 2 ? -$y : $y}]]
     }
     lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $entry 0}
-}
-
-proc scan_flops_of {clock} {
-    set flops {}
-    foreach cell [all_registers -clock $clock -cells] {
-        set inst [$::block findInst [get_full_name $cell]]
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
-            lappend flops $inst
-        }
-    }
-    return $flops
 }
 
 # Links the flops one after another from the net first, and returns the net

@@ -139,8 +139,9 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_SL
 # delay line's registers at SS and a BUFx4 at the leaf level 20 ps behind them.
 # A BUFx8 at the leaf level took 43 to 45 ps from its input to the SRAM's pin,
 # about 10 ps more than a leaf buffer takes to its registers, and left the
-# SRAMs as the latest sinks of the tree. A BUFx12f takes 30 to 32 ps.
-set sram_clock_lead 0
+# SRAMs as the latest sinks of the tree. A BUFx12f takes 30 to 32 ps. One
+# level up takes about a fifth of the SRAM inputs' hold cells.
+set sram_clock_lead 1
 
 # Timing repair
 # Flat timing reads hold inside the tiles a few ps worse than the tiles' own
