@@ -36,25 +36,40 @@ define run_layout_script
 	    > $(2) 2>&1 || { cat $(2); exit 1; }
 endef
 
-# Equivalence of the placed netlist of design $* with its RTL
+# Equivalence of a netlist of design $* with its RTL
+# $(1) is the netlist, the placed one if none is given, and $(2) the job's folder
+# in the level's build (eq if none). $(3) marks a routed netlist.
 # The checker refuses inputs in its working folder and paths through links, so it
 # runs in the real build folder with its inputs one folder down. Scan is compared
 # in functional mode: scan_en is held low, and scan_out, which the RTL ties low,
 # is taken off both sides. With several clocks the control rule is off, so
 # glitches and crossings are left to the sign-off.
-EQ_DIR = $(realpath $(@D))/eq
+EQ_DIR = $(realpath $(@D))/$(or $(2),eq)
+EQ_NETLIST = $(or $(1),$(@D)/4_place.v)
 
 # The checker reads its libraries from EQ_DIR, so their paths are made absolute.
 # A missing file keeps its name and fails the check.
 EQ_LIBS = $(foreach lib,$(LIBS_SS) $($*_EXTRA_LIBS),$(or $(realpath $(lib)),$(abspath $(lib))))
+
+# A routed netlist holds fill, decap and tap cells, which have no signal pins and
+# which no library defines, so the checker would drop them by a guess. Their
+# instances are taken out of its copy instead, found by their class in the cell
+# LEFs, and the job gets no_guess, which refuses anything else that would be
+# dropped or guessed. An instance of one of them that has a connection is left
+# in, so it is refused too.
+EQ_PHYSICAL_CELLS = $(shell awk '/^MACRO/ {name = $$2} /^ *CLASS CORE (SPACER|WELLTAP) *;/ {print name}' $(CELL_LEFS))
+EQ_PHYSICAL_PATTERN = ^\s*(?:$(subst $(space),|,$(strip $(EQ_PHYSICAL_CELLS))))\s+\S+\s*\(\s*\)\s*;\s*\n
 
 define run_equivalence
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top $* $(addprefix --lib ,$(LIBS_SS) $($*_EXTRA_LIBS)) --remove-port scan_out \
 	    --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(call design_files,$*) \
 	    > $(EQ_DIR)/ref.log 2>&1 || { cat $(EQ_DIR)/ref.log; exit 1; }
+	@test -s $(EQ_NETLIST) || { echo "equivalence: $(EQ_NETLIST) is missing"; exit 1; }
 	perl -0pe 's/,\s*scan_out\s*\)/)/; s/\(\s*scan_out\s*,/(/; s/\boutput(\s*\[[^]]*\])?\s*scan_out;/wire$$1 scan_out;/' \
-	    $(@D)/4_place.v > $(EQ_DIR)/in/net.v
+	    $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
+	$(if $(3),perl -0 -i -ne '$$count = s/$(EQ_PHYSICAL_PATTERN)//mg || 0; print; print STDERR "$$count fill$(comma) decap and tap instances taken out\n"' \
+	    $(EQ_DIR)/in/net.v)
 	cp -r $(@D)/synth/stages $(EQ_DIR)/in/stages
 	printf '%s\n' \
 	    "input_paths:" \
@@ -71,12 +86,21 @@ define run_equivalence
 	    "constants: {scan_en: 0}" \
 	    "hints: ['in/stages']" \
 	    "threads: $(THREADS)" \
+	    $(if $(3),"no_guess: true") \
 	    "budget_wall_s: 1200" \
 	    "report_json: eqcheck.json" \
 	    > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
 	    || { tail -n 30 eqcheck.log; exit 1; }
 	@tail -n 3 $(EQ_DIR)/eqcheck.log
+endef
+
+# A job that must find a difference, in folder $(1)
+# Only a verdict of not equivalent (exit 1) counts, since a refusal, a crash or
+# no answer shows nothing about the netlist.
+define equivalence_difference
+	@grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(1)/eqcheck.log || { tail -n 5 $(1)/eqcheck.log; exit 1; }
+	@grep -m 4 -E 'Found difference|Verdict' $(1)/eqcheck.log
 endef
 
 # Version lines for tools/README.rst
