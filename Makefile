@@ -173,6 +173,16 @@ $(BUILD)/%/equiv.pass: $(BUILD)/%/equiv.stamp
 	$(run_equivalence)
 	touch $@
 
+# Equivalence of the final netlists with the RTL
+# The sign-off's own comparison leaves some compare points to random cycles, so
+# the routed netlist of each level, after its ECO stages, gets the same proof
+# as the placed one. It reads the netlist where the layout left it and rebuilds
+# nothing, so a missing netlist fails the proof.
+$(BUILD)/%/final_equiv.pass: FORCE
+	@rm -f $@
+	$(call run_equivalence,$(@D)/7_final.v,eq_final,routed)
+	touch $@
+
 # Floorplan and scan targets on the placed design
 $(BUILD)/%/check_floorplan.log: $(BUILD)/%/4_place.odb FORCE
 	$(call run_layout_script,scripts/check_floorplan.tcl,$@)
@@ -543,14 +553,31 @@ checks:
 	echo "checks: $$failed of $(words $(CHECKS)) failed"; \
 	test $$failed -eq 0
 
+# Final netlists of both levels against their RTL
+# Both levels run, and the target fails if either failed.
+.PHONY: final-equiv
+final-equiv:
+	@failed=0; \
+	for level in $(CHECK_LEVELS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $(BUILD)/$$level/final_equiv.pass; then \
+	        echo "final-equiv: $$level passed in $$(($$(date +%s) - start)) s"; \
+	    else \
+	        failed=$$((failed + 1)); \
+	        echo "final-equiv: $$level failed in $$(($$(date +%s) - start)) s"; \
+	    fi; \
+	done; \
+	test $$failed -eq 0
+
 # Full sign-off
 # Rebuilds both levels to GDS with their views, runs the sign-off command on
 # the tile and then the top, and the project's own checks on the routed
 # levels: the targets the command doesn't measure, scan shift through the
-# final netlists and the four-state simulation. Last, the hand-off set is
-# gathered and read back. Every step runs, and the run fails if any failed.
+# final netlists, the equivalence of the final netlists with the RTL and the
+# four-state simulation. Last, the hand-off set is gathered and read back.
+# Every step runs, and the run fails if any failed.
 SIGNOFF_STEPS := tile-gds tile-abstract top-gds top-views tile-signoff top-signoff \
-	four-state final-scan final-checks handoff handoff-check
+	four-state final-scan final-equiv final-checks handoff handoff-check
 
 .PHONY: final-scan final-checks signoff
 final-scan:
