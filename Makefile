@@ -183,6 +183,12 @@ $(BUILD)/%/final_equiv.pass: FORCE
 	$(call run_equivalence,$(@D)/7_final.v,eq_final,routed)
 	touch $@
 
+# The same proof on a copy of a final netlist with one gate changed, which must fail
+$(BUILD)/%/changed_equiv.pass: FORCE
+	@rm -f $@
+	$(call run_equivalence,$(@D)/changed_gate/7_final.v,eq_changed,routed)
+	touch $@
+
 # Floorplan and scan targets on the placed design
 $(BUILD)/%/check_floorplan.log: $(BUILD)/%/4_place.odb FORCE
 	$(call run_layout_script,scripts/check_floorplan.tcl,$@)
@@ -555,7 +561,7 @@ checks:
 
 # Final netlists of both levels against their RTL
 # Both levels run, and the target fails if either failed.
-.PHONY: final-equiv
+.PHONY: final-equiv final-equiv-bad
 final-equiv:
 	@failed=0; \
 	for level in $(CHECK_LEVELS); do \
@@ -568,6 +574,26 @@ final-equiv:
 	    fi; \
 	done; \
 	test $$failed -eq 0
+
+# The proof must find a difference in a copy of a final netlist in which the gate
+# that drives one register is swapped for a cell with the same pins (an OA21 for
+# an AO21, say). By default that register holds a product bit of lane 0's
+# derotator in the tile. CHANGED_GATE_LEVEL and CHANGED_GATE_REGISTER choose
+# another, such as azalea_cpr and u_phase_network.window_sum[1500].
+CHANGED_GATE_LEVEL ?= cpr_tile
+CHANGED_GATE_REGISTER ?= g_lane[0].u_derotator.u[15]
+
+final-equiv-bad:
+	@mkdir -p $(BUILD)/$(CHANGED_GATE_LEVEL)/changed_gate
+	python3 scripts/change_gate.py $(BUILD)/$(CHANGED_GATE_LEVEL)/7_final.v --register '$(CHANGED_GATE_REGISTER)' \
+	    -o $(BUILD)/$(CHANGED_GATE_LEVEL)/changed_gate/7_final.v
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $(BUILD)/$(CHANGED_GATE_LEVEL)/changed_equiv.pass; then \
+	    echo "final-equiv-bad: the proof passed on the changed netlist"; \
+	    exit 1; \
+	fi; \
+	echo "final-equiv-bad: the proof failed in $$(($$(date +%s) - start)) s"
+	$(call equivalence_difference,$(BUILD)/$(CHANGED_GATE_LEVEL)/eq_changed)
 
 # Full sign-off
 # Rebuilds both levels to GDS with their views, runs the sign-off command on
