@@ -67,6 +67,22 @@ pending. `signoff run --release` then gave SIGNOFF PASS on both levels from the
 release commit `07c5cde`, on the same build (`cpr_tile` 28 checks, `azalea_cpr`
 30, each with its figures matching the record).
 
+The sign-off's comparison with the RTL leaves some compare points to 20,000
+random cycles rather than a proof: 943 of 6,655 in the tile (the registers of
+the derotators' products, `g_lane[*].u_derotator.u` and `.v`, and of the cost
+search's rotations and sums in `u_bps_cost_*`) and 1,002 of 46,740 at the top
+(the phase network's window sums, `u_phase_network.window_sum`, the pilot
+check's derotators and one bit of `u_phase_network.ambiguous_steps`). The
+equivalence checker proves them. `make final-equiv`, a step of `make signoff`,
+proves each level's final netlist, after routing and the top's ECO, equal to
+its RTL, and CI proves the placed netlists in the same way. Both compare every
+output and, at the top, every input pin of the tiles and SRAMs, with the
+registers free, so these registers are proved through everything they drive.
+On the clean build of `78f5b3e` both final proofs passed, in 15 and 26 s, and
+one changed gate in a derotator product or a window sum failed them
+(runs/final_equiv_1.rst). That step was run on its own, not yet inside a full
+`make signoff`.
+
 Since the earlier sign-off at `721b6c1`, the top's M9 straps are taken from
 the tiles' places, so that every tile gets four whole straps of each rail;
 the worst drop fell from 1.30% to 0.80%, and every tile now lies within 1.1 mV
@@ -154,10 +170,12 @@ the time of each step.
 `make tile-gds` and `make top-gds` build a level to GDS, `make tile-signoff`
 and `make top-signoff` run the full sign-off (the tile's first, since the
 top takes the tiles' power from it), and `make checks CHECK_STAGE=7_final`
-runs the project's own checks on the routed levels. `make signoff` does all
-of that in order, with the scan shift and four-state simulations of the
-final netlists and the hand-off set with its read-back; it prints each
-step's wall time. `SIGNOFF_CORES` sets the sign-off's cores and
+runs the project's own checks on the routed levels. `make final-equiv` proves
+both levels' final netlists equal to their RTL, and `make final-equiv-bad`
+shows that proof failing on a copy with one gate changed. `make signoff` does
+all of that in order but the failing copy, with the scan shift and four-state
+simulations of the final netlists and the hand-off set with its read-back; it
+prints each step's wall time. `SIGNOFF_CORES` sets the sign-off's cores and
 `SIGNOFF_FLAGS` passes `--record` or `--release` (not both: a release
 compares its figures with the record). `make tile-route-image`, `top-route-image` and
 `top-spine-image` draw the pictures in runs/.
