@@ -61,11 +61,11 @@ EQ_PHYSICAL_CELLS = $(shell awk '/^MACRO/ {name = $$2} /^ *CLASS CORE (SPACER|WE
 EQ_PHYSICAL_PATTERN = ^\s*(?:$(subst $(space),|,$(strip $(EQ_PHYSICAL_CELLS))))\s+\S+\s*\(\s*\)\s*;\s*\n
 
 define run_equivalence
+	@test -s $(EQ_NETLIST) || { echo "equivalence: $(EQ_NETLIST) is missing"; exit 1; }
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top $* $(addprefix --lib ,$(LIBS_SS) $($*_EXTRA_LIBS)) --remove-port scan_out \
 	    --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(call design_files,$*) \
 	    > $(EQ_DIR)/ref.log 2>&1 || { cat $(EQ_DIR)/ref.log; exit 1; }
-	@test -s $(EQ_NETLIST) || { echo "equivalence: $(EQ_NETLIST) is missing"; exit 1; }
 	perl -0pe 's/,\s*scan_out\s*\)/)/; s/\(\s*scan_out\s*,/(/; s/\boutput(\s*\[[^]]*\])?\s*scan_out;/wire$$1 scan_out;/' \
 	    $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
 	$(if $(3),perl -0 -i -ne '$$count = s/$(EQ_PHYSICAL_PATTERN)//mg || 0; print; print STDERR "$$count fill$(comma) decap and tap instances taken out\n"' \
