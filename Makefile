@@ -174,6 +174,22 @@ $(BUILD)/%/equiv.pass: $(BUILD)/%/equiv.stamp
 	$(run_equivalence)
 	touch $@
 
+# Equivalence of the final netlists with the RTL
+# The sign-off's own comparison leaves some compare points to random cycles, so
+# the routed netlist of each level, after its ECO stages, gets the same proof
+# as the placed one. It reads the netlist where the layout left it and rebuilds
+# nothing, so a missing netlist fails the proof.
+$(BUILD)/%/final_equiv.pass: FORCE
+	@rm -f $@
+	$(call run_equivalence,$(@D)/7_final.v,eq_final,routed)
+	touch $@
+
+# The same proof on a copy of a final netlist with one gate changed, which must fail
+$(BUILD)/%/changed_equiv.pass: FORCE
+	@rm -f $@
+	$(call run_equivalence,$(@D)/changed_gate/7_final.v,eq_changed,routed)
+	touch $@
+
 # Floorplan and scan targets on the placed design
 $(BUILD)/%/check_floorplan.log: $(BUILD)/%/4_place.odb FORCE
 	$(call run_layout_script,scripts/check_floorplan.tcl,$@)
@@ -544,14 +560,51 @@ checks:
 	echo "checks: $$failed of $(words $(CHECKS)) failed"; \
 	test $$failed -eq 0
 
+# Final netlists of both levels against their RTL
+# Both levels run, and the target fails if either failed.
+.PHONY: final-equiv final-equiv-bad
+final-equiv:
+	@failed=0; \
+	for level in $(CHECK_LEVELS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $(BUILD)/$$level/final_equiv.pass; then \
+	        echo "final-equiv: $$level passed in $$(($$(date +%s) - start)) s"; \
+	    else \
+	        failed=$$((failed + 1)); \
+	        echo "final-equiv: $$level failed in $$(($$(date +%s) - start)) s"; \
+	    fi; \
+	done; \
+	test $$failed -eq 0
+
+# The proof must find a difference in a copy of a final netlist in which the gate
+# that drives one register is swapped for a cell with the same pins (an OA21 for
+# an AO21, say). By default that register holds a product bit of lane 0's
+# derotator in the tile. CHANGED_GATE_LEVEL and CHANGED_GATE_REGISTER choose
+# another, such as azalea_cpr and u_phase_network.window_sum[1500].
+CHANGED_GATE_LEVEL ?= cpr_tile
+CHANGED_GATE_REGISTER ?= g_lane[0].u_derotator.u[15]
+
+final-equiv-bad:
+	@mkdir -p $(BUILD)/$(CHANGED_GATE_LEVEL)/changed_gate
+	python3 scripts/change_gate.py $(BUILD)/$(CHANGED_GATE_LEVEL)/7_final.v --register '$(CHANGED_GATE_REGISTER)' \
+	    -o $(BUILD)/$(CHANGED_GATE_LEVEL)/changed_gate/7_final.v
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $(BUILD)/$(CHANGED_GATE_LEVEL)/changed_equiv.pass; then \
+	    echo "final-equiv-bad: the proof passed on the changed netlist"; \
+	    exit 1; \
+	fi; \
+	echo "final-equiv-bad: the proof failed in $$(($$(date +%s) - start)) s"
+	$(call equivalence_difference,$(BUILD)/$(CHANGED_GATE_LEVEL)/eq_changed)
+
 # Full sign-off
 # Rebuilds both levels to GDS with their views, runs the sign-off command on
 # the tile and then the top, and the project's own checks on the routed
 # levels: the targets the command doesn't measure, scan shift through the
-# final netlists and the four-state simulation. Last, the hand-off set is
-# gathered and read back. Every step runs, and the run fails if any failed.
+# final netlists, the equivalence of the final netlists with the RTL and the
+# four-state simulation. Last, the hand-off set is gathered and read back.
+# Every step runs, and the run fails if any failed.
 SIGNOFF_STEPS := tile-gds tile-abstract top-gds top-views tile-signoff top-signoff \
-	four-state final-scan final-checks handoff handoff-check
+	four-state final-scan final-equiv final-checks handoff handoff-check
 
 .PHONY: final-scan final-checks signoff
 final-scan:
