@@ -1,7 +1,8 @@
-# Clock skew and insertion delay of a level, and the spread of its hardened blocks' registers
+# Clock skew and insertion delay of a level, its early input registers and its hardened blocks' spread
 
 source flow/common/setup.tcl
 source flow/common/stages.tcl
+source $::env(LEVEL_FLOW)/settings.tcl
 
 set stage $::env(LEVEL_STAGE)
 set corners {SS FF}
@@ -46,9 +47,22 @@ foreach key {spef source clock_tree} {
 }
 say "clock_tree $design $stage: parasitics [dict get $facts source], clock tree [dict get $facts clock_tree]"
 
+# Input registers clocked early on purpose
+# A level whose settings give input_clock_lead has its input registers built
+# that far ahead of the rest of its tree. They are held to a window below the
+# other registers' mean instead of the skew limit.
+set lead_settings [lmap name {input_clock_lead input_lead_ports} {info exists $name}]
+if {$lead_settings eq {1 0} || $lead_settings eq {0 1}} {
+    error "clock_tree: $::env(LEVEL_FLOW)/settings.tcl sets only one of input_clock_lead and input_lead_ports"
+}
+set has_lead [expr {$lead_settings eq {1 1}}]
+
 # Nothing to measure before the tree
 # Every figure fails then, so a level can't pass on ideal clocks.
 set figures {clock_skew clock_insertion}
+if {$has_lead} {
+    lappend figures input_clock_lead
+}
 if {[llength $::env(CHECK_BLOCKS)]} {
     lappend figures block_clock_spread block_clock_insertion
 }
@@ -87,19 +101,113 @@ foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     }
 }
 
+# Early registers, found from the ports as the clock tree stage finds them
+set early {}
+if {$has_lead} {
+    source flow/common/clock_lead.tcl
+    foreach pattern $input_lead_ports {
+        if {![llength [get_ports -quiet $pattern]]} {
+            error "clock_tree: input_lead_ports pattern $pattern matches no port"
+        }
+    }
+    set registers [port_registers [get_ports $input_lead_ports]]
+    if {![llength $registers]} {
+        error "clock_tree: no register behind the ports $input_lead_ports"
+    }
+    set sink_names [lmap pin $sinks {get_full_name $pin}]
+    foreach pin [get_pins [lmap register $registers {string cat $register /CLK}]] {
+        set name [get_full_name $pin]
+        if {$name ni $sink_names} {
+            error "clock_tree: input register pin $name is no $clock_name register of $design"
+        }
+        dict set early $name [get_full_name [$pin instance]]
+    }
+    say [format "%s: %d input registers behind %s, clocked %g ps early" \
+        $design [dict size $early] $input_lead_ports $input_clock_lead]
+}
+
 set own_arrival {}
+set other_arrival {}
+set early_arrival {}
 foreach corner $corners {
-    set times [lmap pin $sinks {arrival $pin $corner}]
+    set times {}
+    set other_times {}
+    foreach pin $sinks {
+        set time [arrival $pin $corner]
+        lappend times $time
+        set name [get_full_name $pin]
+        if {[dict exists $early $name]} {
+            dict set early_arrival $name $corner $time
+        } else {
+            lappend other_times $time
+        }
+    }
     set earliest [tcl::mathfunc::min {*}$times]
     set latest [tcl::mathfunc::max {*}$times]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     dict set own_arrival $corner $mean
     say [format "%s %s: %d registers, arrival %.1f to %.1f ps, mean %.1f ps" \
         $design $corner [llength $sinks] $earliest $latest $mean]
-    result [expr {$latest - $earliest <= $skew_limit}] "clock_skew $design $corner" \
-        [format "%.1f ps, limit %g ps" [expr {$latest - $earliest}] $skew_limit]
+    set skew [expr {$latest - $earliest}]
+    set skew_scope ""
+
+    # Other registers, and the early ones against their mean
+    if {$has_lead} {
+        set other_earliest [tcl::mathfunc::min {*}$other_times]
+        set other_latest [tcl::mathfunc::max {*}$other_times]
+        set other_mean [expr {[tcl::mathop::+ {*}$other_times] / [llength $other_times]}]
+        dict set other_arrival $corner $other_mean
+        say [format "%s %s: %d other registers, arrival %.1f to %.1f ps, mean %.1f ps" \
+            $design $corner [llength $other_times] $other_earliest $other_latest $other_mean]
+        set early_times [lmap name [dict keys $early] {dict get $early_arrival $name $corner}]
+        set early_earliest [tcl::mathfunc::min {*}$early_times]
+        set early_latest [tcl::mathfunc::max {*}$early_times]
+        set early_mean [expr {[tcl::mathop::+ {*}$early_times] / [llength $early_times]}]
+        say [format "%s %s: %d input registers, arrival %.1f to %.1f ps, %.1f to %.1f ps ahead of the others' mean, %.1f ps on average" \
+            $design $corner [llength $early_times] $early_earliest $early_latest \
+            [expr {$other_mean - $early_latest}] [expr {$other_mean - $early_earliest}] [expr {$other_mean - $early_mean}]]
+        set skew [expr {$other_latest - $other_earliest}]
+        set skew_scope [format " over the %d other registers, input registers left out" [llength $other_times]]
+    }
+
+    result [expr {$skew <= $skew_limit}] "clock_skew $design $corner" \
+        [format "%.1f ps%s, limit %g ps" $skew $skew_scope $skew_limit]
     result [expr {$latest <= $insertion_limit}] "clock_insertion $design $corner" \
         [format "%.1f ps, limit %g ps" $latest $insertion_limit]
+    if {!$has_lead} {
+        continue
+    }
+
+    # An early register may come up to half the skew limit past its intended lead.
+    set window [expr {$input_clock_lead + $skew_limit / 2.0}]
+    set outside 0
+    foreach time $early_times {
+        if {$time > $other_mean || $time < $other_mean - $window} {
+            incr outside
+        }
+    }
+    result [expr {!$outside}] "input_clock_lead $design $corner" \
+        [format "%.1f to %.1f ps ahead of the others' mean, %d of %d outside 0 to %.1f ps (lead %g ps)" \
+            [expr {$other_mean - $early_latest}] [expr {$other_mean - $early_earliest}] \
+            $outside [llength $early_times] $window $input_clock_lead]
+}
+
+# Early registers by name
+if {$has_lead} {
+    say ""
+    set line [format %-40s "Input register, lead $input_clock_lead ps"]
+    foreach corner $corners {
+        append line [format " %9s %9s" "$corner ps" "Ahead ps"]
+    }
+    say $line
+    foreach name [lsort -dictionary [dict keys $early]] {
+        set line [format %-40s [dict get $early $name]]
+        foreach corner $corners {
+            set time [dict get $early_arrival $name $corner]
+            append line [format " %9.1f %9.1f" $time [expr {[dict get $other_arrival $corner] - $time}]]
+        }
+        say $line
+    }
 }
 
 # Hardened blocks
