@@ -232,20 +232,6 @@ tile-route-image: $(BUILD)/cpr_tile/7_final.png
 top-route-image: $(BUILD)/azalea_cpr/7_final.png
 top-spine-image: $(BUILD)/azalea_cpr/spine_congestion.png
 
-# Delay cells of each level by the class of hold path that they serve
-# A report, not a check: it reads the checkpoint that CHECK_STAGE names.
-$(BUILD)/%/delay_cells.log: export LEVEL_STAGE = $(CHECK_STAGE_$*)
-$(BUILD)/%/delay_cells.log: export EXTRA_LIBS_FF = $(subst _ss.lib,_ff.lib,$($*_EXTRA_LIBS))
-$(BUILD)/%/delay_cells.log: export CHECK_BLOCKS = $($*_BLACKBOXES)
-$(BUILD)/%/delay_cells.log: export SRAM_MASTERS := fakeram7_*
-
-$(BUILD)/%/delay_cells.log: $(BUILD)/%/check_parasitics.log FORCE
-	$(call run_layout_script,scripts/delay_cells.tcl,$@)
-	@cat $(@D)/checks/$(CHECK_STAGE_$*)_delay_cells.rpt
-
-.PHONY: delay-cells
-delay-cells: $(BUILD)/cpr_tile/delay_cells.log $(BUILD)/azalea_cpr/delay_cells.log
-
 # Targets by level
 # SIGNOFF_FLAGS passes more options to the sign-off runs of make signoff and
 # the level targets, such as --record or --release.
@@ -482,10 +468,15 @@ BLOCK_SPREAD_LIMIT_PS := 30
 cpr_tile_INSERTION_LIMIT_PS := 200
 azalea_cpr_INSERTION_LIMIT_PS := 400
 
+# Delay cells, the kit's HB cells and hold repair's buffers, at half of
+# release 1.0's 461 in the tile and 14,579 at the top
+cpr_tile_DELAY_CELL_LIMIT := 230
+azalea_cpr_DELAY_CELL_LIMIT := 7289
+
 # The top's center, which the tiles' costs reach and their phases leave
 FLAT_CENTER := u_phase_network.* u_pilot_check.* u_slip_estimator.*
 
-CHECK_LOGS := check_parasitics check_clock_tree check_spine check_flat_timing check_slvt_share check_ir_share
+CHECK_LOGS := check_parasitics check_clock_tree check_spine check_flat_timing check_slvt_share check_ir_share delay_cells
 .PRECIOUS: $(foreach log,$(CHECK_LOGS),$(BUILD)/%/$(log).log)
 
 $(foreach log,$(CHECK_LOGS),$(BUILD)/%/$(log).log): export LEVEL_STAGE = $(CHECK_STAGE_$*)
@@ -542,15 +533,26 @@ $(BUILD)/%/check_ir_share.log: FORCE
 	    > $@ || { cat $@; exit 1; }
 	@cat $@
 
-.PHONY: check-slvt check-clocks check-flat check-ir check-spine checks
+# Delay cells of each level against its limit, by the class of hold path that they serve
+$(BUILD)/%/delay_cells.log: export EXTRA_LIBS_FF = $(subst _ss.lib,_ff.lib,$($*_EXTRA_LIBS))
+$(BUILD)/%/delay_cells.log: export CHECK_BLOCKS = $($*_BLACKBOXES)
+$(BUILD)/%/delay_cells.log: export SRAM_MASTERS := fakeram7_*
+$(BUILD)/%/delay_cells.log: export DELAY_CELL_LIMIT = $($*_DELAY_CELL_LIMIT)
+
+$(BUILD)/%/delay_cells.log: $(BUILD)/%/check_parasitics.log FORCE
+	$(call run_layout_script,scripts/delay_cells.tcl,$@)
+	@cat $(@D)/checks/$(CHECK_STAGE_$*)_delay_cells.rpt
+
+.PHONY: check-slvt check-clocks check-flat check-ir check-spine delay-cells checks
 check-slvt: $(BUILD)/$(CHECK_TOP)/check_slvt_share.log
 check-clocks: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/check_clock_tree.log)
 check-flat: $(BUILD)/$(CHECK_TOP)/check_flat_timing.log
 check-ir: $(BUILD)/$(CHECK_TOP)/check_ir_share.log
 check-spine: $(BUILD)/$(CHECK_TOP)/check_spine.log
+delay-cells: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/delay_cells.log)
 
 # Every check runs, and the run fails if any of them failed.
-CHECKS := check-slvt check-clocks check-flat check-ir check-spine
+CHECKS := check-slvt check-clocks check-flat check-ir check-spine delay-cells
 
 checks:
 	@failed=0; \

@@ -1,4 +1,9 @@
-# Delay cells of a level by the class of hold path that they serve, at FF
+# Delay cells of a level against its limit, by the class of hold path that they serve, at FF
+
+set limit $::env(DELAY_CELL_LIMIT)
+if {![string is integer -strict $limit]} {
+    error "delay_cells: no limit for $::env(DESIGN_NAME) (DELAY_CELL_LIMIT '$limit')"
+}
 
 set facts {}
 set path $::env(LEVEL_BUILD)/checks/$::env(LEVEL_STAGE).parasitics
@@ -224,4 +229,11 @@ foreach class $classes {
     say [format "%-30s %9.1f %9.1f %9.1f %11.1f %11.1f %11.1f %8.1f %8.1f" [dict get $titles $class] \
         {*}[lmap sum $sums {expr {$sum / $count}}] $least]
 }
+
+# Total against the limit
+set cells [expr {[dict get $total HB] + [dict get $total BUF]}]
+say ""
+say [format "%s delay_cells %s %s: %d cells, limit %d" [expr {$cells <= $limit ? "PASS" : "FAIL"}] \
+    $design $::env(LEVEL_STAGE) $cells $limit]
 close $report
+exit [expr {$cells > $limit}]
