@@ -34,3 +34,10 @@ input_pct = [0.0, 60.0]
 output_pct = [0.0, 60.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+# Release 1.1 goal
+# Release 1.0 drew 8.46 mW on the workload at TT, and the early input
+# registers must not add to it.
+[[goal]]
+figure = "power_mw"
+max = 8.46
