@@ -494,6 +494,7 @@ $(BUILD)/%/check_clock_tree.log: export CHECK_BLOCKS = $($*_BLACKBOXES)
 $(BUILD)/%/check_clock_tree.log: export CLOCK_SKEW_LIMIT = $(CLOCK_SKEW_LIMIT_PS)
 $(BUILD)/%/check_clock_tree.log: export CLOCK_INSERTION_LIMIT = $($*_INSERTION_LIMIT_PS)
 $(BUILD)/%/check_clock_tree.log: export BLOCK_SPREAD_LIMIT = $(BLOCK_SPREAD_LIMIT_PS)
+$(BUILD)/%/check_clock_tree.log: export SRAM_MASTERS := fakeram7_*
 
 $(BUILD)/%/check_clock_tree.log: $(BUILD)/%/check_parasitics.log FORCE
 	$(call run_layout_script,scripts/clock_tree.tcl,$@)

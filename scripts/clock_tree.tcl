@@ -92,11 +92,20 @@ proc arrival {pin corner} {
 }
 
 # Registers of the level itself
-# Macros, hardened blocks among them, are no sinks of this level's tree.
+# Macros, hardened blocks among them, are no sinks of this level's tree. The
+# timer does not flag the SRAMs as macros, so they are known by their cell, and
+# since the flow clocks them ahead of their feeders on purpose they are only
+# reported.
 set clock [lindex [get_clocks $clock_name] 0]
 set sinks {}
+set srams {}
 foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    if {![get_property [$pin instance] is_macro]} {
+    if {[get_property [$pin instance] is_macro]} {
+        continue
+    }
+    if {[string match $::env(SRAM_MASTERS) [get_property [$pin instance] ref_name]]} {
+        lappend srams $pin
+    } else {
         lappend sinks $pin
     }
 }
@@ -148,6 +157,12 @@ foreach corner $corners {
     dict set own_arrival $corner $mean
     say [format "%s %s: %d registers, arrival %.1f to %.1f ps, mean %.1f ps" \
         $design $corner [llength $sinks] $earliest $latest $mean]
+    if {[llength $srams]} {
+        set sram_times [lmap pin $srams {arrival $pin $corner}]
+        say [format "%s %s: %d SRAM clock pins, arrival %.1f to %.1f ps, %.1f to %.1f ps ahead of the registers' mean" \
+            $design $corner [llength $srams] [tcl::mathfunc::min {*}$sram_times] [tcl::mathfunc::max {*}$sram_times] \
+            [expr {$mean - [tcl::mathfunc::max {*}$sram_times]}] [expr {$mean - [tcl::mathfunc::min {*}$sram_times]}]]
+    }
     set skew [expr {$latest - $earliest}]
     set skew_scope ""
 
