@@ -112,7 +112,11 @@ report_cts -out_file $build/reports/cts_tree.rpt
 # Below the advance gate the tree ends in leaf buffers that drive registers.
 # Each SRAM gets a buffer of its own, fed sram_clock_lead levels above the
 # input of the leaf buffer nearest its clock pin. A leaf buffer alone would
-# take the SRAM's 25 fF on top of its registers.
+# take the SRAM's 25 fF on top of its registers. The buffer stands halfway
+# between the cell that drives its feed and the SRAM's pin. Beside the pin,
+# its wire back to the feed loaded the delay line's branch and clocked those
+# registers up to 14 ps late (31.1 ps of skew at SS). Beside the driver, the
+# SRAMs lost their lead to the long wire on the buffer's output.
 proc leaf_buffers {net} {
     set leaves {}
     foreach iterm [$net getITerms] {
@@ -160,7 +164,8 @@ foreach {pin net_name} $sram_pins {
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
     $pin connect $net
-    $buffer setLocation $pin_x $pin_y
+    lassign [[[$feed getFirstOutput] getInst] getLocation] source_x source_y
+    $buffer setLocation [expr {($source_x + $pin_x) / 2}] [expr {($source_y + $pin_y) / 2}]
     $buffer setPlacementStatus PLACED
     puts "cts: [[$pin getInst] getName] on [$buffer getName] from [$feed getName],\
         [format %.1f [expr {$best / double($::dbu)}]] um from leaf [$nearest getName]"
