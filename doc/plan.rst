@@ -519,7 +519,9 @@ is at most 40 ps of a cycle, which the slack at placement covers. A tile gets
 half of it, 200 ps from its own ``clk`` pin, so that the top can balance the
 tiles against its own registers. Skew within each level, and the spread of
 the eight tiles' register arrival seen from the top's pin, are held to 30 ps,
-the window that sign-off allows for registers at ports on ASAP7.
+the window that sign-off allows for registers at ports on ASAP7. Registers
+that the flow clocks early on purpose are held to their own window instead,
+as described below.
 
 ==========================  =======  ===========================================
 Figure                      Limit    Measured by
@@ -536,8 +538,36 @@ root rather than in the middle of registers that cover most of the L. Each
 tile's ``clk`` pin faces a channel or gap without rows, and the tile's own
 tree adds about 160 ps at SS, so each tile is reached by a chain of large
 buffers of its own, run from beside the root through the gaps and strips. The
-SRAMs hang on the delay line's gated branch at its leaf level, behind the
-advance gate as DR-3 of the design review asks.
+SRAMs hang on the delay line's gated branch, behind the advance gate as DR-3
+of the design review asks.
+
+Two groups of sinks are clocked early on purpose, because their hold
+requirement is larger than that of ordinary registers:
+
+* Each SRAM asks for 50 ps of hold on its 256 data pins. Its own clock buffer
+  is fed one level above the leaf buffers of the delay line's registers, so
+  the SRAMs see the clock a few ps to about 16 ps ahead of the registers'
+  mean at SS. The clock check reports them apart from the registers.
+* A tile's input ports have a minimum delay of 0 from the tile's mean clock
+  arrival. With the early derate on that reference and the late one on the
+  capture, an input register clocked at the mean still needs 25 to 30 ps of
+  hold at FF, which cost about three buffers on each port. The tile's tree
+  therefore builds its 166 input registers 30 ps ahead of the others. They
+  come 25 to 30 ps ahead at SS and 15 to 19 ps at FF, within the sign-off's
+  50 ps window for port registers. The clock check holds them between the
+  other registers' mean and the lead plus half the skew limit ahead of it,
+  and holds the other registers to the 30 ps.
+
+The top's input registers stay at the mean. Each feeds the next stage
+directly, so a lead there only moves the hold requirement onto that path,
+and trial builds with leads of 6 to 30 ps made the top's tree 46 ps later and
+took more hold cells, not fewer.
+
+Hold is repaired from the global route on, not after the tree. The placement
+estimates price the clock wires on a single layer, and on the routed trunks
+the top's input registers came about 16 ps later against the mean, so hold
+cells sized at the tree stage were sized for the wrong skew. Every hold repair
+pads only the ends that miss its 10 ps margin.
 
 Known limitations
 -----------------
@@ -783,12 +813,24 @@ Scan chains
 ~~~~~~~~~~~
 
 Flip-flops become ``SDFH`` after the floorplan, and the chains are stitched
-by location after a first global placement. The top's ``clk`` flops are taken
-in columns 10 um wide, from west to east and alternately up and down, and cut
-into 16 parts that differ by one flop at most. Part ``c`` goes between
-``scan_in[c]`` and the chain of tile ``c/2`` that leads on to ``scan_out[c]``,
-the parts taken in the order of their tiles from west to east. Chain 16 holds
-the APB domain's flops. It never ends on the first stage of a synchronizer.
+twice. After a first global placement they are stitched by location, so that
+the placer sees their wires: the top's ``clk`` flops are taken in columns
+10 um wide, from west to east and alternately up and down, and cut into 16
+parts that differ by one flop at most. Chain ``c`` runs from ``scan_in[c]``
+through chain ``c mod 2`` of tile ``c/2`` and then through part ``c`` to
+``scan_out[c]``. Chain 16 holds the APB domain's flops.
+
+Once the clock tree is built the chains are stitched again in the tree's
+order. The tree is walked from its root, and at every net its flops and
+branches are taken nearest first, so that a chain runs through the flops of
+one leaf buffer before it moves on, mostly to a sibling. The order is cut into
+16 parts that differ by one flop at most, and each chain takes the part that
+starts nearest its tile's ``scan_out`` pin. The tile's two chains and chain 16
+are stitched the same way on their own trees. Links between flops on one leaf
+share their clock path up to that leaf, so they need no hold cells. Stitched
+by location, the top's links crossed gated branches that share only the root
+and took 5,585 hold cells in release 1.0. No chain ends on the first stage of
+a synchronizer.
 
 Floorplan check
 ~~~~~~~~~~~~~~~

@@ -160,7 +160,9 @@ other. Taken in proportion to the 82.1 ps that the delay cells give these
 paths, clocking the SRAMs that much earlier would save about a fifth of the
 2,652 cells, some 500. The tree's settings keep no lead for the SRAMs now,
 and an earlier trial with a lead of one level clocked them 20 ps ahead of the
-delay line's registers at SS. The integrator decides whether to take it up.
+delay line's registers at SS. The tree is the block's own, so the block
+takes that up itself: release 1.1 feeds the SRAMs' clock buffers one level
+above the leaves (runs/azalea_cpr_recovery_1.rst).
 
 The tile ports out of a tile show a large "Required" only because the
 tile's timing view counts its own clock tree inside the data path. Measured
