@@ -156,8 +156,11 @@ proc chain_head {net} {
 }
 
 # The pin that a chain's last flop drives, walking back from the scan_out port
-# through its buffers and inverters to the net of a flop's QN. Returns the pin,
-# an iterm or the port itself, with its kind.
+# through the buffers and inverters that serve the port alone. A cell whose
+# output also drives logic ends the walk: an inverter that the setup repair
+# shared between scan_out[16] and the threshold logic was rewired once, and
+# the threshold load then read another register. Returns the pin, an iterm or
+# the port itself, with its kind.
 proc chain_tail {bterm} {
     set net [$bterm getNet]
     set pin [list bterm $bterm]
@@ -166,9 +169,13 @@ proc chain_tail {bterm} {
         if {$driver eq "NULL"} {
             error "scan: [$bterm getName] has no driver"
         }
+        set loads [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+            incr loads [$iterm isInputSignal]
+        }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
-        if {[string match SDFH* $master]} {
+        if {[string match SDFH* $master] || $loads > 1} {
             return $pin
         }
         if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
