@@ -54,11 +54,14 @@ set scan_chains 2
 # assumes for clock wires, so the estimates take that layer's values.
 set clock_wire_layer M5
 set cts_root_buffer BUFx12_ASAP7_75t_L
-set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+# Below the root the tree takes no BUFx12. To build the input registers'
+# lead it sized 81 of its leaves up to BUFx12, and the tile's clock power rose
+# from 0.77 to 0.89 mW. Without them it is 0.83 mW at the same lead.
+set cts_buffers {BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set cts_max_skew 30
-# The input registers are clocked this much ahead of the rest (ps). At 15 the
-# ports kept 299 hold buffers, at 30 they took 147, one for each port that
-# still needs any.
+# The input registers are clocked this much ahead of the rest (ps). At 20 ps
+# the tile kept 297 delay cells, at 25 ps 218 and at 30 ps 171, one buffer on
+# most ports and a few on other paths.
 set input_clock_lead 30
 set input_lead_ports {feed_* phase_* delay_* link_quadrant_in}
 
