@@ -122,7 +122,8 @@ $(BUILD)/%/6_route.odb $(BUILD)/%/6_route.def: $(BUILD)/%/6_route.stamp
 # Timing ECO on the routed database, for a level whose final stage reads it
 # The functional mode's pass comes first, then the scan shift mode's.
 $(BUILD)/%/6_2_eco.stamp: $(BUILD)/%/6_route.def FORCE
-	$(call stamp,$< flow/$($*_LEVEL)/eco.tcl flow/$($*_LEVEL)/eco_shift.tcl $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS))
+	$(call stamp,$< flow/$($*_LEVEL)/eco.tcl flow/$($*_LEVEL)/eco_shift.tcl $(wildcard flow/$($*_LEVEL)/clock_balance.tcl) \
+	    $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS))
 
 $(BUILD)/%/6_2_eco.odb $(BUILD)/%/6_2_eco.def: $(BUILD)/%/6_2_eco.stamp
 	$(call run_stage,eco)

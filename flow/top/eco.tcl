@@ -4,6 +4,7 @@ source flow/common/setup.tcl
 source flow/common/stages.tcl
 source flow/top/settings.tcl
 source flow/top/checks.tcl
+source flow/top/clock_balance.tcl
 
 load_corners 6_route $repair_corners
 read_built_constraints $::env(SDC_FUNC)
@@ -17,6 +18,39 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/6_2_eco_routed.spef
 foreach corner $repair_corners {
     read_spef -corner $corner $build/6_2_eco_routed.spef
+}
+
+# Clock balance
+# Round by round the registers' spread at SS and FF is narrowed on the routed
+# wires, and the changed clock nets are routed and extracted again. The hold
+# repair below then sees the balanced tree.
+lassign [split $signal_layers -] bottom_layer top_layer
+for {set round 0} {$round < $clock_balance_rounds} {incr round} {
+    remove_fillers
+    global_route -start_incremental
+    set raised [raise_late_branch clk $repair_corners $clock_balance_least_gain]
+    if {![llength $raised]} {
+        set raised [resize_branches clk $repair_corners $clock_resize_least_gain $clock_buffer_sizes 6]
+    }
+    if {![llength $raised]} {
+        set raised [delay_early_branch clk $repair_corners $clock_resize_least_gain [lindex $clock_buffer_sizes 0] 6]
+    }
+    detailed_placement
+    global_route -end_incremental
+    filler_placement $fill_cells
+    global_connect
+    if {![llength $raised]} {
+        break
+    }
+    detailed_route \
+        -output_drc $reports/eco_clock_drc.rpt \
+        -bottom_routing_layer $bottom_layer \
+        -top_routing_layer $top_layer
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $build/6_2_eco_routed.spef
+    foreach corner $repair_corners {
+        read_spef -corner $corner $build/6_2_eco_routed.spef
+    }
 }
 check_constrained_top
 report_groups eco_func_before $repair_corners
@@ -42,7 +76,6 @@ global_connect
 check_placement -verbose
 check_supplies
 
-lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route \
     -output_drc $reports/eco_func_drc.rpt \
     -bottom_routing_layer $bottom_layer \

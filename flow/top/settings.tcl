@@ -158,6 +158,13 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # extraction.
 set eco_setup_margin 0
 set eco_hold_margin 10
+# Clock balance on the routed wires, in at most this many rounds. A branch is
+# raised a level only for a gain of at least clock_balance_least_gain, and a
+# buffer resized or added for at least clock_resize_least_gain (ps).
+set clock_balance_rounds 4
+set clock_balance_least_gain 2
+set clock_buffer_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_resize_least_gain 0.2
 
 # Routing
 # The real route takes the tracks as they are. With the trial route's margins
