@@ -8,9 +8,12 @@ notes give what the DSP's team needs to place, connect, clock, supply and test
 the macro. The function behind the ports is defined in the *Azalea-CPR
 specification* and the ports and registers in the *Azalea-CPR interface*.
 
-Figures come from the delivered build, the clean build of commit ``78f5b3e``
-that ``make signoff`` took to SIGNOFF PASS (runs "tile signoff 3" and "top
-signoff 3"), unless a row names another run. Paths such as ``build/azalea_cpr/8_abstract.lef`` are those that
+Figures come from the delivered build, the clean build of commit ``6248008``
+(runs "tile signoff 5" and "top signoff 5"), unless a row names another run.
+That build is the candidate for release 1.1 and is not signed off: the top
+misses its power goal by 0.5 mW and the read-back's clock insertion at SS by
+5.6 ps (the README's status). Release 1.0, the clean build of ``78f5b3e``, is
+the signed-off one, with the same ports, pins and outline. Paths such as ``build/azalea_cpr/8_abstract.lef`` are those that
 ``make top-views`` and ``make signoff`` write in the build folder.
 
 =======================  ===========================================================
@@ -252,15 +255,24 @@ registers.
 ==========================  ==========================  =================================
 Figure                      Delivered build             Source
 ==========================  ==========================  =================================
-Setup slack, SS             +78.8 ps                    "top signoff 3"
-Hold slack, FF              +11.8 ps                    "top signoff 3"
-Flat setup, SS              +55.7 ps, inside a tile     ``make check-flat``
-Flat hold, FF               +9.7 ps, inside a tile      ``make check-flat``
-Clock arrival, SS           316.6 to 341.0 ps           ``make check-clocks``
-Clock arrival, FF           192.5 to 221.8 ps           ``make check-clocks``
-Skew at port registers, FF  9.5 ps                      "top signoff 3"
-Model insertion, SS and FF  331.2 and 207.3 ps          ``make handoff-check``
+Setup slack, SS             +60.1 ps                    "top signoff 5"
+Hold slack, FF              +7.4 ps                     "top signoff 5"
+Flat setup, SS              +54.5 ps, in the top        ``make check-flat``
+Flat hold, FF               +9.3 ps, inside a tile      ``make check-flat``
+Clock arrival, SS           320.6 to 348.9 ps           ``make check-clocks``
+Clock arrival, FF           202.5 to 231.2 ps           ``make check-clocks``
+Skew at port registers, FF  17.6 ps                     "top signoff 5"
+Model insertion, SS and FF  323.2 and 207.5 ps          ``make handoff-check``
 ==========================  ==========================  =================================
+
+The delivered build is the clean build of commit ``6248008``, the candidate
+for release 1.1, which is not signed off: it misses the top's power goal and
+the read-back's insertion at SS (the README gives both). The model's
+insertion is taken at the port registers. The clock balance of that build
+clocks the input stage's subtree, which holds the input port registers,
+19.5 ps ahead of the rest at SS, so the model reads 10.6 ps below the mean of
+all registers at SS and 4.7 ps below it at FF. Release 1.0's views are those
+of the build of ``78f5b3e``.
 
 The limits of these views:
 
@@ -284,12 +296,13 @@ Scan
 
 Scan is full scan with ``SDFH`` flip-flops, which have only an inverting
 output, so every link inverts the shifted data. There are 17 chains. Each
-chain ``c`` from 0 to 15 runs on ``clk`` from ``scan_in[c]`` through a part of the
-top's own flip-flops, then through chain ``c mod 2`` of tile ``c/2``, to
-``scan_out[c]``. The top's parts are cut from its flip-flops in columns from
-west to east and differ by one flop at most. Chain 16 holds the APB domain's
-flip-flops and runs on ``apb_pclk``. The SRAMs are on no chain, and the macro
-has no memory test of its own.
+chain ``c`` from 0 to 15 runs on ``clk`` from ``scan_in[c]`` through chain
+``c mod 2`` of tile ``c/2``, then through a part of the top's own
+flip-flops, to ``scan_out[c]``. The parts are cut from the top's flip-flops in
+the order of its clock tree and differ by one flop at most, so that
+neighbours on a chain mostly share a leaf buffer. Chain 16 holds the APB
+domain's flip-flops and runs on ``apb_pclk``. The SRAMs are on no chain, and
+the macro has no memory test of its own.
 
 In shift both clocks run at 100 MHz, and ``scan_en`` is held at 1 for the
 whole shift. It opens every clock gate through its test enable and holds the
@@ -307,11 +320,12 @@ placement changes them, and the chain report of the build delivered
 ======================  ========  ===========  ===========  ======  =========
 Chains                  Clock     Top's part   Tile chain   Length  Inverts
 ======================  ========  ===========  ===========  ======  =========
-0, 2                    ``clk``   873          1052         1925    yes
-1, 3                    ``clk``   873          1051         1924    no
-4, 6, 8, 10, 12, 14     ``clk``   872          1052         1924    no
-5, 7, 9, 11, 13, 15     ``clk``   872          1051         1923    yes
-16                      APB       63                        63      yes
+0                       ``clk``   873          1052         1925    yes
+1, 3, 5, 7, 9, 11       ``clk``   872          1051         1923    1, 7, 9, 11
+2, 4, 6, 8, 10, 12      ``clk``   872          1052         1924    2, 6, 10
+13, 15                  ``clk``   873          1051         1924    15
+14                      ``clk``   873          1052         1925    no
+16                      APB       63                        63      no
 ======================  ========  ===========  ===========  ======  =========
 
 In all, the chains hold 30,843 flip-flops, 2,103 in each tile. No chain ends
@@ -352,7 +366,7 @@ Pin shapes per rail          27                                         LEF
 
 The DSP's grid must reach every one of these shapes on both rails, the channel
 pairs included, and along its whole length. Sign-off takes each shape as an
-ideal source over its full length ("top signoff 3"), so sparse connections
+ideal source over its full length ("top signoff 5"), so sparse connections
 would add a drop that the figures below do not hold. The layer above M9 is
 Pad, which the macro leaves empty and its LEF leaves free, so the DSP's grid
 comes down through V9.
@@ -368,22 +382,22 @@ its sign-off report and holds the sum to 3%.
 =====================  =====================  ======================================
 Drop                   Delivered build        Source
 =====================  =====================  ======================================
-Top, ``VDD``           0.80% (5.63 mV)        "top signoff 3", at ``u_tile_5``
-Top, ``VSS``           0.80% (5.63 mV)        "top signoff 3", at ``u_tile_0``
-Tile, worse rail       0.22% (1.52 mV)        "tile signoff 3"
-Both levels            1.02%                  IR share check on the delivered build
-Left under 3%          1.98% (13.9 mV)        3% less the line above
+Top, ``VDD``           0.80% (5.57 mV)        "top signoff 5", at ``u_tile_5``
+Top, ``VSS``           0.80% (5.57 mV)        "top signoff 5", at ``u_tile_0``
+Tile, worse rail       0.20% (1.37 mV)        "tile signoff 5"
+Both levels            0.99%                  IR share check on the delivered build
+Left under 3%          2.01% (14.1 mV)        3% less the line above
 =====================  =====================  ======================================
 
 These figures are estimates. Each SRAM is taken at the 2.5 mW that the
-requirements give, and each tile at the 8.46 mW of its own full-rate run. The
-whole macro draws 158.3 mW in the workload run at the typical corner
-("top signoff 3", also an estimate), about 0.23 A at 0.7 V.
+requirements give, and each tile at the 8.38 mW of its own full-rate run. The
+whole macro draws 157.0 mW in the workload run at the typical corner
+("top signoff 5", also an estimate), about 0.22 A at 0.7 V.
 
 By budget the two levels' shares fill the whole 3%, so the macro leaves no
 drop to the DSP's grid. The DSP's drop up to the M9 pins comes on top of the
 macro's and must come out of the DSP's own budget. Measured, the delivered
-build leaves 1.98% below the 3%. Any change of the M9 straps changes both
+build leaves 2.01% below the 3%. Any change of the M9 straps changes both
 the drop and that margin. Every tile reads 4.60 to 5.63 mV at its supply
 pins on either rail, so the least margin is 4.9 mV against the top's 10.5.
 

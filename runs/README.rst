@@ -33,6 +33,10 @@ tile signoff 3      cpr_tile    sign-off     +63.5     0         +9.6      0    
 top signoff 3       azalea_cpr  sign-off     +78.8     0         +11.8     0         0      10,134     azalea_cpr_closure_1.rst
 tile release 1      cpr_tile    release      +63.5     0         +9.6      0         0      2,647      azalea_cpr_closure_1.rst
 top release 1       azalea_cpr  release      +78.8     0         +11.8     0         0      10,134     azalea_cpr_closure_1.rst
+tile signoff 4      cpr_tile    sign-off     +84.9     0         +4.3      0         0      2,628      azalea_cpr_recovery_1.rst
+top signoff 4       azalea_cpr  sign-off     -         -         -         -         -      -          azalea_cpr_recovery_1.rst
+tile signoff 5      cpr_tile    sign-off     +89.7     0         +8.3      0         0      2,622      azalea_cpr_recovery_1.rst
+top signoff 5       azalea_cpr  sign-off     +60.1     0         +7.4      0         0      9,573      azalea_cpr_recovery_1.rst
 ==================  ==========  ===========  ========  ========  ========  ========  =====  =========  ==============================
 
 Runs 1 are at ``NUM_PHASES`` = 16 and runs 2 at 20. The synthesis slacks come
@@ -63,3 +67,11 @@ Runs 2 of the top and the tile's second sign-off were the earlier
 builds: the tile rebuilt from a clean build folder (its sign-off figures equal
 those of its first sign-off run), and the top with the 10.8 um mesh and the
 clock tree with its advance gates at the root.
+
+Runs 4 and 5 are the clean builds of the 1.1 candidate, ``make signoff`` from
+an empty build folder. Runs 4, on commit ``a4888e6``, failed: the tile missed
+its power goal (8.505 mW against 8.46) and the top's crossing check found a
+scan link that the second stitch had wired through a shared inverter, so the
+top's run was stopped there. Runs 5, on commit ``6248008``, passed at the tile
+and missed at the top only the power goal (157.01 mW against 156.5).
+

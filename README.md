@@ -12,97 +12,134 @@ frame synchronizer.
 
 ![Routed top: tiles and SRAMs in cyan, the units highlighted, the notch in grey](runs/azalea_cpr_route.png)
 
-Release 1.0 is commit `07c5cde` (tag `v1.0`). Its layouts come from one
-clean build of commit `78f5b3e`, which `make signoff` took from an empty
-build folder to SIGNOFF PASS at both levels (runs "tile signoff 3" and "top
-signoff 3", runs/azalea_cpr_closure_1.rst). The release commit adds only that
-run's record, and `signoff run --release` passed on both levels from it
-(runs "tile release 1" and "top release 1").
+## Releases
+
+A release is named by the commit that carries its sign-off record. Its
+layouts come from one clean build, `make signoff` on a fresh clone with an
+empty build folder, of the build commit, and `signoff run --release` passed
+on both levels from the release commit on that build.
+
+| Release | Commit | Build commit | Sign-off runs | Record |
+|---|---|---|---|---|
+| 1.0 | `07c5cde` | `78f5b3e` | "tile signoff 3", "top signoff 3"; "tile release 1", "top release 1" | runs/azalea_cpr_closure_1.rst |
+
+Release 1.1 is not made yet. Its clean build (commit `6248008`, runs "tile
+signoff 5" and "top signoff 5") gave SIGNOFF PASS for the tile and missed at
+the top only the power goal, 157.01 mW against 156.5 mW, and the hand-off
+read-back's clock insertion at SS (Status below). Its figures are in
+runs/signoff.csv. The candidate for 1.1 keeps the RTL, model, test cases, testbench and constraints of
+1.0 and recovers what the layout spent on hold: it repairs hold from the
+global route on and pads only ends that miss the margin, stitches the scan
+chains again in the order of the built clock tree, clocks the SRAMs and the
+tile's input registers ahead of the tree, and balances the top's routed
+tree in the ECO stage.
 
 ## Targets and results
 
-Figures come from that clean build at the slow corner (SS, 0.63 V, 100 C)
-unless marked. "Sign-off" is the machine's `signoff` command. The
-SRAM-bound figures rest on the SRAM's typical-only timing view, and power
-and drop on the assumed 2.5 mW of each SRAM, so they are estimates.
+Figures come from the clean build of `6248008` at the slow corner (SS,
+0.63 V, 100 C) unless marked, with release 1.0's beside them. "Sign-off" is
+the machine's `signoff` command. The SRAM-bound figures rest on the SRAM's
+typical-only timing view, and power and drop on the assumed 2.5 mW of each
+SRAM, so they are estimates.
 
-| Target | Limit | Tile | Top | Source |
-|---|---|---|---|---|
-| Clock, setup slack | 1.0 GHz, 30 ps uncertainty, 5% OCV | +63.5 ps | +78.8 ps | sign-off, routed |
-| Hold slack at FF | 8 ps uncertainty | +9.6 ps | +11.8 ps | sign-off, routed |
-| Flat timing through the center, each tile | met at SS and FF | | setup at least 303.1 ps at SS and 611.0 ps at FF, hold at least 64.4 ps at SS and 26.2 ps at FF | own check, runs/azalea_cpr_closure_1.rst |
-| Port budgets | eq 400, fs 450, fec 500 ps; APB 5 ns | met | met | sign-off sdc and slack |
-| Throughput | 64 symbols per cycle | 64.0 | 64.0 | testbench, workload run |
-| Latency, line rate | at most 24 cycles | 23 | 23 | testbench, line-rate run |
-| Outline | 4,282 and 144,522 um2 | 63.936 x 66.960 um, 4,281.2 um2 | 380.16 um box, 144,521.6 um2 | sign-off goals |
-| Tile starting utilization | 58% | 58.7% | | own floorplan check, CI of `78f5b3e` |
-| Channels between tiles | at most 12 um | | 10.34 to 10.80 um | own floorplan check, CI of `78f5b3e` |
-| SLVT share | at most 32% | 11.0% | 2.2% (8.3% in all) | own check |
-| Static IR drop | 1.5% per level, 3% per rail | 0.22% | 0.80% (1.02% both levels) | sign-off; own check for the sum |
-| Clock insertion, own budget | 200 ps tile, 400 ps top | 166.2 ps | 341.0 ps | own check |
-| Clock skew, own budget | 30 ps | 5.8 ps | 24.4 ps at SS, 29.3 ps at FF (tiles' spread 20.6 ps) | own check |
-| Spine global-route overflow | 0 | | 0 and 0 | own check on the top's global route |
-| Router and DRC violations | 0 | 0 and 0 | 0 and 0 | sign-off (DRC on a fifth of the windows) |
-| Cells | plan: 24,000 a tile and 18,000 at the top, about 210,000; at 20 phases the plan's size section gives 17,962 and 44,935, 188,631 in all | 17,962 synthesized, 19,472 placed and routed | 44,935 synthesized, 72,097 placed and routed | sign-off size and placement |
-| Coverage, lines and branches | 90% | 100%, 100% | 100%, 97.0% | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 30 of 30; control not drawn | 30 of 30, 20 of 20 | sign-off mutants |
-| Power, workload at TT | | 8.46 mW | 158.3 mW, tiles included | sign-off power (estimate) |
+| Target | Limit | Tile 1.1 | Top 1.1 | 1.0, tile and top | Source |
+|---|---|---|---|---|---|
+| Delay cells (HB cells and hold buffers) | at most 230 a tile, 7,289 at the top | 171 | 3,989 | 461; 14,579 | own check, `make delay-cells` |
+| Top cell area | at most 9,750 um2 | 2,621.8 um2 | 9,573.3 um2 | 2,646.5; 10,133.6 um2 | sign-off goal |
+| Power, workload at TT | at most 8.46 mW a tile, 156.5 mW at the top | 8.38 mW | 157.01 (over the goal) mW, tiles included | 8.46; 158.3 mW | sign-off goal (estimate) |
+| Clock skew, own budget | 30 ps at SS and FF | 5.7 and 5.9 ps, input registers 23.7 to 28.9 ps ahead at SS and 13.0 to 18.1 ps at FF by design | 28.3 and 28.7 ps (tiles' spread 25.2 and 22.0 ps); SRAMs 20.7 to 43.8 ps ahead at SS and 2.8 to 24.3 ps at FF by design | 5.8 and 4.9; 24.4 and 29.3 ps | own check |
+| Clock insertion, own budget | 200 ps tile, 400 ps top | 175.4 ps | 348.9 ps | 166.2; 341.0 ps | own check |
+| Clock, setup slack | 1.0 GHz, 30 ps uncertainty, 5% OCV | +89.7 ps | +60.1 ps | +63.5; +78.8 ps | sign-off, routed |
+| Hold slack at FF | 8 ps uncertainty | +8.3 ps | +7.4 ps | +9.6; +11.8 ps | sign-off, routed |
+| Flat timing through the center, each tile | met at SS and FF | | setup at least 264.6 ps at SS and 586.3 ps at FF, hold at least 47.3 ps at SS and 16.1 ps at FF | setup 303.1 and 611.0, hold 64.4 and 26.2 ps | own check |
+| Port budgets | eq 400, fs 450, fec 500 ps; APB 5 ns | met | met | met | sign-off sdc and slack |
+| Throughput | 64 symbols per cycle | 64.0 | 64.0 | 64.0 | testbench, workload run |
+| Latency, line rate | at most 24 cycles | 23 | 23 | 23 | testbench, line-rate run |
+| Outline | 4,282 and 144,522 um2 | 63.936 x 66.960 um, 4,281.2 um2 | 380.16 um box, 144,521.6 um2 | the same | sign-off goals |
+| Tile starting utilization | 58% | 58.7% | | 58.7% | own floorplan check in CI |
+| Channels between tiles | at most 12 um | | 10.34 to 10.80 um | the same | own floorplan check in CI |
+| SLVT share | at most 32% | 7.2% | 2.9% (6.0% in all) | 11.0%; 2.2% (8.3%) | own check |
+| Static IR drop | 1.5% per level, 3% per rail | 0.20% | 0.80% (0.99% both levels) | 0.22%; 0.80% (1.02%) | sign-off; own check for the sum |
+| Spine global-route overflow | 0 | | 0 and 0 | 0 and 0 | own check on the top's global route |
+| Router and DRC violations | 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off (DRC on a fifth of the windows) |
+| Cells | plan: 24,000 a tile and 18,000 at the top, about 210,000; at 20 phases the plan's size section gives 17,962 and 44,935 | 17,962 synthesized, 19,170 placed and routed | 44,935 synthesized, 62,928 placed and routed | 19,472; 72,097 placed and routed | sign-off size and placement |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, 97.0% | the same | sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 30 of 30; control not drawn | 30 of 30, 20 of 20 | the same | sign-off mutants |
 
 The unwrapped phase carry closes in one cycle by construction (a 2-bit select
-and add at R14) and meets timing with the rest of the top. The tile's mutants
-hold no control draw, since the tile has no control logic beyond the first
-draw once its reset was removed.
+and add at R14) and meets timing with the rest of the top. The sign-off's own
+`clock_skew_ns` counts every register, the early ones too: 31.3 ps in the
+tile, with its input registers 30 ps ahead by design, and 28.8 ps at the
+top.
 
 ## Status
 
-Both levels are signed off from one clean build. `make signoff`, run once
-from a fresh clone of commit `78f5b3e` with an empty build folder, gave
-SIGNOFF PASS for `cpr_tile` (27 checks) and `azalea_cpr` (29 checks), in both
-modes at SS and FF, and every one of the project's own checks passed: scan
-shift through all 17 chains and both tile chains of the final netlists, the
-four-state simulation, flat timing, the clock budgets, the SLVT share, the
-spine's overflow, the drop of both levels together, and the read-back of the
-hand-off set. It took 74 minutes (runs/azalea_cpr_closure_1.rst). Nothing is
-pending. `signoff run --release` then gave SIGNOFF PASS on both levels from the
-release commit `07c5cde`, on the same build (`cpr_tile` 28 checks, `azalea_cpr`
-30, each with its figures matching the record).
+The candidate for release 1.1 is not signed off. `make signoff`, run once
+from a fresh clone of commit `6248008` with an empty build folder
+(`THREADS=4 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record`, 5,650 s), gave SIGNOFF
+PASS for `cpr_tile` (27 checks) and SIGNOFF FAIL for `azalea_cpr` on one
+item, its power goal: 157.01 mW against 156.5 mW. The top's other 28 checks
+passed, among them setup and hold in both modes at SS and FF, DRC, LVS, drop
+and the cell area goal (9,573.3 against 9,750 um2). Of the project's own
+steps, the scan shift through all 17 chains and both tile chains, the
+four-state simulation, the proofs of both final netlists and every check of
+`make checks` passed: delay cells, clock budgets, flat timing, SLVT share,
+the drop of both levels and the spine's overflow. The hand-off read-back
+failed one line: the top's SS model gives 323.2 ps of clock insertion against
+the routed registers' mean of 333.8 ps, 10.6 ps apart against our 5 ps. The
+clock balance raised the input stage's subtree, which holds the input port
+registers, by 19.5 ps, and the model takes its insertion at the port
+registers (FF reads 207.5 against 212.2 ps and passes). Both misses stand in
+signoff/pending, and `signoff run --release` was not run, since a release
+allows no open item. Release 1.0 stays the signed-off release.
+
+What 1.1 changed, by the class of hold path that the 1.0 top spent its delay
+cells on (runs/azalea_cpr_recovery_1.rst gives the trials and figures):
+
+* Hold repair. The repair kept slack in hand at ends that already met its
+  10 ps margin, which doubled the cells, and the tree stage repaired hold on
+  clock estimates that the routed trunks moved by some 16 ps. Hold is now
+  repaired from the global route on, and only at ends that miss the margin.
+* Scan links, 5,585 cells to 143. The chains are stitched again once the
+  tree is built, in its order, so that neighbours share a leaf buffer.
+* SRAM inputs. Each SRAM's clock buffer is fed a level above the delay
+  line's leaves, so the SRAMs see the clock ahead of their feeders.
+* Input ports. The tile's input registers are built 30 ps ahead of its tree
+  (the tile's delay cells fell from 461 to 171). The top's stay at the mean,
+  because each feeds the next register directly and trials with leads of 6
+  to 30 ps moved the hold cells onto those paths and made the tree later.
+* The top's routed tree is balanced in the ECO stage, which took its skew
+  from 39.2 ps to 28.1 ps at SS once the tile's views had changed.
 
 The sign-off's comparison with the RTL leaves some compare points to 20,000
-random cycles rather than a proof: 943 of 6,655 in the tile (the registers of
+random cycles rather than a proof: 933 of 6,655 in the tile (the registers of
 the derotators' products, `g_lane[*].u_derotator.u` and `.v`, and of the cost
-search's rotations and sums in `u_bps_cost_*`) and 1,002 of 46,740 at the top
-(the phase network's window sums, `u_phase_network.window_sum`, the pilot
-check's derotators and one bit of `u_phase_network.ambiguous_steps`). The
-equivalence checker proves them. `make final-equiv`, a step of `make signoff`,
-proves each level's final netlist, after routing and the top's ECO, equal to
-its RTL, and CI proves the placed netlists in the same way. Both compare every
-output and, at the top, every input pin of the tiles and SRAMs, with the
-registers free, so these registers are proved through everything they drive.
-On the clean build of `78f5b3e` both final proofs passed, in 15 and 26 s, and
-one changed gate in a derotator product or a window sum failed them
-(runs/final_equiv_1.rst). That step was run on its own, not yet inside a full
-`make signoff`.
+search's rotations and sums in `u_bps_cost_*`) and 992 of 46,740 at the top (the
+phase network's window sums, `u_phase_network.window_sum`, the pilot check's
+derotators and one bit of `u_phase_network.ambiguous_steps`), in the clean
+build of `6248008`. The equivalence checker proves them. `make final-equiv`,
+a step of `make signoff`, proves each level's final netlist, after routing and
+the top's ECO, equal to its RTL, and CI proves the placed netlists in the same
+way. Both compare every output and, at the top, every input pin of the tiles
+and SRAMs, with the registers free, so these registers are proved through
+everything they drive. In the clean build both final proofs passed, and one
+changed gate in a derotator product or a window sum failed them
+(runs/final_equiv_1.rst).
 
-Since the earlier sign-off at `721b6c1`, the top's M9 straps are taken from
-the tiles' places, so that every tile gets four whole straps of each rail;
-the worst drop fell from 1.30% to 0.80%, and every tile now lies within 1.1 mV
-of the others. The reset of the tile, the feeder and the pilot check, which
-reached no register with a reset value, was removed (design review DR-17). The fast and
-typical timing models of the top now carry the tiles' views of their own
-corner, the LEF leaves Pad free above the M9 pins and allows mirrored
-placement, and the GDS draws the outline as the L.
-
-Still open or unchecked: the DRC reads a fifth of the die's windows in each
-draw (two further draws found nothing beyond the stock rules either, and the
-three together read 513 of the 1,521 windows, runs/drc_draws_1.rst); SRAM-bound timing, power and drop are estimates on the
-SRAM's typical-only view; no design above has placed the LEF; the top's
-clock skew at FF keeps 0.7 ps of our own 30 ps budget; and the SRAMs' clock
-could be placed earlier in the tree to save about 470 hold cells, which was
-tried once and not taken (runs/azalea_cpr_closure_1.rst).
+Still open or unchecked: the top's power goal and the model's insertion at SS
+(above; the power that the delay cells gave back went in part to more setup
+rebuffering and to the top's logic, synthesized again against the tile's new
+views); the DRC reads a fifth of the die's windows in each draw; SRAM-bound
+timing, power and drop are estimates on the SRAM's typical-only view; no
+design above has placed the LEF; the top's clock skew keeps only 1.3 ps of
+our own 30 ps budget at FF; the top's global route is at full capacity in one
+gcell under tile 1's south-west corner, and three trial builds stopped on one
+gcell edge over; the tile's hold slack at FF is +8.3 ps against +9.6 ps in
+1.0, and flat timing reads 16.1 ps through the center at FF against 26.2 ps.
 
 ## Hand-off set
 
-`make handoff` gathers the signed-off top's views into `build/handoff/`, with
+`make handoff` gathers the top's views into `build/handoff/`, with
 a manifest of the commit, each file's checksum, corner, mode and source, and
 `make handoff-check` reads them back as the level above would
 (runs/handoff_readback_1.rst). `make signoff` runs both at its end. The set
@@ -133,7 +170,7 @@ supply, clock, reset, scan and timing rules for the DSP.
 | `constraints/` | SDC for each level and mode |
 | `flow/` | Layout scripts, one per stage, for the tile and the top |
 | `scripts/` | The project's own checks and pictures |
-| `signoff/` | Sign-off configurations and the locked limits (no item is pending) |
+| `signoff/` | Sign-off configurations, the locked limits and the pending list |
 | `doc/` | The specification, the interface, the design review and the integration notes |
 | `runs/` | The table of runs and a record of each run that decided something |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
@@ -162,7 +199,8 @@ Each step prints its wall time and keeps its log in `build/ci/`.
 
 A clean clone of commit `8efcec3` with an empty HOME passed CI in 12.6
 minutes (753 s), against 30.3 minutes when the steps ran one after another,
-and one of commit `78f5b3e` in 8.7 minutes (521 s). The top's function run
+one of commit `78f5b3e` in 8.7 minutes (521 s), and one of `6248008` in 9.9
+minutes (595 s, 15 of 15 steps, beside a layout run). The top's function run
 sets that time, with the layout lane close behind. Other work loaded the
 machine during these runs, so they are upper figures. runs/ci_1.rst gives
 the time of each step.
