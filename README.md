@@ -27,12 +27,12 @@ Release 1.1 is not made yet. Its clean build (commit `6248008`, runs "tile
 signoff 5" and "top signoff 5") gave SIGNOFF PASS for the tile and missed at
 the top only the power goal, 157.01 mW against 156.5 mW, and the hand-off
 read-back's clock insertion at SS (Status below). Its figures are in
-runs/signoff.csv. The candidate for 1.1 keeps the RTL, model, test cases, testbench and constraints of
-1.0 and recovers what the layout spent on hold: it repairs hold from the
-global route on and pads only ends that miss the margin, stitches the scan
-chains again in the order of the built clock tree, clocks the SRAMs and the
-tile's input registers ahead of the tree, and balances the top's routed
-tree in the ECO stage.
+runs/signoff.csv. The candidate keeps the RTL, model, test cases, testbench
+and constraints of 1.0 and recovers what the layout spent on hold: it
+repairs hold from the global route on and pads only ends that miss the
+margin, stitches the scan chains again in the order of the built clock tree,
+clocks the SRAMs and the tile's input registers ahead of the tree, and
+balances the top's routed tree in the ECO stage.
 
 ## Targets and results
 
