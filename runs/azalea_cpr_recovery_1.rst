@@ -69,8 +69,9 @@ neighbours often hung on different gated branches that share only the root,
 and each link paid 5% of two 200 ps clock paths to the derates. Once the tree
 is built the chains are now stitched again in its order (the plan, "Scan
 chains"), and links share their clock path up to a leaf or a sibling. The top
-keeps 16 ``clk`` chains of 1,924 or 1,925 flops with the tiles' and chain 16
-of 63, and no chain ends on a synchronizer's first stage.
+keeps 16 ``clk`` chains of 1,923 to 1,925 flops with the tiles' and chain 16
+of 63, and no chain ends on a synchronizer's first stage. Its scan links took
+13 delay cells in the clean build, against 5,585 in 1.0.
 
 The SRAMs' own clock buffers are fed one level above their leaves, as the 1.0
 trial did. That trial stopped the route stage on one gcell edge, 17 of 16

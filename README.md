@@ -46,7 +46,7 @@ SRAM, so they are estimates.
 |---|---|---|---|---|---|
 | Delay cells (HB cells and hold buffers) | at most 230 a tile, 7,289 at the top | 171 | 3,989 | 461; 14,579 | own check, `make delay-cells` |
 | Top cell area | at most 9,750 um2 | 2,621.8 um2 | 9,573.3 um2 | 2,646.5; 10,133.6 um2 | sign-off goal |
-| Power, workload at TT | at most 8.46 mW a tile, 156.5 mW at the top | 8.38 mW | 157.01 (over the goal) mW, tiles included | 8.46; 158.3 mW | sign-off goal (estimate) |
+| Power, workload at TT | at most 8.46 mW a tile, 156.5 mW at the top | 8.38 mW | 157.01 mW, tiles included, over the goal | 8.46; 158.3 mW | sign-off goal (estimate) |
 | Clock skew, own budget | 30 ps at SS and FF | 5.7 and 5.9 ps, input registers 23.7 to 28.9 ps ahead at SS and 13.0 to 18.1 ps at FF by design | 28.3 and 28.7 ps (tiles' spread 25.2 and 22.0 ps); SRAMs 20.7 to 43.8 ps ahead at SS and 2.8 to 24.3 ps at FF by design | 5.8 and 4.9; 24.4 and 29.3 ps | own check |
 | Clock insertion, own budget | 200 ps tile, 400 ps top | 175.4 ps | 348.9 ps | 166.2; 341.0 ps | own check |
 | Clock, setup slack | 1.0 GHz, 30 ps uncertainty, 5% OCV | +89.7 ps | +60.1 ps | +63.5; +78.8 ps | sign-off, routed |
@@ -62,7 +62,7 @@ SRAM, so they are estimates.
 | Static IR drop | 1.5% per level, 3% per rail | 0.20% | 0.80% (0.99% both levels) | 0.22%; 0.80% (1.02%) | sign-off; own check for the sum |
 | Spine global-route overflow | 0 | | 0 and 0 | 0 and 0 | own check on the top's global route |
 | Router and DRC violations | 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off (DRC on a fifth of the windows) |
-| Cells | plan: 24,000 a tile and 18,000 at the top, about 210,000; at 20 phases the plan's size section gives 17,962 and 44,935 | 17,962 synthesized, 19,170 placed and routed | 44,935 synthesized, 62,928 placed and routed | 19,472; 72,097 placed and routed | sign-off size and placement |
+| Cells | plan: 24,000 a tile and 18,000 at the top, about 210,000; at 20 phases the plan's size section gives 17,962 and 44,935 | 17,962 synthesized, 19,170 placed and routed | 45,001 synthesized, 62,928 placed and routed | 19,472; 72,097 placed and routed | sign-off size and placement |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 97.0% | the same | sign-off coverage |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 30 of 30; control not drawn | 30 of 30, 20 of 20 | the same | sign-off mutants |
 
@@ -100,7 +100,7 @@ cells on (runs/azalea_cpr_recovery_1.rst gives the trials and figures):
   10 ps margin, which doubled the cells, and the tree stage repaired hold on
   clock estimates that the routed trunks moved by some 16 ps. Hold is now
   repaired from the global route on, and only at ends that miss the margin.
-* Scan links, 5,585 cells to 143. The chains are stitched again once the
+* Scan links, 5,585 cells to 13. The chains are stitched again once the
   tree is built, in its order, so that neighbours share a leaf buffer.
 * SRAM inputs. Each SRAM's clock buffer is fed a level above the delay
   line's leaves, so the SRAMs see the clock ahead of their feeders.
@@ -109,7 +109,7 @@ cells on (runs/azalea_cpr_recovery_1.rst gives the trials and figures):
   because each feeds the next register directly and trials with leads of 6
   to 30 ps moved the hold cells onto those paths and made the tree later.
 * The top's routed tree is balanced in the ECO stage, which took its skew
-  from 39.2 ps to 28.1 ps at SS once the tile's views had changed.
+  from 39.2 ps to 28.3 ps at SS once the tile's views had changed.
 
 The sign-off's comparison with the RTL leaves some compare points to 20,000
 random cycles rather than a proof: 933 of 6,655 in the tile (the registers of
@@ -122,9 +122,9 @@ a step of `make signoff`, proves each level's final netlist, after routing and
 the top's ECO, equal to its RTL, and CI proves the placed netlists in the same
 way. Both compare every output and, at the top, every input pin of the tiles
 and SRAMs, with the registers free, so these registers are proved through
-everything they drive. In the clean build both final proofs passed, and one
-changed gate in a derotator product or a window sum failed them
-(runs/final_equiv_1.rst).
+everything they drive. In the clean build of `6248008` both final proofs
+passed (15 and 24 s), and on the build of `78f5b3e` one changed gate in a
+derotator product or a window sum failed them (runs/final_equiv_1.rst).
 
 Still open or unchecked: the top's power goal and the model's insertion at SS
 (above; the power that the delay cells gave back went in part to more setup
