@@ -546,8 +546,9 @@ requirement is larger than that of ordinary registers:
 
 * Each SRAM asks for 50 ps of hold on its 256 data pins. Its own clock buffer
   is fed one level above the leaf buffers of the delay line's registers, so
-  the SRAMs see the clock a few ps to about 16 ps ahead of the registers'
-  mean at SS. The clock check reports them apart from the registers.
+  the SRAMs see the clock ahead of the registers' mean (20.7 to 43.8 ps at
+  SS and 2.8 to 24.3 ps at FF in the clean build of the 1.1 candidate). The
+  clock check reports them apart from the registers.
 * A tile's input ports have a minimum delay of 0 from the tile's mean clock
   arrival. With the early derate on that reference and the late one on the
   capture, an input register clocked at the mean still needs 25 to 30 ps of
@@ -562,6 +563,13 @@ The top's input registers stay at the mean. Each feeds the next stage
 directly, so a lead there only moves the hold requirement onto that path,
 and trial builds with leads of 6 to 30 ps made the top's tree 46 ps later and
 took more hold cells, not fewer.
+
+The tree is balanced on estimates that price every clock wire on M5, and
+routed, the branches on the longest trunks come later. Before its hold
+repair, the top's ECO stage narrows the routed registers' spread at SS and
+FF: a late branch is fed from the net above its own, buffers above the
+latest and earliest registers are resized, or the earliest branch gets a
+buffer in front, each move timed on the extracted wires.
 
 Hold is repaired from the global route on, not after the tree. The placement
 estimates price the clock wires on a single layer, and on the routed trunks
