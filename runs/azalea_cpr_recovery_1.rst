@@ -275,6 +275,22 @@ to the new last flop of the chain. The walk now stops at a cell whose output
 has another load (commit ``d310d4b``), and both final netlists prove equal to
 the RTL. That run was stopped once the crossing check had failed.
 
+A power recovery after the clean build
+--------------------------------------
+
+After the clean build we ran its top's ECO stage once more with a power
+recovery after the setup repair (``repair_timing -recover_power 100``), on
+the same routed database, and timed and priced it with the sign-off's slack
+and power checks alone. It resized 3,768 cells, 3,105 of them down and 507 to
+another threshold::
+
+    figures: power_mw=156.47 period_ns=1 setup_slack_ns=0.008346 hold_slack_ns=0.007402
+
+That meets the 156.5 mW goal by 0.03 mW and leaves +8.3 ps of setup slack at
+SS against +60.1 ps, with 3,994 delay cells and the skew at 28.3 and 28.6 ps.
+The ECO stage now holds that step, but no clean build and no full sign-off
+have run with it, so the figures above the line are the clean build's.
+
 Findings of the review of 1.0
 -----------------------------
 

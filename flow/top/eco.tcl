@@ -65,6 +65,13 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
+
+# Power recovery
+# The setup repairs of the earlier stages leave slack on most paths, and the
+# cells that they sized up for it draw power. Giving that slack back took the
+# top from 157.01 to 156.47 mW at TT and its setup slack at SS from +60.1 to
+# +8.3 ps. Hold is repaired after it.
+repair_timing -recover_power 100
 repair_hold $eco_hold_margin
 repair_design
 detailed_placement

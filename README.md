@@ -129,7 +129,10 @@ derotator product or a window sum failed them (runs/final_equiv_1.rst).
 Still open or unchecked: the top's power goal and the model's insertion at SS
 (above; the power that the delay cells gave back went in part to more setup
 rebuffering and to the top's logic, synthesized again against the tile's new
-views); the DRC reads a fifth of the die's windows in each draw; SRAM-bound
+views). The ECO stage has since gained a power recovery, which on the clean
+build's routed database read 156.47 mW and +8.3 ps of setup at SS by the
+sign-off's power and slack checks alone; no clean build has run with it.
+Also open: the DRC reads a fifth of the die's windows in each draw; SRAM-bound
 timing, power and drop are estimates on the SRAM's typical-only view; no
 design above has placed the LEF; the top's clock skew keeps only 1.3 ps of
 our own 30 ps budget at FF; the top's global route is at full capacity in one
