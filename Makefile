@@ -331,7 +331,7 @@ handoff-check:
 	echo "handoff-check: $$failed of 4 steps failed"; \
 	test $$failed -eq 0
 
-# The same read-back must fail on a LEF with fs_pilot_valid moved 5 um into the notch.
+# The same read-back must fail on a LEF with fs_pilot_valid moved 5 um into the notch,
 handoff-check-bad:
 	@mkdir -p $(HANDOFF_CHECK)
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
@@ -343,6 +343,18 @@ handoff-check-bad:
 	grep -E '^(PASS|FAIL) (pin_places|notch lef)' $(HANDOFF_CHECK)/moved_pin.log
 	grep -q '^FAIL notch lef' $(HANDOFF_CHECK)/moved_pin.log
 	grep -q '^FAIL pin_places' $(HANDOFF_CHECK)/moved_pin.log
+# and the timing read-back must fail on a clock check report whose earliest SRAM
+# clock pin comes 10 ps later than the routed top's.
+	test -s $(HANDOFF_CHECK)/wrapper.v
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    text = re.sub(r"^(azalea_cpr SS: \d+ SRAM clock pins, arrival )([-0-9.]+)", \
+	        lambda m: m.group(1) + f"{float(m.group(2)) + 10:.1f}", text, count=1, flags=re.M); \
+	    open(sys.argv[2], "w").write(text)' $(BUILD)/azalea_cpr/checks/7_final_clock_tree.rpt $(HANDOFF_CHECK)/late_sram.rpt
+	! CORNER=SS HANDOFF=$(HANDOFF) WRAPPER=$(HANDOFF_CHECK)/wrapper.v \
+	    KIT_LIBS="$(filter %INVBUF_LVT_SS_nldm_220122.lib.gz,$(LIBS_SS))" ROUTED_CLOCK_REPORT=$(HANDOFF_CHECK)/late_sram.rpt \
+	    INSERTION_TOLERANCE=$(INSERTION_TOLERANCE_PS) sta -no_splash -exit scripts/handoff_timing.tcl > $(HANDOFF_CHECK)/late_sram.log
+	grep -E '^(PASS|FAIL) insertion SS' $(HANDOFF_CHECK)/late_sram.log
+	grep -q '^FAIL insertion SS early' $(HANDOFF_CHECK)/late_sram.log
 
 # Early sign-off on each level's placed DEF
 tile-early: $(BUILD)/cpr_tile/4_place.def
@@ -605,10 +617,11 @@ final-equiv-bad:
 # the tile and then the top, and the project's own checks on the routed
 # levels: the targets the command doesn't measure, scan shift through the
 # final netlists, the equivalence of the final netlists with the RTL and the
-# four-state simulation. Last, the hand-off set is gathered and read back.
+# four-state simulation. Last, the hand-off set is gathered and read back, and
+# the read-back is seen failing on a pin moved into the notch and a late SRAM clock.
 # Every step runs, and the run fails if any failed.
 SIGNOFF_STEPS := tile-gds tile-abstract top-gds top-views tile-signoff top-signoff \
-	four-state final-scan final-equiv final-checks handoff handoff-check
+	four-state final-scan final-equiv final-checks handoff handoff-check handoff-check-bad
 
 .PHONY: final-scan final-checks signoff
 final-scan:

@@ -66,41 +66,39 @@ puts [format "handoff_timing %s: clk reaches the pins at %.1f ps, the model's in
     $corner $core_pin $core_early $core_late $core_insertion]
 
 # Against the routed top's own clock tree, from the project's clock check
+# The model's clock tree paths span every sink behind the pin: from the SRAM
+# clock pins, which the tree clocks ahead of the registers on purpose, to the
+# tiles' latest registers. Their midway is therefore not the registers' mean,
+# from which the budgets count. The model's early end must match the routed
+# tree's earliest sink, and its span must hold every routed register.
 set report [open $::env(ROUTED_CLOCK_REPORT)]
-set routed [lindex [regexp -inline -line "^azalea_cpr $corner: .* mean (\[-0-9.\]+) ps" [read $report]] 1]
+set text [read $report]
 close $report
-if {$routed eq ""} {
-    result 0 "insertion $corner" "no mean arrival for $corner in $::env(ROUTED_CLOCK_REPORT)"
-} else {
-    set gap [expr {$core_insertion - $routed}]
-    result [expr {abs($gap) <= $::env(INSERTION_TOLERANCE)}] "insertion $corner" \
-        [format "model %.1f ps, routed top %.1f ps, %+.1f ps, limit %s ps" $core_insertion $routed $gap $::env(INSERTION_TOLERANCE)]
+set registers [regexp -inline -line "^azalea_cpr $corner: (\\d+) registers, arrival (\[-0-9.\]+) to (\[-0-9.\]+) ps, mean (\[-0-9.\]+) ps" $text]
+set srams [regexp -inline -line "^azalea_cpr $corner: (\\d+) SRAM clock pins, arrival (\[-0-9.\]+) to (\[-0-9.\]+) ps" $text]
+if {![llength $registers] || ![llength $srams]} {
+    result 0 "insertion $corner" "no register or SRAM clock arrival for $corner in $::env(ROUTED_CLOCK_REPORT)"
+    finish
 }
-
-# Budgets of the specification, shifted to the clock at the macro's pins
-# name clock period budget pin-latency insertion ports
-set inputs [list \
-    eq_ clk 1000 400 $core_pin $core_insertion {eq_*} \
-    fs_ clk 1000 450 $core_pin $core_insertion {fs_*} \
-    apb_ apb_clk 10000 5000 $apb_pin $apb_insertion {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* apb_pprot*}]
-set outputs [list \
-    fec_ clk 1000 500 $core_pin $core_insertion {fec_*} \
-    apb_ apb_clk 10000 5000 $apb_pin $apb_insertion {apb_prdata* apb_pready apb_pslverr}]
+lassign $registers -> register_count register_first register_last routed
+lassign $srams -> sram_count sram_first
+set model_first [expr {$core_pin + $core_early}]
+set model_last [expr {$core_pin + $core_late}]
+set routed_first [tcl::mathfunc::min $register_first $sram_first]
+set gap [expr {$model_first - $routed_first}]
+result [expr {abs($gap) <= $::env(INSERTION_TOLERANCE)}] "insertion $corner early" [format \
+    "model %.1f ps with the pin, routed earliest sink %.1f ps (%d SRAM clock pins from %.1f ps, %d registers from %.1f ps), %+.1f ps, limit %s ps" \
+    $model_first $routed_first $sram_count $sram_first $register_count $register_first $gap $::env(INSERTION_TOLERANCE)]
+result [expr {$model_first <= $register_first && $model_last >= $register_last}] "insertion $corner span" \
+    [format "model %.1f to %.1f ps with the pin, routed registers %.1f to %.1f ps" \
+        $model_first $model_last $register_first $register_last]
+set mean_insertion [expr {$routed - $core_pin}]
+puts [format "handoff_timing %s: the registers' mean, %.1f ps, lies %.1f ps after the pin, %+.1f ps from the model's midway" \
+    $corner $routed $mean_insertion [expr {$mean_insertion - $core_insertion}]]
 
 proc ports_of {patterns} {
     get_ports [concat {*}[lmap pattern $patterns {list x_$pattern y_$pattern}]]
 }
-
-foreach {name clock period budget pin insertion patterns} $inputs {
-    set_input_delay -clock $clock -max [expr {$budget + $pin + $insertion}] [ports_of $patterns]
-    set_input_delay -clock $clock -min [expr {$pin + $insertion}] [ports_of $patterns]
-}
-foreach {name clock period budget pin insertion patterns} $outputs {
-    set_output_delay -clock $clock -max [expr {$budget - $pin - $insertion}] [ports_of $patterns]
-    set_output_delay -clock $clock -min [expr {-$pin - $insertion}] [ports_of $patterns]
-    set_load 4 [ports_of $patterns]
-}
-set_load 10 [ports_of fec_*]
 
 # Worst path of a port group, and how many of its ports have one
 proc worst {ports direction delay} {
@@ -151,41 +149,68 @@ proc unused_names {names} {
     join [lmap {bus count} $counts {expr {"$bus x$count"}}] ", "
 }
 
-foreach {name clock period budget pin insertion patterns} $inputs {
-    set ports [ports_of $patterns]
-    set count [llength $ports]
-    foreach {check delay bound formula} [list \
-            setup max [expr {$period - 30 - $budget - $insertion}] [format "%d - 30 - %d - %.1f" $period $budget $insertion] \
-            hold min [expr {$insertion - 8}] [format "%.1f - 8" $insertion]] {
-        lassign [worst $ports from $delay] missing unused slack at
-        if {[llength $missing]} {
-            result 0 "budget $corner $name $check" "[llength $missing] of $count inputs have no $check path [lrange $missing 0 3]"
-            continue
-        }
-        result [expr {$slack >= 0}] "budget $corner $name $check" [format \
-            "%d inputs, worst %s %.1f ps at %s, at most %.1f ps (%s), slack %.1f ps%s" \
-            [expr {$count - [llength $unused]}] $check [expr {$bound - $slack}] $at $bound $formula $slack \
-            [expr {[llength $unused] ? ", [llength $unused] unread by the model ([unused_names $unused])" : ""}]]
+foreach {reference core_insertion} [list "model midway" $core_insertion "registers' mean" $mean_insertion] {
+    # Budgets of the specification, shifted to the clock at the macro's pins
+    # A DSP whose tree balances to the model's midway, and one that balances to
+    # the registers' mean as the integration notes give it, must both meet them.
+    # name clock period budget pin-latency insertion ports
+    # The APB clock has no SRAMs behind it, so its groups are timed once.
+    set inputs [list \
+        eq_ clk 1000 400 $core_pin $core_insertion {eq_*} \
+        fs_ clk 1000 450 $core_pin $core_insertion {fs_*}]
+    set outputs [list \
+        fec_ clk 1000 500 $core_pin $core_insertion {fec_*}]
+    if {$reference eq "model midway"} {
+        lappend inputs apb_ apb_clk 10000 5000 $apb_pin $apb_insertion \
+            {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* apb_pprot*}
+        lappend outputs apb_ apb_clk 10000 5000 $apb_pin $apb_insertion {apb_prdata* apb_pready apb_pslverr}
     }
-}
-
-foreach {name clock period budget pin insertion patterns} $outputs {
-    set ports [ports_of $patterns]
-    set count [llength $ports]
-    foreach {check delay bound formula} [list \
-            latest max [expr {$period - 30 - $budget + $insertion}] [format "%d - 30 - %d + %.1f" $period $budget $insertion] \
-            earliest min [expr {$insertion + 8}] [format "%.1f + 8" $insertion]] {
-        lassign [worst $ports to $delay] missing unused slack at
-        if {[llength $missing] || [llength $unused]} {
-            set absent [concat $missing $unused]
-            result 0 "budget $corner $name $check" "[llength $absent] of $count outputs have no $check path [lrange $absent 0 3]"
-            continue
+    foreach {name clock period budget pin insertion patterns} $inputs {
+        set_input_delay -clock $clock -max [expr {$budget + $pin + $insertion}] [ports_of $patterns]
+        set_input_delay -clock $clock -min [expr {$pin + $insertion}] [ports_of $patterns]
+    }
+    foreach {name clock period budget pin insertion patterns} $outputs {
+        set_output_delay -clock $clock -max [expr {$budget - $pin - $insertion}] [ports_of $patterns]
+        set_output_delay -clock $clock -min [expr {-$pin - $insertion}] [ports_of $patterns]
+        set_load 4 [ports_of $patterns]
+    }
+    set_load 10 [ports_of fec_*]
+    foreach {name clock period budget pin insertion patterns} $inputs {
+        set ports [ports_of $patterns]
+        set count [llength $ports]
+        foreach {check delay bound formula} [list \
+                setup max [expr {$period - 30 - $budget - $insertion}] [format "%d - 30 - %d - %.1f" $period $budget $insertion] \
+                hold min [expr {$insertion - 8}] [format "%.1f - 8" $insertion]] {
+            lassign [worst $ports from $delay] missing unused slack at
+            if {[llength $missing]} {
+                result 0 "budget $corner $name $check, $reference" "[llength $missing] of $count inputs have no $check path [lrange $missing 0 3]"
+                continue
+            }
+            result [expr {$slack >= 0}] "budget $corner $name $check, $reference" [format \
+                "%d inputs, worst %s %.1f ps at %s, at most %.1f ps (%s), slack %.1f ps%s" \
+                [expr {$count - [llength $unused]}] $check [expr {$bound - $slack}] $at $bound $formula $slack \
+                [expr {[llength $unused] ? ", [llength $unused] unread by the model ([unused_names $unused])" : ""}]]
         }
-        set arc [expr {$delay eq "max" ? $bound - $slack : $bound + $slack}]
-        set relation [expr {$delay eq "max" ? "at most" : "at least"}]
-        result [expr {$slack >= 0}] "budget $corner $name $check" [format \
-            "%d outputs, %s clock to output %.1f ps at %s, %s %.1f ps (%s), slack %.1f ps" \
-            $count $check $arc $at $relation $bound $formula $slack]
+    }
+
+    foreach {name clock period budget pin insertion patterns} $outputs {
+        set ports [ports_of $patterns]
+        set count [llength $ports]
+        foreach {check delay bound formula} [list \
+                latest max [expr {$period - 30 - $budget + $insertion}] [format "%d - 30 - %d + %.1f" $period $budget $insertion] \
+                earliest min [expr {$insertion + 8}] [format "%.1f + 8" $insertion]] {
+            lassign [worst $ports to $delay] missing unused slack at
+            if {[llength $missing] || [llength $unused]} {
+                set absent [concat $missing $unused]
+                result 0 "budget $corner $name $check, $reference" "[llength $absent] of $count outputs have no $check path [lrange $absent 0 3]"
+                continue
+            }
+            set arc [expr {$delay eq "max" ? $bound - $slack : $bound + $slack}]
+            set relation [expr {$delay eq "max" ? "at most" : "at least"}]
+            result [expr {$slack >= 0}] "budget $corner $name $check, $reference" [format \
+                "%d outputs, %s clock to output %.1f ps at %s, %s %.1f ps (%s), slack %.1f ps" \
+                $count $check $arc $at $relation $bound $formula $slack]
+        }
     }
 }
 
