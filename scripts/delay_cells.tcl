@@ -108,6 +108,11 @@ set paths {}
 foreach class $classes {
     dict set counts $class {HB 0 BUF 0 area 0.0}
 }
+# Each cell's class is also listed, for a pricing by the sign-off's power of
+# each instance (scripts/delay_cell_power.py).
+file mkdir $::env(LEVEL_BUILD)/checks
+set cell_list [open $::env(LEVEL_BUILD)/checks/$::env(LEVEL_STAGE)_delay_cells.tsv w]
+puts $cell_list "instance\tkind\tclass"
 dict for {name kind} $delay_cells {
     set cell [get_cells $name]
     set output [get_pins -of_objects $cell -filter "direction == output"]
@@ -126,7 +131,9 @@ dict for {name kind} $delay_cells {
     set area [get_property [get_lib_cells -of_objects $cell] area]
     dict set counts $class $kind [expr {[dict get $counts $class $kind] + 1}]
     dict set counts $class area [expr {[dict get $counts $class area] + $area}]
+    puts $cell_list "$name\t$kind\t$class"
 }
+close $cell_list
 
 # Hold requirement of each path end, from its report
 # The launch is the clock arrival at the start register, or the input delay
