@@ -1,19 +1,19 @@
 name,figure,value
 azalea_cpr,bench_latency_cycles,23
 azalea_cpr,bench_symbols_per_cycle,64
-azalea_cpr,cell_area_um2,9573.26
+azalea_cpr,cell_area_um2,9431.6
 azalea_cpr,core_area_um2,142884
 azalea_cpr,die_area_um2,144522
 azalea_cpr,excepted_endpoints,224
 azalea_cpr,exceptions,22
-azalea_cpr,hold_slack_ns,0.007404
+azalea_cpr,hold_slack_ns,0.007402
 azalea_cpr,max_delays_ns,1
 azalea_cpr,period_ns,1
-azalea_cpr,power_mw,157.014
-azalea_cpr,setup_slack_ns,0.060072
+azalea_cpr,power_mw,156.474
+azalea_cpr,setup_slack_ns,0.008346
 azalea_cpr,synth_cells,45001
 azalea_cpr,timed_endpoints,65294
-azalea_cpr,wire_length_um,1.36623e+06
+azalea_cpr,wire_length_um,1.36648e+06
 cpr_tile,bench_latency_cycles,23
 cpr_tile,bench_symbols_per_cycle,64
 cpr_tile,cell_area_um2,2621.83
