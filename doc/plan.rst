@@ -569,7 +569,10 @@ routed, the branches on the longest trunks come later. Before its hold
 repair, the top's ECO stage narrows the routed registers' spread at SS and
 FF: a late branch is fed from the net above its own, buffers above the
 latest and earliest registers are resized, or the earliest branch gets a
-buffer in front, each move timed on the extracted wires.
+buffer in front, each move timed on the extracted wires. After its setup
+repair the same stage recovers power: cells on paths with setup slack to
+spare are sized down or moved to a slower threshold, and only then is hold
+repaired, so that the recovery cannot undo a hold fix.
 
 Hold is repaired from the global route on, not after the tree. The placement
 estimates price the clock wires on a single layer, and on the routed trunks

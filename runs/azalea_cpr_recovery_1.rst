@@ -1,5 +1,5 @@
 Release 1.1: hold cells, area and power recovered
-================================================
+=================================================
 
 Release 1.0 closed with 14,579 delay cells at the top and 461 in each tile,
 20% of the top's cells. Release 1.1 keeps its RTL, model, test cases, testbench
@@ -157,20 +157,20 @@ routed it landed between 25 and 39 ps of spread at SS in the builds of 1.1.
 The top's own clock check holds the spread of its registers to 30 ps. The
 builds and what we tried, in the order tried (spread at SS and FF, ps):
 
-===================================================  ============  ==============
-Top build                                            Spread        After balance
-===================================================  ============  ==============
+===================================================  ============================  ======================================
+Top build                                            Spread                        After balance
+===================================================  ============================  ======================================
 Tile views with BUFx12 leaves, SRAM buffer halfway   25.3, 18.5
-Final tile's views, no balance                       39.2, 34.6    28.1, 28.5
+Final tile's views, no balance                       39.2, 34.6                    28.1, 28.5
 Tree skew bound of 15 ps                             route stopped on one gcell
 Tree buffers at most 60 um apart                     route stopped on one gcell
 Tool's tree repair on global routes                  44.6, 32.7
-Tool's tree repair on the routed tree                round undone  (78.6 by its own count)
+Tool's tree repair on the routed tree                round undone                  (78.6 by its own count)
 Leaf buffers resized by their offset alone           39.4, 34.4
-Tile views with delay cells for the tile's hold      37.2, 33.9    26.2, 30.7
-Tile views with BUFx12 leaves                        27.8 at SS    24.9, 20.7
+Tile views with delay cells for the tile's hold      37.2, 33.9                    26.2, 30.7
+Tile views with BUFx12 leaves                        27.8 at SS                    24.9, 20.7
 Tile views with a 25 ps lead                         route stopped on one gcell
-===================================================  ============  ==============
+===================================================  ============================  ======================================
 
 Timed stage by stage, the late subtree lost its time on a few long clock
 nets, where the routed wire slowed the edge at the far buffer: one BUFx6f with
@@ -234,25 +234,34 @@ Ten of the twelve steps passed, the proofs of both final netlists among them
     FAIL insertion SS: model 323.2 ps, routed top 333.8 ps, -10.6 ps, limit 5 ps
     PASS insertion FF: model 207.5 ps, routed top 212.2 ps, -4.7 ps, limit 5 ps
 
-The model takes its insertion at the port registers, and the clock balance
-raised the input stage's subtree, which holds the input port registers, by
-19.5 ps. Both misses stand in signoff/pending. A release allows no open item,
-so ``signoff run --release`` was not run and 1.1 is not released.
+This record first put that miss down to the port registers and the clock
+balance. That was wrong. Timed on the same routed top without the port
+drivers, as the views are written, the model's clock tree paths run from the
+earliest SRAM clock pin (285.2 ps, ``u_delay_line.u_sram_b1_c3``) to the
+tiles' latest registers, while the top's registers lie at 315.8 to 344.1 ps
+and its clock gates at 67.8 to 110.7 ps. The model's midway is therefore
+pulled down by the SRAMs, which the tree clocks ahead on purpose, and the
+line compared it with the registers' mean and left out the clock's 3.9 ps to
+the macro's pin. The read-back now holds the model's early end to the routed
+earliest sink and times the budgets from both the midway and the registers'
+mean (runs/azalea_cpr_release_1.rst). Both misses stood in signoff/pending. A
+release allows no open item, so ``signoff run --release`` was not run and 1.1
+is not released.
 
-===============================  ==========  ==========  =========  =========
-Figure                           Tile 1.0    Tile 1.1    Top 1.0    Top 1.1
-===============================  ==========  ==========  =========  =========
-Delay cells                      461         171         14,579     3,989
-Cell area (um2)                  2,646.5     2,621.8     10,133.6   9,573.3
-Placed and routed cells          19,472      19,170      72,097     62,928
-Power at TT (mW)                 8.463       8.375       158.28     157.01
-Clock power at TT (mW)           0.765       0.833       8.10       8.17
-Setup slack at SS (ps)           +63.5       +89.7       +78.8      +60.1
-Hold slack at FF (ps)            +9.6        +8.3        +11.8      +7.4
-Skew at SS and FF, own (ps)      5.8, 4.9    5.7, 5.9    24.4, 29.3 28.3, 28.7
-Clock insertion at SS (ps)       166.2       175.4       341.0      348.9
-Static drop                      0.22%       0.20%       0.80%      0.80%
-===============================  ==========  ==========  =========  =========
+===============================  ==========  ==========  ==========  ==========
+Figure                           Tile 1.0    Tile 1.1    Top 1.0     Top 1.1
+===============================  ==========  ==========  ==========  ==========
+Delay cells                      461         171         14,579      3,989
+Cell area (um2)                  2,646.5     2,621.8     10,133.6    9,573.3
+Placed and routed cells          19,472      19,170      72,097      62,928
+Power at TT (mW)                 8.463       8.375       158.28      157.01
+Clock power at TT (mW)           0.765       0.833       8.10        8.17
+Setup slack at SS (ps)           +63.5       +89.7       +78.8       +60.1
+Hold slack at FF (ps)            +9.6        +8.3        +11.8       +7.4
+Skew at SS and FF, own (ps)      5.8, 4.9    5.7, 5.9    24.4, 29.3  28.3, 28.7
+Clock insertion at SS (ps)       166.2       175.4       341.0       348.9
+Static drop                      0.22%       0.20%       0.80%       0.80%
+===============================  ==========  ==========  ==========  ==========
 
 The tile's skew leaves out its input registers, which come 23.7 to 28.9 ps
 ahead at SS by design. The top's power fell by 1.27 mW, short of the 1.78 mW
@@ -314,5 +323,6 @@ Not checked
   time of each trial, some of them with the tile's views of another trial.
   Some clock balance trials ran the ECO stage by hand without the repair
   hook, and only their clock figures are used here.
-* The release run was not made, and the further DRC draws of 1.0 were not
-  repeated on the 1.1 layout.
+* The release run was not made from this build (it was made from the
+  clean build of ``e4d14eb``, runs/azalea_cpr_release_1.rst), and the
+  further DRC draws of 1.0 were not repeated on the 1.1 layout.

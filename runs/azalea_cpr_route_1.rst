@@ -201,24 +201,24 @@ order and the grid, and was stopped after 40 minutes of DRC with 39 of its
 was then checked in two runs at 4 threads each, all groups that the layout
 touches in one (``--record``, 53 minutes) and ``drc`` alone in the other.
 
-=============  ======  ===============================================
-Check          Result  Figure or cause
-=============  ======  ===============================================
-slack          pass    setup +89.0 ps (SS), hold +13.3 ps (FF)
-clocks         pass    latency 470 ps, skew 43.1 ps, port skew 18.9 ps,
-                       clock slew 27.8 ps
-electrical     pass
-equiv, rtl     pass    997 of 46,754 points rest on random cycles
-gatesim, bench pass
-power          pass    169 mW, 113 mW of it in the tiles and SRAMs
-routing, lvs   pass    776,040 vias, 1.38 m of wire
-structure      fail    25 unread APB inputs needed an ``[[allow]]`` entry;
-                       passes with it (``--only structure,crossings``)
-crossings      fail    87 crossings needed ``[[crossing]]`` entries;
-                       pass with them in the same later run
-ir             fail    VDD 4.89%, VSS 2.56%, against 1.5%
-drc            open    the DRC-only run had not finished at landing
-=============  ======  ===============================================
+==============  ======  ===============================================
+Check           Result  Figure or cause
+==============  ======  ===============================================
+slack           pass    setup +89.0 ps (SS), hold +13.3 ps (FF)
+clocks          pass    latency 470 ps, skew 43.1 ps, port skew 18.9 ps,
+                        clock slew 27.8 ps
+electrical      pass
+equiv, rtl      pass    997 of 46,754 points rest on random cycles
+gatesim, bench  pass
+power           pass    169 mW, 113 mW of it in the tiles and SRAMs
+routing, lvs    pass    776,040 vias, 1.38 m of wire
+structure       fail    25 unread APB inputs needed an ``[[allow]]`` entry;
+                        passes with it (``--only structure,crossings``)
+crossings       fail    87 crossings needed ``[[crossing]]`` entries;
+                        pass with them in the same later run
+ir              fail    VDD 4.89%, VSS 2.56%, against 1.5%
+drc             open    the DRC-only run had not finished at landing
+==============  ======  ===============================================
 
 The other checks of that run passed too: size, placement, grid, macros,
 parasitics, corners, sdc, constrained, exceptions, levels and goals.
