@@ -8,12 +8,10 @@ notes give what the DSP's team needs to place, connect, clock, supply and test
 the macro. The function behind the ports is defined in the *Azalea-CPR
 specification* and the ports and registers in the *Azalea-CPR interface*.
 
-Figures come from the delivered build, the clean build of commit ``6248008``
-(runs "tile signoff 5" and "top signoff 5"), unless a row names another run.
-That build is the candidate for release 1.1 and is not signed off: the top
-misses its power goal by 0.5 mW and the read-back's clock insertion at SS by
-5.6 ps (the README's status). Release 1.0, the clean build of ``78f5b3e``, is
-the signed-off one, with the same ports, pins and outline. Paths such as ``build/azalea_cpr/8_abstract.lef`` are those that
+Figures come from the delivered build, the clean build of commit ``e4d14eb``
+(runs "tile signoff 6" and "top signoff 6"), which is release 1.1, unless a
+row names another run. Release 1.0, the clean build of ``78f5b3e``, has the
+same ports, pins and outline. Paths such as ``build/azalea_cpr/8_abstract.lef`` are those that
 ``make top-views`` and ``make signoff`` write in the build folder.
 
 =======================  ===========================================================
@@ -231,9 +229,17 @@ Timing
 ------
 
 The macro was closed with the budgets below, counted from the mean arrival of
-the clock at its port registers. The timing models (SS and FF Liberty) carry
-the macro's own clock insertion delay, so the DSP's tree should feed the
-``clk`` pin as it feeds other registers.
+the clock at its registers (the sign-off's rule: clock gates and SRAMs are
+left out of the mean). The DSP's tree should bring that mean level with its
+own registers. The timing models (SS and FF Liberty) give the macro's clock
+insertion as a span, from the SRAM clock pins, which the macro clocks ahead
+of its registers on purpose, to the tiles' latest registers, and the
+registers' mean lies above the span's midway (the table below gives both). A
+tree builder that balances the macro by that midway clocks its registers
+later than the DSP's by the difference. The read-back times every port
+budget both ways, from the midway and from the registers' mean, and both
+meet them, so either is safe; balancing to the registers' mean is the one
+the budgets were closed against.
 
 =======================  ===========================================
 Interface                Budget
@@ -255,24 +261,31 @@ registers.
 ==========================  ==========================  =================================
 Figure                      Delivered build             Source
 ==========================  ==========================  =================================
-Setup slack, SS             +60.1 ps                    "top signoff 5"
-Hold slack, FF              +7.4 ps                     "top signoff 5"
-Flat setup, SS              +54.5 ps, in the top        ``make check-flat``
+Setup slack, SS             +8.3 ps                     "top signoff 6"
+Hold slack, FF              +7.4 ps                     "top signoff 6"
+Flat setup, SS              +0.0 ps, in the top         ``make check-flat``
 Flat hold, FF               +9.3 ps, inside a tile      ``make check-flat``
 Clock arrival, SS           320.6 to 348.9 ps           ``make check-clocks``
-Clock arrival, FF           202.5 to 231.2 ps           ``make check-clocks``
-Skew at port registers, FF  17.6 ps                     "top signoff 5"
-Model insertion, SS and FF  323.2 and 207.5 ps          ``make handoff-check``
+Clock arrival, FF           202.5 to 231.1 ps           ``make check-clocks``
+Registers' mean, SS and FF  333.8 and 212.2 ps          ``make check-clocks``
+SRAM clock pins, SS         290.0 to 313.0 ps           ``make check-clocks``
+Skew at port registers, FF  17.5 ps                     "top signoff 6"
+Model insertion, SS         284.0 to 362.3 ps, midway   ``make handoff-check``
+                            323.2 ps
+Model insertion, FF         181.8 to 233.2 ps, midway   ``make handoff-check``
+                            207.5 ps
 ==========================  ==========================  =================================
 
-The delivered build is the clean build of commit ``6248008``, the candidate
-for release 1.1, which is not signed off: it misses the top's power goal and
-the read-back's insertion at SS (the README gives both). The model's
-insertion is taken at the port registers. The clock balance of that build
-clocks the input stage's subtree, which holds the input port registers,
-19.5 ps ahead of the rest at SS, so the model reads 10.6 ps below the mean of
-all registers at SS and 4.7 ps below it at FF. Release 1.0's views are those
-of the build of ``78f5b3e``.
+Arrivals count from the clock's edge at the ``clk`` port, with the port's
+driver; the model's insertion counts from the macro's pin, which the
+read-back's driver reaches in 3.9 ps at SS and 2.3 ps at FF. The registers'
+mean thus lies 329.9 ps after the pin at SS and 209.9 ps at FF, 6.7 and
+2.4 ps above the model's midway. The model's early end is the SRAM clock
+pins (the read-back holds it to them within 5 ps) and its late end the
+tiles' latest registers. The flat setup of the whole top at SS reads
+0.0 ps with the flow's extraction, against +8.3 ps by the sign-off: the
+power recovery of the ECO stage gave back the slack that the setup repairs
+had bought. Release 1.0's views are those of the build of ``78f5b3e``.
 
 The limits of these views:
 
@@ -366,7 +379,7 @@ Pin shapes per rail          27                                         LEF
 
 The DSP's grid must reach every one of these shapes on both rails, the channel
 pairs included, and along its whole length. Sign-off takes each shape as an
-ideal source over its full length ("top signoff 5"), so sparse connections
+ideal source over its full length ("top signoff 6"), so sparse connections
 would add a drop that the figures below do not hold. The layer above M9 is
 Pad, which the macro leaves empty and its LEF leaves free, so the DSP's grid
 comes down through V9.
@@ -382,17 +395,17 @@ its sign-off report and holds the sum to 3%.
 =====================  =====================  ======================================
 Drop                   Delivered build        Source
 =====================  =====================  ======================================
-Top, ``VDD``           0.80% (5.57 mV)        "top signoff 5", at ``u_tile_5``
-Top, ``VSS``           0.80% (5.57 mV)        "top signoff 5", at ``u_tile_0``
-Tile, worse rail       0.20% (1.37 mV)        "tile signoff 5"
+Top, ``VDD``           0.80% (5.57 mV)        "top signoff 6", at ``u_tile_5``
+Top, ``VSS``           0.80% (5.57 mV)        "top signoff 6", at ``u_tile_0``
+Tile, worse rail       0.20% (1.37 mV)        "tile signoff 6"
 Both levels            0.99%                  IR share check on the delivered build
 Left under 3%          2.01% (14.1 mV)        3% less the line above
 =====================  =====================  ======================================
 
 These figures are estimates. Each SRAM is taken at the 2.5 mW that the
 requirements give, and each tile at the 8.38 mW of its own full-rate run. The
-whole macro draws 157.0 mW in the workload run at the typical corner
-("top signoff 5", also an estimate), about 0.22 A at 0.7 V.
+whole macro draws 156.5 mW in the workload run at the typical corner
+("top signoff 6", also an estimate), about 0.22 A at 0.7 V.
 
 By budget the two levels' shares fill the whole 3%, so the macro leaves no
 drop to the DSP's grid. The DSP's drop up to the M9 pins comes on top of the

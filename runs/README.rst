@@ -37,6 +37,10 @@ tile signoff 4      cpr_tile    sign-off     +84.9     0         +4.3      0    
 top signoff 4       azalea_cpr  sign-off     -         -         -         -         -      -          azalea_cpr_recovery_1.rst
 tile signoff 5      cpr_tile    sign-off     +89.7     0         +8.3      0         0      2,622      azalea_cpr_recovery_1.rst
 top signoff 5       azalea_cpr  sign-off     +60.1     0         +7.4      0         0      9,573      azalea_cpr_recovery_1.rst
+tile signoff 6      cpr_tile    sign-off     +89.7     0         +8.3      0         0      2,622      azalea_cpr_release_1.rst
+top signoff 6       azalea_cpr  sign-off     +8.3      0         +7.4      0         0      9,432      azalea_cpr_release_1.rst
+tile release 2      cpr_tile    release      +89.7     0         +8.3      0         0      2,622      azalea_cpr_release_1.rst
+top release 2       azalea_cpr  release      +8.3      0         +7.4      0         0      9,432      azalea_cpr_release_1.rst
 ==================  ==========  ===========  ========  ========  ========  ========  =====  =========  ==============================
 
 Runs 1 are at ``NUM_PHASES`` = 16 and runs 2 at 20. The synthesis slacks come
@@ -75,3 +79,9 @@ scan link that the second stitch had wired through a shared inverter, so the
 top's run was stopped there. Runs 5, on commit ``6248008``, passed at the tile
 and missed at the top only the power goal (157.01 mW against 156.5).
 
+Runs 6 are the clean build of release 1.1, ``make signoff`` from an empty
+build folder on commit ``e4d14eb``, which adds the power recovery of the
+top's ECO stage and the read-back's new insertion lines to ``6248008``. Both
+levels passed. The release runs 2 read the same build from commit
+``f81cee3``, which adds that run's record and the pricing of the delay cells
+by class (``scripts/delay_cell_power.py``), which the sign-off does not read.

@@ -22,21 +22,22 @@ on both levels from the release commit on that build.
 | Release | Commit | Build commit | Sign-off runs | Record |
 |---|---|---|---|---|
 | 1.0 | `07c5cde` | `78f5b3e` | "tile signoff 3", "top signoff 3"; "tile release 1", "top release 1" | runs/azalea_cpr_closure_1.rst |
+| 1.1 | `f81cee3` | `e4d14eb` | "tile signoff 6", "top signoff 6"; "tile release 2", "top release 2" | runs/azalea_cpr_release_1.rst |
 
-Release 1.1 is not made yet. Its clean build (commit `6248008`, runs "tile
-signoff 5" and "top signoff 5") gave SIGNOFF PASS for the tile and missed at
-the top only the power goal, 157.01 mW against 156.5 mW, and the hand-off
-read-back's clock insertion at SS (Status below). Its figures are in
-runs/signoff.csv. The candidate keeps the RTL, model, test cases, testbench
-and constraints of 1.0 and recovers what the layout spent on hold: it
-repairs hold from the global route on and pads only ends that miss the
-margin, stitches the scan chains again in the order of the built clock tree,
-clocks the SRAMs and the tile's input registers ahead of the tree, and
-balances the top's routed tree in the ECO stage.
+Release 1.1 keeps the RTL, model, test cases, testbench and constraints of
+1.0 and recovers what the 1.0 layout spent on hold: it repairs hold from the
+global route on and pads only ends that miss the margin, stitches the scan
+chains again in the order of the built clock tree, clocks the SRAMs and the
+tile's input registers ahead of the tree, balances the top's routed tree in
+the ECO stage and recovers power there after the setup repair. The trials
+and causes are in runs/azalea_cpr_recovery_1.rst; the release build and its
+figures by class in runs/azalea_cpr_release_1.rst, and the recorded figures
+in runs/signoff.csv.
 
 ## Targets and results
 
-Figures come from the clean build of `6248008` at the slow corner (SS,
+Figures come from the clean build of release 1.1 (`e4d14eb`, runs "tile
+signoff 6" and "top signoff 6") at the slow corner (SS,
 0.63 V, 100 C) unless marked, with release 1.0's beside them. "Sign-off" is
 the machine's `signoff` command. The SRAM-bound figures rest on the SRAM's
 typical-only timing view, and power and drop on the assumed 2.5 mW of each
@@ -44,54 +45,61 @@ SRAM, so they are estimates.
 
 | Target | Limit | Tile 1.1 | Top 1.1 | 1.0, tile and top | Source |
 |---|---|---|---|---|---|
-| Delay cells (HB cells and hold buffers) | at most 230 a tile, 7,289 at the top | 171 | 3,989 | 461; 14,579 | own check, `make delay-cells` |
-| Top cell area | at most 9,750 um2 | 2,621.8 um2 | 9,573.3 um2 | 2,646.5; 10,133.6 um2 | sign-off goal |
-| Power, workload at TT | at most 8.46 mW a tile, 156.5 mW at the top | 8.38 mW | 157.01 mW, tiles included, over the goal | 8.46; 158.3 mW | sign-off goal (estimate) |
-| Clock skew, own budget | 30 ps at SS and FF | 5.7 and 5.9 ps, input registers 23.7 to 28.9 ps ahead at SS and 13.0 to 18.1 ps at FF by design | 28.3 and 28.7 ps (tiles' spread 25.2 and 22.0 ps); SRAMs 20.7 to 43.8 ps ahead at SS and 2.8 to 24.3 ps at FF by design | 5.8 and 4.9; 24.4 and 29.3 ps | own check |
+| Delay cells (HB cells and hold buffers) | at most 230 a tile, 7,289 at the top | 171 | 3,994 | 461; 14,579 | own check, `make delay-cells` |
+| Top cell area | at most 9,750 um2 | 2,621.8 um2 | 9,431.6 um2 | 2,646.5; 10,133.6 um2 | sign-off goal |
+| Power, workload at TT | at most 8.46 mW a tile, 156.5 mW at the top | 8.375 mW | 156.47 mW, tiles included | 8.463; 158.28 mW | sign-off goal (estimate) |
+| Clock skew, own budget | 30 ps at SS and FF | 5.7 and 5.9 ps, input registers 23.7 to 28.9 ps ahead at SS and 13.0 to 18.1 ps at FF by design | 28.3 and 28.6 ps (tiles' spread 25.2 and 22.0 ps); SRAMs 20.7 to 43.8 ps ahead at SS and 2.8 to 24.3 ps at FF by design | 5.8 and 4.9; 24.4 and 29.3 ps | own check |
 | Clock insertion, own budget | 200 ps tile, 400 ps top | 175.4 ps | 348.9 ps | 166.2; 341.0 ps | own check |
-| Clock, setup slack | 1.0 GHz, 30 ps uncertainty, 5% OCV | +89.7 ps | +60.1 ps | +63.5; +78.8 ps | sign-off, routed |
+| Clock, setup slack | 1.0 GHz, 30 ps uncertainty, 5% OCV | +89.7 ps | +8.3 ps | +63.5; +78.8 ps | sign-off, routed |
 | Hold slack at FF | 8 ps uncertainty | +8.3 ps | +7.4 ps | +9.6; +11.8 ps | sign-off, routed |
-| Flat timing through the center, each tile | met at SS and FF | | setup at least 264.6 ps at SS and 586.3 ps at FF, hold at least 47.3 ps at SS and 16.1 ps at FF | setup 303.1 and 611.0, hold 64.4 and 26.2 ps | own check |
+| Flat timing through the center, each tile | met at SS and FF | | setup at least 260.7 ps at SS and 585.4 ps at FF, hold at least 47.3 ps at SS and 16.1 ps at FF | setup 303.1 and 611.0, hold 64.4 and 26.2 ps | own check |
 | Port budgets | eq 400, fs 450, fec 500 ps; APB 5 ns | met | met | met | sign-off sdc and slack |
 | Throughput | 64 symbols per cycle | 64.0 | 64.0 | 64.0 | testbench, workload run |
 | Latency, line rate | at most 24 cycles | 23 | 23 | 23 | testbench, line-rate run |
 | Outline | 4,282 and 144,522 um2 | 63.936 x 66.960 um, 4,281.2 um2 | 380.16 um box, 144,521.6 um2 | the same | sign-off goals |
 | Tile starting utilization | 58% | 58.7% | | 58.7% | own floorplan check in CI |
 | Channels between tiles | at most 12 um | | 10.34 to 10.80 um | the same | own floorplan check in CI |
-| SLVT share | at most 32% | 7.2% | 2.9% (6.0% in all) | 11.0%; 2.2% (8.3%) | own check |
+| SLVT share | at most 32% | 7.2% | 2.1% (5.7% in all) | 11.0%; 2.2% (8.3%) | own check |
 | Static IR drop | 1.5% per level, 3% per rail | 0.20% | 0.80% (0.99% both levels) | 0.22%; 0.80% (1.02%) | sign-off; own check for the sum |
 | Spine global-route overflow | 0 | | 0 and 0 | 0 and 0 | own check on the top's global route |
 | Router and DRC violations | 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off (DRC on a fifth of the windows) |
-| Cells | plan: 24,000 a tile and 18,000 at the top, about 210,000; at 20 phases the plan's size section gives 17,962 and 44,935 | 17,962 synthesized, 19,170 placed and routed | 45,001 synthesized, 62,928 placed and routed | 19,472; 72,097 placed and routed | sign-off size and placement |
+| Cells | plan: 24,000 a tile and 18,000 at the top, about 210,000; at 20 phases the plan's size section gives 17,962 and 44,935 | 17,962 synthesized, 19,170 placed and routed | 45,001 synthesized, 62,934 placed and routed | 19,472; 72,097 placed and routed | sign-off size and placement |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 97.0% | the same | sign-off coverage |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 30 of 30; control not drawn | 30 of 30, 20 of 20 | the same | sign-off mutants |
 
 The unwrapped phase carry closes in one cycle by construction (a 2-bit select
 and add at R14) and meets timing with the rest of the top. The sign-off's own
 `clock_skew_ns` counts every register, the early ones too: 31.3 ps in the
-tile, with its input registers 30 ps ahead by design, and 28.8 ps at the
+tile, with its input registers 30 ps ahead by design, and 28.7 ps at the
 top.
 
 ## Status
 
-The candidate for release 1.1 is not signed off. `make signoff`, run once
-from a fresh clone of commit `6248008` with an empty build folder
-(`THREADS=4 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record`, 5,650 s), gave SIGNOFF
-PASS for `cpr_tile` (27 checks) and SIGNOFF FAIL for `azalea_cpr` on one
-item, its power goal: 157.01 mW against 156.5 mW. The top's other 28 checks
-passed, among them setup and hold in both modes at SS and FF, DRC, LVS, drop
-and the cell area goal (9,573.3 against 9,750 um2). Of the project's own
-steps, the scan shift through all 17 chains and both tile chains, the
-four-state simulation, the proofs of both final netlists and every check of
-`make checks` passed: delay cells, clock budgets, flat timing, SLVT share,
-the drop of both levels and the spine's overflow. The hand-off read-back
-failed one line: the top's SS model gives 323.2 ps of clock insertion against
-the routed registers' mean of 333.8 ps, 10.6 ps apart against our 5 ps. The
-clock balance raised the input stage's subtree, which holds the input port
-registers, by 19.5 ps, and the model takes its insertion at the port
-registers (FF reads 207.5 against 212.2 ps and passes). Both misses stand in
-signoff/pending, and `signoff run --release` was not run, since a release
-allows no open item. Release 1.0 stays the signed-off release.
+Release 1.1 is signed off. `make signoff`, run once from a fresh clone of
+commit `e4d14eb` with an empty build folder (`THREADS=4 SIGNOFF_CORES=12
+SIGNOFF_FLAGS=--record`, 5,307 s), passed all 13 steps: SIGNOFF PASS for
+`cpr_tile` (27 checks) and for `azalea_cpr` (29 checks), among them setup and
+hold in both modes at SS and FF, DRC, LVS, drop and the goals of cell area
+(9,431.6 against 9,750 um2) and power (156.47 against 156.5 mW at the top,
+8.375 against 8.46 mW in the tile). The project's own steps passed too: the
+scan shift through all 17 chains and both tile chains of the final netlists,
+the four-state simulation, the proofs of both final netlists, every check of
+`make checks` (delay cells, clock budgets, flat timing, SLVT share, the drop
+of both levels and the spine's overflow), the hand-off set and its
+read-back, and the read-back seen failing on two bad inputs.
+`signoff run --release` then passed at both levels from the release commit
+`f81cee3`, which carries that run's record, on the same build (SIGNOFF PASS
+`cpr_tile`, 28 checks, and `azalea_cpr`, 30 checks, every recorded figure
+matched; runs "tile release 2" and "top release 2").
+
+The read-back of the first clean build of 1.1 failed its clock insertion
+line at SS. That line held the midway of the model's clock insertion to the
+routed registers' mean, but the model's span runs from the SRAM clock pins,
+clocked ahead on purpose, to the tiles' latest registers. The read-back now
+holds the model's early end to the routed earliest sink (-2.1 ps at SS,
+-3.8 ps at FF, limit 5 ps) and times every port budget from both the
+model's midway and the registers' mean, which lies 6.7 ps above the midway
+at SS and 2.4 ps at FF; all pass (runs/azalea_cpr_release_1.rst).
 
 What 1.1 changed, by the class of hold path that the 1.0 top spent its delay
 cells on (runs/azalea_cpr_recovery_1.rst gives the trials and figures):
@@ -110,6 +118,11 @@ cells on (runs/azalea_cpr_recovery_1.rst gives the trials and figures):
   to 30 ps moved the hold cells onto those paths and made the tree later.
 * The top's routed tree is balanced in the ECO stage, which took its skew
   from 39.2 ps to 28.3 ps at SS once the tile's views had changed.
+* Power. After its setup repair the top's ECO stage gives back slack that
+  earlier repairs bought with larger cells, before it repairs hold: power
+  156.47 mW and 9,431.6 um2 of cell area against 157.01 mW and 9,573.3 um2
+  in the clean build of `6248008`, whose layout is the same up to that step,
+  for setup slack at SS of +8.3 ps against +60.1 ps.
 
 The sign-off's comparison with the RTL leaves some compare points to 20,000
 random cycles rather than a proof: 933 of 6,655 in the tile (the registers of
@@ -117,28 +130,32 @@ the derotators' products, `g_lane[*].u_derotator.u` and `.v`, and of the cost
 search's rotations and sums in `u_bps_cost_*`) and 992 of 46,740 at the top (the
 phase network's window sums, `u_phase_network.window_sum`, the pilot check's
 derotators and one bit of `u_phase_network.ambiguous_steps`), in the clean
-build of `6248008`. The equivalence checker proves them. `make final-equiv`,
-a step of `make signoff`, proves each level's final netlist, after routing and
+build of `e4d14eb` as in that of `6248008`. The equivalence checker proves
+them. `make final-equiv`, a step of `make signoff`, proves each level's final netlist, after routing and
 the top's ECO, equal to its RTL, and CI proves the placed netlists in the same
 way. Both compare every output and, at the top, every input pin of the tiles
 and SRAMs, with the registers free, so these registers are proved through
-everything they drive. In the clean build of `6248008` both final proofs
-passed (15 and 24 s), and on the build of `78f5b3e` one changed gate in a
+everything they drive. In the clean build of `e4d14eb` both final proofs
+passed (12 and 18 s), and on the build of `78f5b3e` one changed gate in a
 derotator product or a window sum failed them (runs/final_equiv_1.rst).
 
-Still open or unchecked: the top's power goal and the model's insertion at SS
-(above; the power that the delay cells gave back went in part to more setup
-rebuffering and to the top's logic, synthesized again against the tile's new
-views). The ECO stage has since gained a power recovery, which on the clean
-build's routed database read 156.47 mW and +8.3 ps of setup at SS by the
-sign-off's power and slack checks alone; no clean build has run with it.
-Also open: the DRC reads a fifth of the die's windows in each draw; SRAM-bound
-timing, power and drop are estimates on the SRAM's typical-only view; no
-design above has placed the LEF; the top's clock skew keeps only 1.3 ps of
-our own 30 ps budget at FF; the top's global route is at full capacity in one
-gcell under tile 1's south-west corner, and three trial builds stopped on one
-gcell edge over; the tile's hold slack at FF is +8.3 ps against +9.6 ps in
-1.0, and flat timing reads 16.1 ps through the center at FF against 26.2 ps.
+Open, weak or unchecked in 1.1:
+
+* The power recovery spent most of the top's setup margin: +8.3 ps at SS by
+  the sign-off (1.0: +78.8 ps), +0.03 ps by the flow's own extraction, and
+  our flat timing of the whole top reads 0.0 ps at SS (it passes at zero).
+  The power goal is met by 0.03 mW.
+* The top's clock skew keeps 1.4 ps of our own 30 ps budget at FF (28.6 ps).
+* The tile's hold slack at FF is +8.3 ps against +9.6 ps in 1.0, and flat
+  timing through the center keeps 16.1 ps of hold at FF against 26.2 ps.
+* The top's input ports keep 2,244 delay cells: their registers stay at the
+  mean arrival, since a lead there moved the hold cells onto the next path.
+* The DRC reads a fifth of the die's windows in each draw; SRAM-bound
+  timing, power and drop are estimates on the SRAM's typical-only view; no
+  design above has placed the LEF.
+* The top's global route is at full capacity in one gcell under tile 1's
+  south-west corner, and three trial builds of 1.1 stopped on one gcell edge
+  over, which we did not locate.
 
 ## Hand-off set
 
@@ -173,7 +190,7 @@ supply, clock, reset, scan and timing rules for the DSP.
 | `constraints/` | SDC for each level and mode |
 | `flow/` | Layout scripts, one per stage, for the tile and the top |
 | `scripts/` | The project's own checks and pictures |
-| `signoff/` | Sign-off configurations, the locked limits and the pending list |
+| `signoff/` | Sign-off configurations and the locked limits, with the pending list while an item is open |
 | `doc/` | The specification, the interface, the design review and the integration notes |
 | `runs/` | The table of runs and a record of each run that decided something |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
@@ -202,8 +219,10 @@ Each step prints its wall time and keeps its log in `build/ci/`.
 
 A clean clone of commit `8efcec3` with an empty HOME passed CI in 12.6
 minutes (753 s), against 30.3 minutes when the steps ran one after another,
-one of commit `78f5b3e` in 8.7 minutes (521 s), and one of `6248008` in 9.9
-minutes (595 s, 15 of 15 steps, beside a layout run). The top's function run
+one of commit `78f5b3e` in 8.7 minutes (521 s), one of `6248008` in 9.9
+minutes (595 s, 15 of 15 steps, beside a layout run), and one of `e4d14eb`
+in 11.4 minutes (685 s, 15 of 15 steps, beside the clean build of release
+1.1). The top's function run
 sets that time, with the layout lane close behind. Other work loaded the
 machine during these runs, so they are upper figures. runs/ci_1.rst gives
 the time of each step.
@@ -215,8 +234,9 @@ runs the project's own checks on the routed levels. `make final-equiv` proves
 both levels' final netlists equal to their RTL, and `make final-equiv-bad`
 shows that proof failing on a copy with one gate changed. `make signoff` does
 all of that in order but the failing copy, with the scan shift and four-state
-simulations of the final netlists and the hand-off set with its read-back; it
-prints each step's wall time. `SIGNOFF_CORES` sets the sign-off's cores and
+simulations of the final netlists and the hand-off set with its read-back,
+which `make handoff-check-bad` then shows failing on a pin moved into the
+notch and on an SRAM clock 10 ps late; it prints each step's wall time. `SIGNOFF_CORES` sets the sign-off's cores and
 `SIGNOFF_FLAGS` passes `--record` or `--release` (not both: a release
 compares its figures with the record). `make tile-route-image`, `top-route-image` and
 `top-spine-image` draw the pictures in runs/.
