@@ -49,6 +49,24 @@ set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set place_density 0.65
 set scan_chains 2
 
+# Spare cells
+# Clusters lie at most spare_radius (um, Manhattan) from every placed cell,
+# under the 15 um that a later fix may reach, since cells move a little
+# after they are placed. Each cluster has a TIELO for its inputs and the next
+# mix of the list; spare_flops clusters also get a flip-flop.
+set spare_radius 12
+set spare_mixes {}
+foreach mix {
+    {NAND2x1 NOR2x1 XOR2x1 INVx1 AOI21x1}
+    {AND2x2 OR2x2 XNOR2x1 BUFx2 OAI21x1}
+    {NAND2x1 NOR2x1 XNOR2x1 NAND3x1 INVx1}
+    {NAND2x1 NOR2x1 XOR2x1 NOR3x1 TIEHIx1}
+} {
+    lappend spare_mixes [lmap cell $mix {string cat $cell _ASAP7_75t_L}]
+}
+set spare_flop DFFHQNx1_ASAP7_75t_L
+set spare_flops 4
+
 # Clock tree
 # The trunks run on M5, whose resistance is about a third of what the platform
 # assumes for clock wires, so the estimates take that layer's values.

@@ -52,6 +52,12 @@ global_connect
 
 # Timing-driven global placement
 global_placement -incremental -timing_driven -density $place_density
+
+# Spare cells
+source flow/common/spares.tcl
+place_spare_cells [[[ord::get_db_block] findBTerm clk] getNet]
+global_connect
+
 estimate_parasitics -placement
 check_constrained
 report_worst_slack -max -digits 1 > $reports/place_global_wns.rpt

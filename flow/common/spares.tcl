@@ -1,0 +1,172 @@
+# Spare cells
+# Clusters of spare gates go over the standard-cell rows after global placement,
+# so that a later logic fix can be made in the metal masks alone. Each cluster
+# sits on the cell nearest a point of a diagonal lattice whose points lie
+# 2 * spare_radius apart, so every placed cell is within spare_radius
+# (Manhattan) of a cluster; a cell that legalization left outside gets a
+# cluster of its own. The cluster's gates rotate through spare_mixes, and
+# every input is tied to the cluster's TIELO. Outputs stay open.
+#
+# Spare flip-flops take the core clock and join its tree, so that a used one
+# needs no clock wiring. They go to the clusters with the most registers in
+# reach, where the tree's leaves already are. They are no scan cells and stay
+# off the chains: a used one is a register that scan does not reach.
+
+proc spare_cell_centers {block} {
+    set centers {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" || [$master isFiller]} {
+            continue
+        }
+        if {[string match TAPCELL* [$master getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set register [regexp {^(DFF|SDF)} [$master getName]]
+        lappend centers [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $register]
+    }
+    return $centers
+}
+
+# Cells binned by squares of one radius, for the searches below
+proc spare_bins {cells radius} {
+    set bins [dict create]
+    foreach cell $cells {
+        lassign $cell x y
+        dict lappend bins [expr {$x / $radius}],[expr {$y / $radius}] $cell
+    }
+    return $bins
+}
+
+proc spare_near {bins radius x y} {
+    set near {}
+    set bin_x [expr {$x / $radius}]
+    set bin_y [expr {$y / $radius}]
+    for {set i [expr {$bin_x - 1}]} {$i <= $bin_x + 1} {incr i} {
+        for {set j [expr {$bin_y - 1}]} {$j <= $bin_y + 1} {incr j} {
+            if {[dict exists $bins $i,$j]} {
+                foreach cell [dict get $bins $i,$j] {
+                    lassign $cell cell_x cell_y
+                    if {abs($cell_x - $x) + abs($cell_y - $y) <= $radius} {
+                        lappend near $cell
+                    }
+                }
+            }
+        }
+    }
+    return $near
+}
+
+proc place_spare_cells {clock_net} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set radius [expr {round($::spare_radius * $dbu)}]
+    set cells [spare_cell_centers $block]
+    set bins [spare_bins $cells $radius]
+
+    # Lattice points with a cell in reach, each moved onto the nearest cell
+    set core [$block getCoreArea]
+    set clusters {}
+    for {set x [$core xMin]} {$x <= [$core xMax] + $radius} {incr x $radius} {
+        set column [expr {($x - [$core xMin]) / $radius}]
+        for {set y [expr {[$core yMin] + ($column % 2) * $radius}]} {$y <= [$core yMax] + $radius} {incr y [expr {2 * $radius}]} {
+            set best {}
+            foreach cell [spare_near $bins $radius $x $y] {
+                lassign $cell cell_x cell_y
+                set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
+                if {$best eq {} || $distance < $best} {
+                    set best $distance
+                    set point [list $cell_x $cell_y]
+                }
+            }
+            if {$best ne {}} {
+                lappend clusters $point
+            }
+        }
+    }
+
+    # Cells that no lattice point reaches
+    set uncovered 0
+    set cluster_bins [spare_bins $clusters $radius]
+    foreach cell $cells {
+        lassign $cell x y
+        if {![llength [spare_near $cluster_bins $radius $x $y]]} {
+            lappend clusters [list $x $y]
+            dict lappend cluster_bins [expr {$x / $radius}],[expr {$y / $radius}] [list $x $y]
+            incr uncovered
+        }
+    }
+
+    # Registers in reach of each cluster, for the spare flip-flops
+    set ranked {}
+    set index 0
+    foreach point $clusters {
+        lassign $point x y
+        set registers 0
+        foreach cell [spare_near $bins $radius $x $y] {
+            incr registers [lindex $cell 2]
+        }
+        lappend ranked [list $index $registers]
+        incr index
+    }
+    set flop_clusters {}
+    foreach entry [lrange [lsort -integer -decreasing -index 1 $ranked] 0 [expr {$::spare_flops - 1}]] {
+        lappend flop_clusters [lindex $entry 0]
+    }
+
+    # Cells of each cluster
+    set db [ord::get_db]
+    set tie_master [$db findMaster $::env(TIE_LOW)]
+    set flop_master [$db findMaster $::spare_flop]
+    set count 0
+    set index 0
+    foreach point $clusters {
+        lassign $point x y
+        set tie [odb::dbInst_create $block $tie_master spare_${index}_tie]
+        set tie_net [odb::dbNet_create $block spare_${index}_low]
+        [$tie findITerm L] connect $tie_net
+        set insts [list $tie]
+        set masters [lindex $::spare_mixes [expr {$index % [llength $::spare_mixes]}]]
+        if {$index in $flop_clusters} {
+            lappend masters $::spare_flop
+        }
+        set position 0
+        foreach name $masters {
+            set master [$db findMaster $name]
+            if {$master eq "NULL"} {
+                error "spares: no cell $name"
+            }
+            set inst [odb::dbInst_create $block $master spare_${index}_$position]
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
+                    continue
+                }
+                if {[$mterm getSigType] eq "CLOCK"} {
+                    [$inst findITerm [$mterm getName]] connect $clock_net
+                } else {
+                    [$inst findITerm [$mterm getName]] connect $tie_net
+                }
+            }
+            lappend insts $inst
+            incr position
+        }
+        foreach inst $insts {
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            incr count
+        }
+        incr index
+    }
+
+    # The resizer leaves the spares and their ties alone. The flip-flops stay
+    # free, since the tree builder connects their clock pins.
+    set_dont_touch [get_nets spare_*_low]
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]] && [[$inst getMaster] getName] ne $::spare_flop} {
+            set_dont_touch [get_cells [$inst getName]]
+        }
+    }
+    puts "spares: $count cells in [llength $clusters] clusters ([llength $flop_clusters] with a flip-flop,\
+        $uncovered added for cells out of reach), [llength $cells] placed cells"
+}
