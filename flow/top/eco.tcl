@@ -66,12 +66,23 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 
-# Power recovery
+# Power recovery above a floor
 # The setup repairs of the earlier stages leave slack on most paths, and the
-# cells that they sized up for it draw power. Giving that slack back took the
-# top from 157.01 to 156.47 mW at TT and its setup slack at SS from +60.1 to
-# +8.3 ps. Hold is repaired after it.
-repair_timing -recover_power 100
+# cells that they sized up for it draw power. Giving all of it back saved
+# 0.54 mW but left setup at SS at +8.3 ps, too little for any later change,
+# so the slack is given back only down to a floor. The repair takes back its
+# whole pass when an endpoint ends under the margin, which at 25 ps happened by
+# 1.4 ps, so the margin rises in steps until a pass stands. Hold is repaired
+# after it.
+set recovered_area [rsz::design_area]
+foreach margin $eco_power_margins {
+    repair_timing -recover_power 100 -setup_margin $margin
+    if {[rsz::design_area] < $recovered_area} {
+        puts "power recovery: kept at a setup margin of $margin ps"
+        break
+    }
+    puts "power recovery: taken back at a setup margin of $margin ps"
+}
 repair_hold $eco_hold_margin
 repair_design
 detailed_placement

@@ -97,6 +97,24 @@ foreach view_corner {TT FF} {
     }
 }
 
+# Spare cells
+# Clusters lie at most spare_radius (um, Manhattan) from every placed cell,
+# under the 25 um that a later fix may reach, since cells move a little
+# after they are placed. Each cluster has a TIELO for its inputs and the next
+# mix of the list; spare_flops clusters also get a flip-flop.
+set spare_radius 22
+set spare_mixes {}
+foreach mix {
+    {NAND2x1 NOR2x1 XOR2x1 INVx1}
+    {AND2x2 OR2x2 XNOR2x1 BUFx2}
+    {NAND2x1 AOI21x1 XOR2x1 NAND3x1}
+    {NOR2x1 OAI21x1 XNOR2x1 TIEHIx1}
+} {
+    lappend spare_mixes [lmap cell $mix {string cat $cell _ASAP7_75t_L}]
+}
+set spare_flop DFFHQNx1_ASAP7_75t_L
+set spare_flops 8
+
 # Clock tree
 # The estimates take M5's resistance for clock wires, about a third of the
 # platform's clock value.
@@ -158,6 +176,10 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # extraction.
 set eco_setup_margin 0
 set eco_hold_margin 10
+# Power recovery keeps setup at SS at least this much (ps) on the flow's own
+# extraction, which read 8.3 ps under the sign-off's in release 1.1. The
+# sign-off's floor is 25 ps and the flow's 15 ps.
+set eco_power_margins {25 28 31 34 37 40}
 # Clock balance on the routed wires, in at most this many rounds. A branch is
 # raised a level only for a gain of at least clock_balance_least_gain, and a
 # buffer resized or added for at least clock_resize_least_gain (ps).
