@@ -1,11 +1,10 @@
 # Spare cells
 # Clusters of spare gates go over the standard-cell rows after global placement,
-# so that a later logic fix can be made in the metal masks alone. Each cluster
-# sits on the cell nearest a point of a diagonal lattice whose points lie
-# 2 * spare_radius apart, so every placed cell is within spare_radius
-# (Manhattan) of a cluster; a cell that legalization left outside gets a
-# cluster of its own. The cluster's gates rotate through spare_mixes, and
-# every input is tied to the cluster's TIELO. Outputs stay open.
+# so that a later logic fix can be made in the metal masks alone. Every
+# placed cell lies within spare_radius (Manhattan) of a cluster; a cell that
+# the cover missed gets a cluster of its own. The cluster's gates rotate
+# through spare_mixes, and every input is tied to the cluster's TIELO.
+# Outputs stay open.
 #
 # Spare flip-flops take the core clock and join its tree, so that a used one
 # needs no clock wiring. They go to the clusters with the most registers in
@@ -39,7 +38,10 @@ proc spare_bins {cells radius} {
     return $bins
 }
 
-proc spare_near {bins radius x y} {
+proc spare_near {bins radius x y {distance {}}} {
+    if {$distance eq {}} {
+        set distance $radius
+    }
     set near {}
     set bin_x [expr {$x / $radius}]
     set bin_y [expr {$y / $radius}]
@@ -48,7 +50,7 @@ proc spare_near {bins radius x y} {
             if {[dict exists $bins $i,$j]} {
                 foreach cell [dict get $bins $i,$j] {
                     lassign $cell cell_x cell_y
-                    if {abs($cell_x - $x) + abs($cell_y - $y) <= $radius} {
+                    if {abs($cell_x - $x) + abs($cell_y - $y) <= $distance} {
                         lappend near $cell
                     }
                 }
@@ -65,28 +67,77 @@ proc place_spare_cells {clock_net} {
     set cells [spare_cell_centers $block]
     set bins [spare_bins $cells $radius]
 
-    # Lattice points with a cell in reach, each moved onto the nearest cell
-    set core [$block getCoreArea]
+    # Greedy cover
+    # The cells are counted in squares of spare_bin um. Every square that
+    # holds cells is a candidate place, and the candidate that reaches the
+    # most cells not yet reached becomes the next cluster, until every
+    # square lies within reach less the square's own half diagonal.
+    set bin_size [expr {round($::spare_bin * $dbu)}]
+    set reach [expr {$radius - $bin_size}]
+    set squares [dict create]
+    foreach cell $cells {
+        lassign $cell x y
+        dict lappend squares [expr {$x / $bin_size}],[expr {$y / $bin_size}] $cell
+    }
+    set square_points {}
+    dict for {key members} $squares {
+        lassign [split $key ,] i j
+        lappend square_points [list [expr {$i * $bin_size + $bin_size / 2}] [expr {$j * $bin_size + $bin_size / 2}] \
+            [llength $members] $key]
+    }
+    set square_bins [spare_bins $square_points $radius]
+    set candidates {}
+    foreach square $square_points {
+        lassign $square x y
+        set reached {}
+        set gain 0
+        foreach other [spare_near $square_bins $radius $x $y $reach] {
+            lappend reached [lindex $other 3]
+            incr gain [lindex $other 2]
+        }
+        set reach_of([lindex $square 3]) $reached
+        lappend candidates [list [lindex $square 3] $gain]
+    }
+    set candidates [lsort -integer -decreasing -index 1 $candidates]
     set clusters {}
-    for {set x [$core xMin]} {$x <= [$core xMax] + $radius} {incr x $radius} {
-        set column [expr {($x - [$core xMin]) / $radius}]
-        for {set y [expr {[$core yMin] + ($column % 2) * $radius}]} {$y <= [$core yMax] + $radius} {incr y [expr {2 * $radius}]} {
-            set best {}
-            foreach cell [spare_near $bins $radius $x $y] {
-                lassign $cell cell_x cell_y
-                set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
-                if {$best eq {} || $distance < $best} {
-                    set best $distance
-                    set point [list $cell_x $cell_y]
-                }
-            }
-            if {$best ne {}} {
-                lappend clusters $point
+    while {[llength $candidates]} {
+        set candidates [lassign $candidates best]
+        lassign $best key stale
+        set gain 0
+        foreach other $reach_of($key) {
+            if {![info exists done($other)]} {
+                incr gain [llength [dict get $squares $other]]
             }
         }
+        if {$gain == 0} {
+            continue
+        }
+        if {[llength $candidates] && $gain < [lindex $candidates 0 1]} {
+            # Stale: back into the list at its new gain
+            set position [lsearch -bisect -integer -decreasing -index 1 $candidates $gain]
+            set candidates [linsert $candidates [expr {$position + 1}] [list $key $gain]]
+            continue
+        }
+        foreach other $reach_of($key) {
+            set done($other) 1
+        }
+        # The cluster sits on the square's cell nearest the square's middle.
+        lassign [split $key ,] i j
+        set middle_x [expr {$i * $bin_size + $bin_size / 2}]
+        set middle_y [expr {$j * $bin_size + $bin_size / 2}]
+        set nearest {}
+        foreach cell [dict get $squares $key] {
+            lassign $cell x y
+            set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+            if {$nearest eq {} || $distance < $nearest} {
+                set nearest $distance
+                set point [list $x $y]
+            }
+        }
+        lappend clusters $point
     }
 
-    # Cells that no lattice point reaches
+    # Cells that no cluster reaches
     set uncovered 0
     set cluster_bins [spare_bins $clusters $radius]
     foreach cell $cells {

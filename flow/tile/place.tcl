@@ -18,11 +18,6 @@ global_connect
 # Timing-driven global placement
 global_placement -incremental -timing_driven -density $place_density
 
-# Spare cells
-source flow/common/spares.tcl
-place_spare_cells [[[ord::get_db_block] findBTerm clk] getNet]
-global_connect
-
 estimate_parasitics -placement
 check_constrained
 report_worst_slack -max -digits 1 > $reports/place_global_wns.rpt
@@ -32,6 +27,13 @@ save_checkpoint 4_1_global
 # Port buffers and electrical repair
 buffer_ports
 repair_design
+global_connect
+
+# Spare cells
+# They go in after the port buffers and the repair, so that the cover
+# reaches those too, and are legalized with the rest.
+source flow/common/spares.tcl
+place_spare_cells [[[ord::get_db_block] findBTerm clk] getNet]
 global_connect
 save_checkpoint 4_2_repair
 

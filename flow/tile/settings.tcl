@@ -55,6 +55,7 @@ set scan_chains 2
 # after they are placed. Each cluster has a TIELO for its inputs and the next
 # mix of the list; spare_flops clusters also get a flip-flop.
 set spare_radius 12
+set spare_bin 2
 set spare_mixes {}
 foreach mix {
     {NAND2x1 NOR2x1 XOR2x1 INVx1 AOI21x1}

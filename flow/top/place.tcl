@@ -53,11 +53,6 @@ global_connect
 # Timing-driven global placement
 global_placement -incremental -timing_driven -density $place_density
 
-# Spare cells
-source flow/common/spares.tcl
-place_spare_cells [[[ord::get_db_block] findBTerm clk] getNet]
-global_connect
-
 estimate_parasitics -placement
 check_constrained
 report_worst_slack -max -digits 1 > $reports/place_global_wns.rpt
@@ -68,6 +63,13 @@ save_checkpoint 4_1_global
 buffer_ports
 repair_design
 repair_timing -setup
+global_connect
+
+# Spare cells
+# They go in after the port buffers and the repair, so that the cover
+# reaches those too, and are legalized with the rest.
+source flow/common/spares.tcl
+place_spare_cells [[[ord::get_db_block] findBTerm clk] getNet]
 global_connect
 save_checkpoint 4_2_repair
 

@@ -99,17 +99,18 @@ foreach view_corner {TT FF} {
 
 # Spare cells
 # Clusters lie at most spare_radius (um, Manhattan) from every placed cell,
-# under the 25 um that a later fix may reach, since cells move a little
-# after they are placed. Each cluster has a TIELO for its inputs and the next
-# mix of the list; spare_flops clusters also get a flip-flop.
+# under the 25 um that a later fix may reach, since cells move a little after
+# they are placed. Each cluster has a TIELO for its inputs and the next mix of
+# the list; spare_flops clusters also get a flip-flop. With an AND2 and an
+# XOR2 in a quarter of the clusters, the slip estimator's ambiguity count,
+# which lies on the east edge between the tiles, had two of each within
+# 50 um, and a saturating increment needs four. Every cluster now carries
+# both, and every other one a fifth gate.
 set spare_radius 22
+set spare_bin 2
 set spare_mixes {}
-foreach mix {
-    {NAND2x1 NOR2x1 XOR2x1 INVx1}
-    {AND2x2 OR2x2 XNOR2x1 BUFx2}
-    {NAND2x1 AOI21x1 XOR2x1 NAND3x1}
-    {NOR2x1 OAI21x1 XNOR2x1 TIEHIx1}
-} {
+foreach extra {{} INVx1 {} OR2x2 {} XNOR2x1 {} BUFx2 {} AOI21x1 {} {OAI21x1 TIEHIx1}} {
+    set mix [concat {NAND2x1 NOR2x1 AND2x2 XOR2x1} $extra]
     lappend spare_mixes [lmap cell $mix {string cat $cell _ASAP7_75t_L}]
 }
 set spare_flop DFFHQNx1_ASAP7_75t_L
@@ -187,6 +188,14 @@ set clock_balance_rounds 4
 set clock_balance_least_gain 2
 set clock_buffer_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_resize_least_gain 0.2
+
+# Metal-only ECO
+# The patch is routed on the lowest layers that reach its pins, so that the
+# masks above stay as the base has them.
+set eco_signal_layers M2-M3
+# A patch gate takes a spare at most this far (um, Manhattan) from the
+# registers that the patch feeds, twice the reach of one cluster.
+set eco_spare_reach 50
 
 # Routing
 # The real route takes the tracks as they are. With the trial route's margins
