@@ -14,7 +14,7 @@ export FLOW_HOOKS := tools/hooks
 # Synthesis of design $*, into $(@D)/synth
 define run_synth
 	@mkdir -p $(@D)/synth $(@D)/logs
-	DESIGN_TOP=$* DESIGN_FILES="$(call design_files,$*)" SDC_FUNC=$($*_SDC_FUNC) \
+	DESIGN_TOP=$* DESIGN_FILES="$(or $(SYNTH_FILES),$(call layout_files,$*))" SDC_FUNC=$($*_SDC_FUNC) \
 	SYNTH_DIR=$(@D)/synth EXTRA_LIBS="$($*_EXTRA_LIBS)" BLACKBOXES="$($*_BLACKBOXES)" THREADS=$(THREADS) \
 	$(GATESYN) tools/synth.tcl > $(@D)/logs/synth.log 2>&1 \
 	    || { tail -n 30 $(@D)/logs/synth.log; exit 1; }
@@ -64,7 +64,7 @@ define run_equivalence
 	@test -s $(EQ_NETLIST) || { echo "equivalence: $(EQ_NETLIST) is missing"; exit 1; }
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top $* $(addprefix --lib ,$(LIBS_SS) $($*_EXTRA_LIBS)) --remove-port scan_out \
-	    --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(call design_files,$*) \
+	    --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(or $(EQ_FILES),$(call design_files,$*)) \
 	    > $(EQ_DIR)/ref.log 2>&1 || { cat $(EQ_DIR)/ref.log; exit 1; }
 	perl -0pe 's/,\s*scan_out\s*\)/)/; s/\(\s*scan_out\s*,/(/; s/\boutput(\s*\[[^]]*\])?\s*scan_out;/wire$$1 scan_out;/' \
 	    $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
