@@ -102,10 +102,10 @@ foreach view_corner {TT FF} {
 # under the 25 um that a later fix may reach, since cells move a little after
 # they are placed. Each cluster has a TIELO for its inputs and the next mix of
 # the list; spare_flops clusters also get a flip-flop. With an AND2 and an
-# XOR2 in a quarter of the clusters, the slip estimator's ambiguity count,
-# which lies on the east edge between the tiles, had two of each within
-# 50 um, and a saturating increment needs four. Every cluster now carries
-# both, and every other one a fifth gate.
+# XOR2 in two clusters of five, the slip estimator's ambiguity count, which
+# lies on the east edge beside the tiles, had two of each within 50 um, and
+# a saturating increment needs four. Every cluster now carries both, and
+# every other one a fifth gate.
 set spare_radius 22
 set spare_bin 2
 set spare_mixes {}
