@@ -54,6 +54,14 @@ DESIGN_JSON_azalea_cpr ?= $(firstword $(wildcard designs/azalea_cpr.json) design
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON_$(1)))
 
+# Base of a metal-only ECO
+# The top's layout is built from the base's copy of the slip estimator in
+# eco/base, so that a later change to the module in rtl/ can be made as a
+# metal-only ECO on the same layout. Synthesis, the placed netlist's proof
+# and the layout read the base's copy.
+azalea_cpr_BASE_FILES = $(patsubst rtl/cpr_slip_estimator.sv,eco/base/cpr_slip_estimator.sv,$(call design_files,azalea_cpr))
+layout_files = $(or $($(1)_BASE_FILES),$(call design_files,$(1)))
+
 # Environment of every layout script, for the design of the rule ($*)
 LEVEL_ENV = DESIGN_NAME=$* LEVEL_BUILD=$(BUILD)/$* LEVEL_FLOW=flow/$($*_LEVEL) SDC_FUNC=$($*_SDC_FUNC) SDC_SHIFT=$($*_SDC_SHIFT) \
 	EXTRA_LIBS="$($*_EXTRA_LIBS)" EXTRA_LEFS="$($*_EXTRA_LEFS)"
@@ -78,7 +86,7 @@ LAYOUT_SETTINGS = THREADS=$(THREADS) $(LEVEL_ENV)
 
 # Synthesis
 $(BUILD)/%/1_synth.stamp: $$($$*_BLOCK_VIEWS) FORCE
-	$(call stamp,$(call design_files,$*) $(DESIGN_JSON_$*) $($*_SDC_FUNC) $($*_EXTRA_LIBS) tools/synth.tcl,$(LAYOUT_SETTINGS) $($*_BLACKBOXES))
+	$(call stamp,$(call layout_files,$*) $(DESIGN_JSON_$*) $($*_SDC_FUNC) $($*_EXTRA_LIBS) tools/synth.tcl,$(LAYOUT_SETTINGS) $($*_BLACKBOXES))
 
 $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp
 	$(run_synth)
@@ -169,8 +177,9 @@ $(BUILD)/%/4_place_abstract.lef $(BUILD)/%/4_place_abstract_ss.lib $(BUILD)/%/4_
 
 # Equivalence of the placed netlist with the RTL
 $(BUILD)/%/equiv.stamp: $(BUILD)/%/4_place.v FORCE
-	$(call stamp,$< $(call design_files,$*),$(LAYOUT_SETTINGS))
+	$(call stamp,$< $(call layout_files,$*),$(LAYOUT_SETTINGS))
 
+$(BUILD)/%/equiv.pass: EQ_FILES = $(call layout_files,$*)
 $(BUILD)/%/equiv.pass: $(BUILD)/%/equiv.stamp
 	$(run_equivalence)
 	touch $@
