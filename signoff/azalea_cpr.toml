@@ -87,15 +87,16 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot", "apb_pstrb[2]", "apb_pstrb[3]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "the APB port decodes word addresses only, ignores apb_pprot, and has no register bit above 13, as the interface's register map states"
 
-# Release 1.1 goals
+# Goals
 # Release 1.0 placed 10,134 um2 of cells at the top, 1,040 um2 of them in its
 # 14,579 delay cells, so halving those alone brings the area under this bound.
 [[goal]]
 figure = "cell_area_um2"
 max = 9750
 
-# Release 1.0 drew 158.3 mW on the workload at TT, tiles included, and the
-# delay cells that 1.1 recovers must bring that down.
+# Release 1.1 drew 157.01 mW on the workload at TT, tiles included, before
+# its power recovery. The recovery now stops at a setup floor, so the goal
+# is that figure and not the 156.47 mW that the full recovery reached.
 [[goal]]
 figure = "power_mw"
-max = 156.5
+max = 157.0

@@ -5,34 +5,40 @@ source flow/common/stages.tcl
 source flow/top/settings.tcl
 source flow/top/checks.tcl
 
+# The base of the metal-only ECO is finished from the timing ECO's
+# checkpoint as 7_base, and the patched top from the ECO's as 7_final.
+set final_from [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "6_2_eco"}]
+set final_name [expr {[info exists ::env(FINAL_NAME)] ? $::env(FINAL_NAME) : "7_final"}]
+set stage [expr {$final_name eq "7_base" ? "base" : "final"}]
+
 set final_corners {SS TT FF}
-load_corners 6_2_eco $final_corners
+load_corners $final_from $final_corners
 read_built_constraints $::env(SDC_FUNC)
 set reports $build/reports
 
 # The database and the DEF are written ahead of extraction, which drops the
 # router's patches from the wires.
-write_verilog $build/7_final.v
-write_sdc $build/7_final.sdc
-save_checkpoint 7_final
+write_verilog $build/$final_name.v
+write_sdc $build/$final_name.sdc
+save_checkpoint $final_name
 
 # Parasitics
 # ASAP7 has one set of extraction rules. The file is read for each corner,
 # since one read for all of them left hold at the fast corner a few ps off.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/7_final.spef
+write_spef $build/$final_name.spef
 foreach corner $final_corners {
-    read_spef -corner $corner $build/7_final.spef
+    read_spef -corner $corner $build/$final_name.spef
 }
 check_constrained_top
-report_corners final $final_corners
-report_groups final $final_corners
-report_clock_skew -digits 1 > $reports/final_skew.rpt
+report_corners $stage $final_corners
+report_groups $stage $final_corners
+report_clock_skew -digits 1 > $reports/${stage}_skew.rpt
 
 # Clock arrival
 # The top's own registers, the SRAMs and the tiles' registers, the last as
 # the tile's pin plus the tree inside it that its view gives.
-set report [open $reports/final_clock.rpt w]
+set report [open $reports/${stage}_clock.rpt w]
 foreach corner {SS FF} {
     set groups {registers {} srams {} tile_pins {}}
     foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
@@ -78,7 +84,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         dict incr counts hold
     }
 }
-set report [open $reports/final_cells.rpt w]
+set report [open $reports/${stage}_cells.rpt w]
 dict with counts {
     puts $report "cells $logic"
     puts $report "slvt_cells $slvt"
@@ -87,5 +93,5 @@ dict with counts {
     puts $report "fill_and_tap_cells $physical"
 }
 close $report
-report_cell_usage -verbose >> $reports/final_cells.rpt
-report_design_area >> $reports/final_cells.rpt
+report_cell_usage -verbose >> $reports/${stage}_cells.rpt
+report_design_area >> $reports/${stage}_cells.rpt
