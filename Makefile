@@ -481,6 +481,12 @@ BLOCK_SPREAD_LIMIT_PS := 30
 cpr_tile_INSERTION_LIMIT_PS := 200
 azalea_cpr_INSERTION_LIMIT_PS := 400
 
+# Spare cells: every other cell within reach of a spare gate or flip-flop, and
+# the spares' share of the placed cells
+cpr_tile_SPARE_REACH_UM := 15
+azalea_cpr_SPARE_REACH_UM := 25
+SPARE_SHARE_PCT := 0.5 2
+
 # Delay cells, the kit's HB cells and hold repair's buffers, at half of
 # release 1.0's 461 in the tile and 14,579 at the top
 cpr_tile_DELAY_CELL_LIMIT := 230
@@ -489,7 +495,8 @@ azalea_cpr_DELAY_CELL_LIMIT := 7289
 # The top's center, which the tiles' costs reach and their phases leave
 FLAT_CENTER := u_phase_network.* u_pilot_check.* u_slip_estimator.*
 
-CHECK_LOGS := check_parasitics check_clock_tree check_spine check_flat_timing check_slvt_share check_ir_share delay_cells
+CHECK_LOGS := check_parasitics check_clock_tree check_spine check_flat_timing check_slvt_share check_spare_cells \
+	check_ir_share delay_cells
 .PRECIOUS: $(foreach log,$(CHECK_LOGS),$(BUILD)/%/$(log).log)
 
 $(foreach log,$(CHECK_LOGS),$(BUILD)/%/$(log).log): export LEVEL_STAGE = $(CHECK_STAGE_$*)
@@ -539,6 +546,43 @@ $(BUILD)/%/check_slvt_share.log: FORCE
 	    > $@ || { cat $@; exit 1; }
 	@cat $@
 
+# Spare cells of a level: mix, clusters, area, share and reach
+# The list of spares goes to checks/, for their pricing by the sign-off's power.
+spare_check = python3 scripts/spare_cells.py --design $(1) --def $(2) --lef $(CELL_LEFS) $($(1)_EXTRA_LEFS) \
+	--reach $($(1)_SPARE_REACH_UM) --share $(SPARE_SHARE_PCT)
+
+$(BUILD)/%/check_spare_cells.log: FORCE
+	@mkdir -p $(@D)/checks
+	$(call spare_check,$*,$(@D)/$(CHECK_STAGE_$*).def) --list $(@D)/checks/$(CHECK_STAGE_$*)_spare_cells.tsv \
+	    > $@ || { cat $@; exit 1; }
+	@cat $@
+
+# The check must fail on a copy of a level's DEF without the cells of one
+# cluster. The cluster is the one that the check finds alone in reach of the
+# most cells, unless SPARE_BAD_CLUSTER names another.
+SPARE_BAD_LEVEL ?= cpr_tile
+SPARE_BAD_CLUSTER ?=
+SPARE_BAD := $(BUILD)/$(SPARE_BAD_LEVEL)/checks/spare_cluster_removed
+SPARE_BAD_SOURCE := $(BUILD)/$(SPARE_BAD_LEVEL)/$(CHECK_STAGE_$(SPARE_BAD_LEVEL)).def
+
+.PHONY: check-spares-bad
+check-spares-bad:
+	@mkdir -p $(dir $(SPARE_BAD))
+	$(call spare_check,$(SPARE_BAD_LEVEL),$(SPARE_BAD_SOURCE)) > $(SPARE_BAD).source.log || true
+	cluster=$(or $(SPARE_BAD_CLUSTER),$$(sed -n 's/^Cluster \([0-9]*\) alone reaches.*/\1/p' $(SPARE_BAD).source.log)); \
+	test -n "$$cluster" || { echo "check-spares-bad: no cluster is alone in reach of a cell"; exit 1; }; \
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); prefix = re.escape(f"spare_{sys.argv[3]}_"); \
+	    text, removed = re.subn(rf"^[ \t]*- {prefix}(?:\d+|tie) [^;]*;\n", "", text, flags=re.M); \
+	    removed or sys.exit(f"no cluster {sys.argv[3]} in {sys.argv[1]}"); \
+	    text = re.sub(r"^COMPONENTS (\d+) ;", lambda m: f"COMPONENTS {int(m.group(1)) - removed} ;", text, count=1, flags=re.M); \
+	    text = re.sub(rf"\(\s*{prefix}(?:\d+|tie)\s+\w+\s*\)", "", text); \
+	    open(sys.argv[2], "w").write(text); print(f"{removed} cells of cluster {sys.argv[3]} removed")' \
+	    $(SPARE_BAD_SOURCE) $(SPARE_BAD).def $$cluster
+	! $(call spare_check,$(SPARE_BAD_LEVEL),$(SPARE_BAD).def) > $(SPARE_BAD).log
+	grep -E '^(PASS|FAIL) spare_' $(SPARE_BAD).log
+	grep -q '^FAIL spare_reach' $(SPARE_BAD).log
+	@rm -f $(SPARE_BAD).def
+
 # Static IR drop of each level from its sign-off report, and of the levels together
 $(BUILD)/%/check_ir_share.log: FORCE
 	@mkdir -p $(@D)
@@ -557,8 +601,9 @@ $(BUILD)/%/delay_cells.log: $(BUILD)/%/check_parasitics.log FORCE
 	$(call run_layout_script,scripts/delay_cells.tcl,$@)
 	@cat $(@D)/checks/$(CHECK_STAGE_$*)_delay_cells.rpt
 
-.PHONY: check-slvt check-clocks check-flat check-ir check-spine delay-cells checks
+.PHONY: check-slvt check-spares check-clocks check-flat check-ir check-spine delay-cells checks
 check-slvt: $(BUILD)/$(CHECK_TOP)/check_slvt_share.log
+check-spares: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/check_spare_cells.log)
 check-clocks: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/check_clock_tree.log)
 check-flat: $(BUILD)/$(CHECK_TOP)/check_flat_timing.log
 check-ir: $(BUILD)/$(CHECK_TOP)/check_ir_share.log
@@ -566,7 +611,7 @@ check-spine: $(BUILD)/$(CHECK_TOP)/check_spine.log
 delay-cells: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/delay_cells.log)
 
 # Every check runs, and the run fails if any of them failed.
-CHECKS := check-slvt check-clocks check-flat check-ir check-spine delay-cells
+CHECKS := check-slvt check-spares check-clocks check-flat check-ir check-spine delay-cells
 
 checks:
 	@failed=0; \
@@ -617,11 +662,12 @@ final-equiv-bad:
 # the tile and then the top, and the project's own checks on the routed
 # levels: the targets the command doesn't measure, scan shift through the
 # final netlists, the equivalence of the final netlists with the RTL and the
-# four-state simulation. Last, the hand-off set is gathered and read back, and
-# the read-back is seen failing on a pin moved into the notch and a late SRAM clock.
+# four-state simulation. The spare check is seen failing on a DEF without one
+# of its clusters. Last, the hand-off set is gathered and read back, and the
+# read-back is seen failing on a pin moved into the notch and a late SRAM clock.
 # Every step runs, and the run fails if any failed.
 SIGNOFF_STEPS := tile-gds tile-abstract top-gds top-views tile-signoff top-signoff \
-	four-state final-scan final-equiv final-checks handoff handoff-check handoff-check-bad
+	four-state final-scan final-equiv final-checks check-spares-bad handoff handoff-check handoff-check-bad
 
 .PHONY: final-scan final-checks signoff
 final-scan:
