@@ -60,13 +60,19 @@ if {[info exists core_utilization]} {
         "synthesized area fills [format %.1f [expr {100 * $start}]]% of the core, target [format %.1f [expr {100 * $core_utilization}]]%"
 
     set cell_area 0.0
+    set spare_area 0.0
     foreach inst [$block getInsts] {
         set box [$inst getBBox]
         set cell_area [expr {$cell_area + double([$box dx]) * [$box dy]}]
+        if {[string match spare_* [$inst getName]]} {
+            set spare_area [expr {$spare_area + double([$box dx]) * [$box dy]}]
+        }
     }
-    set placed [expr {$cell_area / ([$core dx] * double([$core dy]))}]
+    set core_area [expr {[$core dx] * double([$core dy])}]
+    set placed [expr {$cell_area / $core_area}]
     result placed_utilization [expr {$placed <= $max_utilization}] \
-        "cells, taps and macros fill [format %.1f [expr {100 * $placed}]]% of the core, at most [format %.1f [expr {100 * $max_utilization}]]%"
+        "cells, taps and macros fill [format %.1f [expr {100 * $placed}]]% of the core, at most [format %.1f [expr {100 * $max_utilization}]]%,\
+         spare cells [format %.2f [expr {100 * $spare_area / $core_area}]]% of it"
 
     set aspect [expr {double([$core dx]) / [$core dy]}]
     result aspect [expr {abs($aspect - 1.0) <= $max_aspect_error}] "core width over height [format %.3f $aspect]"
@@ -502,7 +508,27 @@ foreach bterm [$block getBTerms] {
 set total [expr {[llength $lengths] ? [tcl::mathop::+ {*}$lengths] : 0}]
 result scan_chains [expr {[llength $lengths] == $scan_chains && ![llength $broken]}] \
     "[llength $lengths] chains of $scan_chains, lengths $lengths $broken"
-result scan_coverage [expr {$total == $flops && $flops > 0}] "$total of $flops scan flops on a chain"
+
+# Flip-flops without scan pins
+# Spare flip-flops stay off the chains on purpose, so they are counted apart.
+# Any other is a register that scan does not reach.
+set spare_flops 0
+set unscanned {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(DFF|DHL|DLL|ASYNC_DFF)} [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[regexp {^spare_\d+_\d+$} [$inst getName]]} {
+        incr spare_flops
+    } else {
+        lappend unscanned [$inst getName]
+    }
+}
+set coverage "$total of $flops scan flops on a chain, $spare_flops spare flip-flops apart"
+if {[llength $unscanned]} {
+    append coverage ", [llength $unscanned] other flip-flops without scan [lrange $unscanned 0 2]"
+}
+result scan_coverage [expr {$total == $flops && $flops > 0 && ![llength $unscanned]}] $coverage
 
 # Chains are balanced among those that pass the same number of blocks, since
 # the blocks' own flops are not seen here.

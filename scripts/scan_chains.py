@@ -17,6 +17,7 @@ SCAN_PORTS = ("clk", "apb_pclk", "scan_en", "scan_in", "scan_out")
 
 # A continuous assignment stands in the netlist as a buffer of this name
 ASSIGN = "$assign"
+SPARE = re.compile(r"^spare_\d+_\d+$")
 
 
 class Module:
@@ -203,6 +204,11 @@ class Design:
         ports = self.cells[cell].ports if cell in self.cells else {}
         return "SI" in ports and "SE" in ports
 
+    def is_plain_flop(self, cell):
+        """A flip-flop or latch without scan pins."""
+        ports = self.cells[cell].ports if cell in self.cells else {}
+        return "CLK" in ports and "D" in ports and not self.is_scan_flop(cell)
+
     def buffer_inversion(self, cell):
         """1 for an inverter, 0 for a buffer, None for any other cell."""
         ports = self.cells[cell].ports if cell in self.cells else {}
@@ -214,12 +220,12 @@ class Design:
             return 0
         return None
 
-    def scan_flops(self, module=None, path=()):
+    def flops(self, test, module=None, path=()):
         module = module or self.top
         for instance in module.instances:
             if instance.cell in self.modules:
-                yield from self.scan_flops(self.modules[instance.cell], path + (instance,))
-            elif self.is_scan_flop(instance.cell):
+                yield from self.flops(test, self.modules[instance.cell], path + (instance,))
+            elif test(instance.cell):
                 yield path + (instance,)
 
     def module_of(self, path):
@@ -346,11 +352,23 @@ def trace(design, expected_chains):
         })
 
     # Flops left out
-    every = list(design.scan_flops())
+    every = list(design.flops(design.is_scan_flop))
     loose = [flop for flop in every if flop not in placed]
     if loose:
         errors.append(f"{len(loose)} of {len(every)} scan flops are on no chain, first {name_of(loose[0])}")
-    return chains, len(every), errors
+    spare_scan = [flop for flop in every if SPARE.match(flop[-1].name)]
+    if spare_scan:
+        errors.append(f"{len(spare_scan)} spare cells are scan flops, first {name_of(spare_scan[0])}")
+
+    # Flip-flops without scan pins
+    # Spares are kept off the chains on purpose, and any other is a register
+    # that scan does not reach.
+    plain = list(design.flops(design.is_plain_flop))
+    spares = [flop for flop in plain if SPARE.match(flop[-1].name)]
+    unscanned = [flop for flop in plain if not SPARE.match(flop[-1].name)]
+    if unscanned:
+        errors.append(f"{len(unscanned)} flip-flops are no scan cells and no spares, first {name_of(unscanned[0])}")
+    return chains, len(every), spares, errors
 
 
 def check_block_order(design, chains, errors):
@@ -424,7 +442,7 @@ def main():
         parse_models(model.read_text(), cells)
     design = Design(modules, cells, args.top)
 
-    chains, flop_count, errors = trace(design, args.chains)
+    chains, flop_count, spares, errors = trace(design, args.chains)
     check_block_order(design, chains, errors)
 
     # Report
@@ -434,6 +452,10 @@ def main():
         lines.append(f"{entry['chain']:>5}  {entry['length']:>6}  {entry['own']:>5}  {entry['inversion']:>7}  "
                      f"{str(entry['clock']):<10}  {blocks}")
     lines.append(f"{len(chains)} chains, {sum(entry['length'] for entry in chains)} of {flop_count} scan flops")
+    own = sum(len(flop) == 1 for flop in spares)
+    lines.append(f"{len(spares)} spare flip-flops, no scan cells and on no chain: {own} own, "
+                 f"{len(spares) - own} in blocks")
+    lines += [f"spare flip-flop: {name_of(flop)}" for flop in spares]
     lines += [f"error: {error}" for error in errors]
     args.report.parent.mkdir(parents=True, exist_ok=True)
     args.report.write_text("\n".join(lines) + "\n")
