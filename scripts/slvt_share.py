@@ -7,10 +7,12 @@ import re
 import sys
 
 # Cells that count: logic and tie cells. Fill, decap and taps are physical only,
-# and macros are counted through their own level or not at all.
+# and macros are counted through their own level or not at all. Spare cells
+# are counted apart, so that the share keeps to the cells in use.
 COUNTED_CLASSES = {"CORE", "CORE TIEHIGH", "CORE TIELOW"}
 PHYSICAL_CLASSES = {"CORE SPACER", "CORE WELLTAP", "ENDCAP", "CORE ENDCAP"}
 THRESHOLD = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+SPARE = re.compile(r"^spare_\d+_(\d+|tie)$")
 
 
 class Unreadable(Exception):
@@ -37,24 +39,24 @@ def def_components(path):
     match = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS", text, re.MULTILINE | re.DOTALL)
     if not match:
         raise Unreadable(f"{path}: no COMPONENTS section")
-    masters = []
+    components = []
     for entry in match.group(2).split(";"):
         words = entry.split()
         if not words:
             continue
         if words[0] != "-" or len(words) < 3:
             raise Unreadable(f"{path}: component entry not understood: {' '.join(words[:4])}")
-        masters.append(words[2])
-    if len(masters) != int(match.group(1)):
-        raise Unreadable(f"{path}: {len(masters)} components read, the header says {match.group(1)}")
-    return masters
+        components.append((words[1], words[2]))
+    if len(components) != int(match.group(1)):
+        raise Unreadable(f"{path}: {len(components)} components read, the header says {match.group(1)}")
+    return components
 
 
-def level_counts(masters, classes, level_names):
-    cells = 0
-    slvt = 0
+def level_counts(components, classes, level_names):
+    """Cells and SLVT cells, spares and SLVT spares, and the blocks below."""
+    counts = [0, 0, 0, 0]
     children = {}
-    for master in masters:
+    for name, master in components:
         kind = classes.get(master)
         if kind is None:
             raise Unreadable(f"master {master} is in no LEF given")
@@ -64,11 +66,12 @@ def level_counts(masters, classes, level_names):
             threshold = THRESHOLD.search(master)
             if not threshold:
                 raise Unreadable(f"no threshold voltage in the name of {master}")
-            cells += 1
-            slvt += threshold.group(1) == "SL"
+            spare = 2 if SPARE.match(name) else 0
+            counts[spare] += 1
+            counts[spare + 1] += threshold.group(1) == "SL"
         elif kind not in PHYSICAL_CLASSES and not kind.startswith("BLOCK"):
             raise Unreadable(f"master {master} has class {kind}, which is not sorted")
-    return cells, slvt, children
+    return counts, children
 
 
 def main():
@@ -96,27 +99,28 @@ def main():
 
     def total(name):
         if name not in totals:
-            cells, slvt, children = own[name]
+            counts, children = own[name]
+            counts = list(counts)
             for child, copies in children.items():
-                child_cells, child_slvt = total(child)
-                cells += copies * child_cells
-                slvt += copies * child_slvt
-            totals[name] = (cells, slvt)
+                counts = [mine + copies * theirs for mine, theirs in zip(counts, total(child))]
+            totals[name] = counts
         return totals[name]
 
-    instantiated = {child for _, _, children in own.values() for child in children}
+    instantiated = {child for _, children in own.values() for child in children}
     roots = [name for name in names if name not in instantiated]
 
-    print(f"{'Level':<18}{'Cells':>10}{'SLVT':>10}{'Share':>9}  Blocks")
-    rows = [(name, own[name][0], own[name][1], own[name][2]) for name in names]
-    rows += [(f"{root} (all)", *total(root), {}) for root in roots if own[root][2]]
+    print(f"{'Level':<18}{'Cells':>10}{'SLVT':>10}{'Share':>9}{'Spares':>9}{'Spare SLVT':>12}  Blocks")
+    rows = [(name, *own[name]) for name in names]
+    rows += [(f"{root} (all)", total(root), {}) for root in roots if own[root][1]]
     failed = 0
-    for name, cells, slvt, children in rows:
+    for name, (cells, slvt, spares, spare_slvt), children in rows:
         share = 100.0 * slvt / cells if cells else 0.0
         blocks = " ".join(f"{copies} x {child}" for child, copies in children.items())
-        print(f"{name:<18}{cells:>10,}{slvt:>10,}{share:>8.1f}%  {blocks}")
+        print(f"{name:<18}{cells:>10,}{slvt:>10,}{share:>8.1f}%{spares:>9,}{spare_slvt:>12,}  {blocks}")
     print()
-    for name, cells, slvt, _ in rows:
+    print("Spare cells are left out of the cells and the share.")
+    print()
+    for name, (cells, slvt, spares, spare_slvt), _ in rows:
         if not cells:
             print(f"FAIL slvt_share {name}: no cells counted")
             failed += 1
@@ -125,6 +129,12 @@ def main():
         verdict = "PASS" if share <= args.limit else "FAIL"
         failed += verdict == "FAIL"
         print(f"{verdict} slvt_share {name}: {share:.1f}% of {cells:,} cells, limit {args.limit:g}%")
+
+    # A spare left out of the share must not be an SLVT cell.
+    for name, (_, _, spares, spare_slvt), _ in rows:
+        verdict = "PASS" if not spare_slvt else "FAIL"
+        failed += verdict == "FAIL"
+        print(f"{verdict} slvt_share spares {name}: {spare_slvt} of {spares:,} spare cells are SLVT, limit 0")
     return 1 if failed else 0
 
 

@@ -21,12 +21,18 @@ read_spef $build/7_final.spef
 check_constrained
 report_corners final $final_corners
 
-# Cells by threshold voltage
-set counts {logic 0 slvt 0 physical 0}
-foreach inst [[ord::get_db_block] getInsts] {
+# Cells by threshold voltage, spares apart
+set block [ord::get_db_block]
+set counts {logic 0 slvt 0 physical 0 spare 0 spare_area 0}
+foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
         dict incr counts physical
+        continue
+    }
+    if {[regexp {^spare_\d+_(\d+|tie)$} [$inst getName]]} {
+        dict incr counts spare
+        dict incr counts spare_area [expr {[$master getWidth] * [$master getHeight]}]
         continue
     }
     dict incr counts logic
@@ -39,6 +45,8 @@ dict with counts {
     puts $report "cells $logic"
     puts $report "slvt_cells $slvt"
     puts $report "slvt_share_pct [format %.1f [expr {100.0 * $slvt / $logic}]]"
+    puts $report "spare_cells $spare"
+    puts $report "spare_area_um2 [format %.2f [expr {$spare_area / pow([$block getDbUnitsPerMicron], 2)}]]"
     puts $report "fill_and_tap_cells $physical"
 }
 close $report

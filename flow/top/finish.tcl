@@ -42,8 +42,12 @@ foreach corner {SS FF} {
         if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
             continue
         }
-        set master [get_property [get_cells -of_objects $pin] ref_name]
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
         set group [expr {$master eq "fakeram7_64x256" ? "srams" : $master eq "cpr_tile" ? "tile_pins" : "registers"}]
+        if {[regexp {^spare_\d+_\d+$} [get_full_name $cell]]} {
+            set group spare_flops
+        }
         dict lappend groups $group [expr {($early + $late) / 2.0}]
     }
     dict for {group times} $groups {
@@ -59,15 +63,21 @@ foreach corner {SS FF} {
 }
 close $report
 
-# Cells by threshold voltage
-set counts {logic 0 slvt 0 physical 0 hold 0}
-foreach inst [[ord::get_db_block] getInsts] {
+# Cells by threshold voltage, spares apart
+set block [ord::get_db_block]
+set counts {logic 0 slvt 0 physical 0 hold 0 spare 0 spare_area 0}
+foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         continue
     }
     if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
         dict incr counts physical
+        continue
+    }
+    if {[regexp {^spare_\d+_(\d+|tie)$} [$inst getName]]} {
+        dict incr counts spare
+        dict incr counts spare_area [expr {[$master getWidth] * [$master getHeight]}]
         continue
     }
     dict incr counts logic
@@ -84,6 +94,8 @@ dict with counts {
     puts $report "slvt_cells $slvt"
     puts $report "slvt_share_pct [format %.1f [expr {100.0 * $slvt / $logic}]]"
     puts $report "delay_cells $hold"
+    puts $report "spare_cells $spare"
+    puts $report "spare_area_um2 [format %.2f [expr {$spare_area / pow([$block getDbUnitsPerMicron], 2)}]]"
     puts $report "fill_and_tap_cells $physical"
 }
 close $report
