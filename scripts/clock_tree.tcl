@@ -95,16 +95,20 @@ proc arrival {pin corner} {
 # Macros, hardened blocks among them, are no sinks of this level's tree. The
 # timer does not flag the SRAMs as macros, so they are known by their cell, and
 # since the flow clocks them ahead of their feeders on purpose they are only
-# reported.
+# reported. Spare flip-flops capture nothing until a fix uses one, so they are
+# reported apart and left out of the skew.
 set clock [lindex [get_clocks $clock_name] 0]
 set sinks {}
 set srams {}
+set spare_flops {}
 foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     if {[get_property [$pin instance] is_macro]} {
         continue
     }
     if {[string match $::env(SRAM_MASTERS) [get_property [$pin instance] ref_name]]} {
         lappend srams $pin
+    } elseif {[regexp {^spare_\d+_\d+$} [get_full_name [$pin instance]]]} {
+        lappend spare_flops $pin
     } else {
         lappend sinks $pin
     }
@@ -162,6 +166,12 @@ foreach corner $corners {
         say [format "%s %s: %d SRAM clock pins, arrival %.1f to %.1f ps, %.1f to %.1f ps ahead of the registers' mean" \
             $design $corner [llength $srams] [tcl::mathfunc::min {*}$sram_times] [tcl::mathfunc::max {*}$sram_times] \
             [expr {$mean - [tcl::mathfunc::max {*}$sram_times]}] [expr {$mean - [tcl::mathfunc::min {*}$sram_times]}]]
+    }
+    if {[llength $spare_flops]} {
+        set spare_times [lmap pin $spare_flops {arrival $pin $corner}]
+        say [format "%s %s: %d spare flip-flops, arrival %.1f to %.1f ps, %+.1f to %+.1f ps from the registers' mean" \
+            $design $corner [llength $spare_flops] [tcl::mathfunc::min {*}$spare_times] [tcl::mathfunc::max {*}$spare_times] \
+            [expr {[tcl::mathfunc::min {*}$spare_times] - $mean}] [expr {[tcl::mathfunc::max {*}$spare_times] - $mean}]]
     }
     set skew [expr {$latest - $earliest}]
     set skew_scope ""

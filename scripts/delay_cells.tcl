@@ -41,11 +41,20 @@ set_propagated_clock [all_clocks]
 # Delay cells
 # The kit's delay cells (HB*) are counted wherever they stand. Hold repair
 # also takes plain buffers, and those are known by the names that it gives
-# its cells (hold<number>).
+# its cells (hold<number>). Spare cells are counted apart and never against
+# the limit, whatever their master.
 set delay_cells {}
+set spares {cells 0 buffers 0}
 foreach cell [get_cells *] {
     set name [get_full_name $cell]
     set master [get_property $cell ref_name]
+    if {[regexp {^spare_\d+_(\d+|tie)$} $name]} {
+        dict incr spares cells
+        if {[regexp {^(BUF|HB|INV)} $master]} {
+            dict incr spares buffers
+        }
+        continue
+    }
     if {[string match HB*xp67_* $master] || [regexp {^hold\d+$} $name]} {
         dict set delay_cells $name [expr {[string match HB* $master] ? "HB" : "BUF"}]
     }
@@ -211,6 +220,7 @@ foreach class $classes {
 }
 say [format "%-30s %7d %7d %7d %10.2f" Total [dict get $total HB] [dict get $total BUF] \
     [expr {[dict get $total HB] + [dict get $total BUF]}] [dict get $total area]]
+say "Spare cells apart, not counted: [dict get $spares cells], [dict get $spares buffers] of them buffers or inverters"
 
 # Requirement by class, as means over the worst path to each end
 say ""

@@ -29,31 +29,38 @@ proc buffered {net} {
     return 1
 }
 
+# Spare flip-flops are counted apart from the registers.
 set clock [lindex [get_clocks $::env(CHECK_CLOCK)] 0]
-set registers 0
-set bare 0
+set counts {register 0 spare 0}
+set bare {register 0 spare 0}
 set nets {}
 foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     if {[get_property [$pin instance] is_macro]} {
         continue
     }
-    incr registers
+    set kind [expr {[regexp {^spare_\d+_\d+$} [get_full_name [$pin instance]]] ? "spare" : "register"}]
+    dict incr counts $kind
     set net [get_nets -of_objects $pin]
     set name [get_full_name $net]
     if {![dict exists $nets $name]} {
         dict set nets $name [buffered $net]
     }
     if {![dict get $nets $name]} {
-        incr bare
+        dict incr bare $kind
     }
 }
+set registers [dict get $counts register]
 if {!$registers} {
     error "parasitics: no registers on clock [get_name $clock]"
 }
-if {$bare} {
-    set tree "none ($bare of $registers [get_name $clock] registers hang on the clock port or a clock gate)"
+if {[dict get $bare register]} {
+    set tree "none ([dict get $bare register] of $registers [get_name $clock] registers hang on the clock port or a clock gate)"
 } else {
     set tree "built ($registers [get_name $clock] registers behind buffers)"
+}
+set spares [dict get $counts spare]
+if {$spares} {
+    set tree [string replace $tree end end ", $spares spare flip-flops apart, [dict get $bare spare] of them bare)"]
 }
 
 # Parasitics
