@@ -601,6 +601,13 @@ $(BUILD)/%/delay_cells.log: $(BUILD)/%/check_parasitics.log FORCE
 	$(call run_layout_script,scripts/delay_cells.tcl,$@)
 	@cat $(@D)/checks/$(CHECK_STAGE_$*)_delay_cells.rpt
 
+# Power of the spares in each level's sign-off, priced by the lists that the
+# spare check writes for the routed levels (make check-spares CHECK_STAGE=7_final)
+.PHONY: spare-power
+spare-power:
+	python3 scripts/spare_power.py $(foreach level,$(CHECK_LEVELS),--level $(level) \
+	    $(BUILD)/$(level)/checks/7_final_spare_cells.tsv $(BUILD)/signoff/$(level)/power/instances.tsv)
+
 .PHONY: check-slvt check-spares check-clocks check-flat check-ir check-spine delay-cells checks
 check-slvt: $(BUILD)/$(CHECK_TOP)/check_slvt_share.log
 check-spares: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/check_spare_cells.log)
