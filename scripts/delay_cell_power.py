@@ -4,9 +4,11 @@
 Reads the class of each delay cell, as scripts/delay_cells.tcl lists it
 (checks/<stage>_delay_cells.tsv), and the sign-off's power of each instance
 (power/instances.tsv in the sign-off's folder of the level), and prints the
-cells, their power and its share of the level's power for each class. A cell
-of the list that the power table lacks, or a line of either file that does
-not parse, fails the script.
+cells, their power and its share of the level's power for each class. The
+level's spare cells, from the list of scripts/spare_cells.py, can be given
+too, and their power is then shown beside the level's. A cell of either list
+that the power table lacks, or a line of a file that does not parse, fails
+the script.
 """
 
 import argparse
@@ -48,6 +50,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--cells", required=True, help="checks/<stage>_delay_cells.tsv of the level")
     parser.add_argument("--power", required=True, help="power/instances.tsv of the level's sign-off")
+    parser.add_argument("--spares", help="checks/<stage>_spare_cells.tsv of the level")
     args = parser.parse_args()
 
     power = {}
@@ -78,7 +81,18 @@ def main():
     if not classes:
         sys.exit(f"delay_cell_power: {args.cells} lists no delay cell")
 
-    print(f"delay_cell_power: {args.cells} priced by {args.power}, whose instances draw {total * 1e3:.2f} mW")
+    # Spares, beside the level's total, which holds them
+    spare_note = ""
+    if args.spares:
+        spares = [plain(instance) for (instance,) in read_table(args.spares, ["instance"])]
+        absent = [name for name in spares if name not in power]
+        if absent:
+            sys.exit(f"delay_cell_power: {len(absent)} spare cells are not in {args.power}, such as {absent[:3]}")
+        spare_watts = sum(power[name] for name in spares)
+        spare_note = f", {len(spares)} spare cells {spare_watts * 1e3:.3f} mW of it"
+
+    print(f"delay_cell_power: {args.cells} priced by {args.power}, whose instances draw {total * 1e3:.2f} mW"
+          f"{spare_note}")
     print(f"{'Class':30s} {'Cells':>7s} {'Power mW':>9s} {'Share':>7s}")
     cells = 0
     watts = 0.0
