@@ -230,11 +230,16 @@ the time of each step.
 `make tile-gds` and `make top-gds` build a level to GDS, `make tile-signoff`
 and `make top-signoff` run the full sign-off (the tile's first, since the
 top takes the tiles' power from it), and `make checks CHECK_STAGE=7_final`
-runs the project's own checks on the routed levels. `make final-equiv` proves
+runs the project's own checks on the routed levels. One of them, `make
+check-spares`, gives each level's spare cells (mix, clusters, area, share of
+the cells and the farthest cell from a spare). `make check-spares-bad` shows
+it failing on a DEF without one cluster, and `make spare-power` prices the
+spares by the sign-off's power of each instance. `make final-equiv` proves
 both levels' final netlists equal to their RTL, and `make final-equiv-bad`
 shows that proof failing on a copy with one gate changed. `make signoff` does
 all of that in order but the failing copy, with the scan shift and four-state
-simulations of the final netlists and the hand-off set with its read-back,
+simulations of the final netlists, the spare check seen failing, and the
+hand-off set with its read-back,
 which `make handoff-check-bad` then shows failing on a pin moved into the
 notch and on an SRAM clock 10 ps late; it prints each step's wall time. `SIGNOFF_CORES` sets the sign-off's cores and
 `SIGNOFF_FLAGS` passes `--record` or `--release` (not both: a release
