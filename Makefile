@@ -669,12 +669,14 @@ final-equiv-bad:
 # the tile and then the top, and the project's own checks on the routed
 # levels: the targets the command doesn't measure, scan shift through the
 # final netlists, the equivalence of the final netlists with the RTL and the
-# four-state simulation. The spare check is seen failing on a DEF without one
-# of its clusters. Last, the hand-off set is gathered and read back, and the
-# read-back is seen failing on a pin moved into the notch and a late SRAM clock.
+# four-state simulation. The spares are priced by the sign-off's power, and the
+# spare check is seen failing on a DEF without one of its clusters. Last, the
+# hand-off set is gathered and read back, and the read-back is seen failing on
+# a pin moved into the notch and a late SRAM clock.
 # Every step runs, and the run fails if any failed.
 SIGNOFF_STEPS := tile-gds tile-abstract top-gds top-views tile-signoff top-signoff \
-	four-state final-scan final-equiv final-checks check-spares-bad handoff handoff-check handoff-check-bad
+	four-state final-scan final-equiv final-checks spare-power check-spares-bad \
+	handoff handoff-check handoff-check-bad
 
 .PHONY: final-scan final-checks signoff
 final-scan:

@@ -238,8 +238,8 @@ spares by the sign-off's power of each instance. `make final-equiv` proves
 both levels' final netlists equal to their RTL, and `make final-equiv-bad`
 shows that proof failing on a copy with one gate changed. `make signoff` does
 all of that in order but the failing copy, with the scan shift and four-state
-simulations of the final netlists, the spare check seen failing, and the
-hand-off set with its read-back,
+simulations of the final netlists, the spares' pricing, the spare check
+seen failing, and the hand-off set with its read-back,
 which `make handoff-check-bad` then shows failing on a pin moved into the
 notch and on an SRAM clock 10 ps late; it prints each step's wall time. `SIGNOFF_CORES` sets the sign-off's cores and
 `SIGNOFF_FLAGS` passes `--record` or `--release` (not both: a release
