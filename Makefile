@@ -684,10 +684,10 @@ final-equiv-bad:
 # a pin moved into the notch and a late SRAM clock.
 # Every step runs, and the run fails if any failed.
 SIGNOFF_STEPS := tile-gds tile-abstract top-gds top-views tile-signoff top-signoff \
-	four-state final-scan final-equiv final-checks spare-power check-spares-bad \
+	four-state final-scan final-equiv final-checks spare-power final-spares-bad \
 	handoff handoff-check handoff-check-bad
 
-.PHONY: final-scan final-checks signoff
+.PHONY: final-scan final-checks final-spares-bad signoff
 final-scan:
 	$(MAKE) --no-print-directory tile-scan top-scan \
 	    SCAN_NETLISTS_cpr_tile=$(BUILD)/cpr_tile/7_final.v \
@@ -695,6 +695,9 @@ final-scan:
 
 final-checks:
 	$(MAKE) --no-print-directory checks CHECK_STAGE=7_final
+
+final-spares-bad:
+	$(MAKE) --no-print-directory check-spares-bad CHECK_STAGE=7_final
 
 signoff:
 	@passed=0; failed=0; started=$$(date +%s); \

@@ -95,8 +95,8 @@ figure = "cell_area_um2"
 max = 9750
 
 # Release 1.1 drew 157.01 mW on the workload at TT, tiles included, before
-# its power recovery. The recovery now stops at a setup floor, so the goal
-# is that figure and not the 156.47 mW that the full recovery reached.
+# its power recovery, and 156.47 mW after it. The recovery now stops at a
+# setup floor and gives back little, so the goal is 157.0 mW.
 [[goal]]
 figure = "power_mw"
 max = 157.0
