@@ -86,9 +86,56 @@ proc place_spare_cells {clock_net} {
             [llength $members] $key]
     }
     set square_bins [spare_bins $square_points $radius]
+
+    # Squares in the narrow gaps between macros take no cluster. At the top
+    # the gap between the SRAM row and tile 1 is 7.2 um high and its routing
+    # was already full; three clusters there overflowed it.
+    set gap_limit [expr {round($::spare_gap_limit * $dbu)}]
+    set macro_boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
     set candidates {}
     foreach square $square_points {
         lassign $square x y
+        set gaps {}
+        foreach {low high} {x1 x2 y1 y2} {
+            set below {}
+            set above {}
+            foreach box $macro_boxes {
+                lassign $box x1 y1 x2 y2
+                if {$low eq "x1"} {
+                    set inside [expr {$y >= $y1 && $y <= $y2}]
+                    set lower $x2
+                    set upper $x1
+                    set at $x
+                } else {
+                    set inside [expr {$x >= $x1 && $x <= $x2}]
+                    set lower $y2
+                    set upper $y1
+                    set at $y
+                }
+                if {!$inside} {
+                    continue
+                }
+                if {$lower <= $at && ($below eq {} || $lower > $below)} {
+                    set below $lower
+                }
+                if {$upper >= $at && ($above eq {} || $upper < $above)} {
+                    set above $upper
+                }
+            }
+            if {$below ne {} && $above ne {}} {
+                lappend gaps [expr {$above - $below}]
+            }
+        }
+        if {[llength $gaps] && [tcl::mathfunc::min {*}$gaps] < $gap_limit} {
+            continue
+        }
+        set eligible([lindex $square 3]) 1
         set reached {}
         set gain 0
         foreach other [spare_near $square_bins $radius $x $y $reach] {
@@ -137,16 +184,28 @@ proc place_spare_cells {clock_net} {
         lappend clusters $point
     }
 
-    # Cells that no cluster reaches
+    # Cells that no cluster reaches get one on the nearest square that may
+    # take it, or else on themselves.
     set uncovered 0
     set cluster_bins [spare_bins $clusters $radius]
     foreach cell $cells {
         lassign $cell x y
-        if {![llength [spare_near $cluster_bins $radius $x $y]]} {
-            lappend clusters [list $x $y]
-            dict lappend cluster_bins [expr {$x / $radius}],[expr {$y / $radius}] [list $x $y]
-            incr uncovered
+        if {[llength [spare_near $cluster_bins $radius $x $y]]} {
+            continue
         }
+        set point [list $x $y]
+        set nearest {}
+        foreach square [spare_near $square_bins $radius $x $y $reach] {
+            lassign $square square_x square_y - key
+            set distance [expr {abs($square_x - $x) + abs($square_y - $y)}]
+            if {[info exists eligible($key)] && ($nearest eq {} || $distance < $nearest)} {
+                set nearest $distance
+                set point [lrange [lindex [dict get $squares $key] 0] 0 1]
+            }
+        }
+        lappend clusters $point
+        dict lappend cluster_bins [expr {[lindex $point 0] / $radius}],[expr {[lindex $point 1] / $radius}] $point
+        incr uncovered
     }
 
     # Registers in reach of each cluster, for the spare flip-flops
@@ -220,4 +279,73 @@ proc place_spare_cells {clock_net} {
     }
     puts "spares: $count cells in [llength $clusters] clusters ([llength $flop_clusters] with a flip-flop,\
         $uncovered added for cells out of reach), [llength $cells] placed cells"
+}
+
+# Spare flip-flops and the clock tree
+# Left on the clock's root net, the spare flip-flops made the tree builder
+# reach out to them and widened the top's register spread from 28 to 37 ps.
+# Their clock pins come off the root for the build, and each is hung on the
+# leaf net nearest to it afterwards, which one more pin hardly loads.
+proc detach_spare_flops {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^spare_\d+_\d+$} [$inst getName]] && [[$inst getMaster] getName] eq $::spare_flop} {
+            set pin [$inst findITerm CLK]
+            $pin disconnect
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# Nets of the tree that clock registers, below clock buffers and gates
+proc clock_leaf_nets {net} {
+    set leaves {}
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isClocked]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master getType] ne "CORE"} {
+            continue
+        }
+        set name [$master getName]
+        if {[regexp {^(BUF|INV|ICG)} $name]} {
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend leaves {*}[clock_leaf_nets [$output getNet]]
+                }
+            }
+        } elseif {[regexp {^(DFF|SDF)} $name]} {
+            incr registers
+        }
+    }
+    if {$registers} {
+        lappend leaves $net
+    }
+    return $leaves
+}
+
+proc attach_spare_flops {pins root} {
+    set leaves {}
+    foreach net [clock_leaf_nets $root] {
+        set driver [[$net getFirstOutput] getInst]
+        lappend leaves [list $net {*}[$driver getLocation]]
+    }
+    foreach pin $pins {
+        lassign [[$pin getInst] getLocation] x y
+        set best {}
+        foreach leaf $leaves {
+            lassign $leaf net leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq {} || $distance < $best} {
+                set best $distance
+                set nearest $net
+            }
+        }
+        $pin connect $nearest
+        puts "spares: [[$pin getInst] getName] on [$nearest getName],\
+            [format %.1f [expr {$best / double([[ord::get_db_block] getDbUnitsPerMicron])}]] um from its driver"
+    }
 }

@@ -5,6 +5,7 @@ source flow/common/stages.tcl
 source flow/tile/settings.tcl
 source flow/common/clock_lead.tcl
 source flow/common/scan_order.tcl
+source flow/common/spares.tcl
 
 load_corners 4_place $repair_corners
 read_constraints $::env(SDC_FUNC)
@@ -14,6 +15,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Input registers ahead of the mean
 # Every input port is registered inside the tile.
 set input_registers [lead_input_registers [get_ports $input_lead_ports] $input_clock_lead]
+
+set spare_pins [detach_spare_flops]
 
 # Tree
 # One tree from the clk pin through the tile's clock gate. The gate sits on its
@@ -26,6 +29,7 @@ clock_tree_synthesis \
     {*}$cts_options
 report_cts -out_file $build/reports/cts_tree.rpt
 set block [ord::get_db_block]
+attach_spare_flops $spare_pins [[$block findBTerm clk] getNet]
 
 # Scan chains in tree order
 set chains {}

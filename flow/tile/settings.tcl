@@ -56,6 +56,8 @@ set scan_chains 2
 # mix of the list; spare_flops clusters also get a flip-flop.
 set spare_radius 12
 set spare_bin 2
+# Gaps between macros narrower than this (um) take no cluster.
+set spare_gap_limit 10
 set spare_mixes {}
 foreach mix {
     {NAND2x1 NOR2x1 XOR2x1 INVx1 AOI21x1}

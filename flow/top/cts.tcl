@@ -6,6 +6,7 @@ source flow/top/settings.tcl
 source flow/top/checks.tcl
 source flow/common/clock_lead.tcl
 source flow/common/scan_order.tcl
+source flow/common/spares.tcl
 
 load_corners 4_place $repair_corners
 read_constraints $::env(SDC_FUNC)
@@ -94,6 +95,8 @@ set_cts_config -skip_nets $chain_nets
 set_dont_touch [get_nets $chain_nets]
 set_dont_touch [get_cells tile_clock_buffer_*]
 
+set spare_pins [detach_spare_flops]
+
 # Tree
 # One tree from the clk pin on the notch edge reaches the tiles' chains, the
 # units' advance gates and the ungated registers. The tiles' pins count with
@@ -171,6 +174,8 @@ foreach {pin net_name} $sram_pins {
         [format %.1f [expr {$best / double($::dbu)}]] um from leaf [$nearest getName]"
     incr index
 }
+
+attach_spare_flops $spare_pins [[$block findBTerm clk] getNet]
 
 # Scan chains in tree order
 # Chains 0 to 15 start at their tile's scan_out pin and end at their port.

@@ -108,6 +108,8 @@ foreach view_corner {TT FF} {
 # every other one a fifth gate.
 set spare_radius 22
 set spare_bin 2
+# Gaps between macros narrower than this (um) take no cluster.
+set spare_gap_limit 10
 set spare_mixes {}
 foreach extra {{} INVx1 {} OR2x2 {} XNOR2x1 {} BUFx2 {} AOI21x1 {} {OAI21x1 TIEHIx1}} {
     set mix [concat {NAND2x1 NOR2x1 AND2x2 XOR2x1} $extra]
