@@ -81,3 +81,20 @@ proc repair_hold {margin} {
     source_hook repair
     repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
 }
+
+# Power recovery above a setup floor
+# The repair takes its whole pass back when one endpoint ends under the
+# margin. With threshold swaps the top's pass was taken back at every margin
+# from 25 to 40 ps, since a swap moves a path by a whole step, while sizing
+# alone stood at 25 ps. A pass without swaps follows one that did not stand.
+proc recover_power_above {margin} {
+    set area [rsz::design_area]
+    foreach options {{} -skip_vt_swap} {
+        repair_timing -recover_power 100 -setup_margin $margin {*}$options
+        if {[rsz::design_area] < $area} {
+            puts "power recovery: kept at a setup margin of $margin ps [expr {[llength $options] ? "without" : "with"}] threshold swaps"
+            return
+        }
+    }
+    puts "power recovery: nothing kept at a setup margin of $margin ps"
+}

@@ -20,6 +20,7 @@ report_corners route_global $repair_corners
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+recover_power_above $power_margin
 repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repair.rpt

@@ -92,6 +92,10 @@ set input_lead_ports {feed_* phase_* delay_* link_quadrant_in}
 set repair_corners {SS FF}
 set setup_margin 10
 set hold_margin 10
+# Power is recovered on the global routes down to this setup slack (ps). The
+# spares took the tile from 8.38 to 8.47 mW, over its 8.46 mW goal, with 60%
+# more SLVT cells, and the routed tile kept 78 ps at SS.
+set power_margin 40
 
 # Routing
 set route_adjustment 0.25

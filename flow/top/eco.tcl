@@ -69,20 +69,10 @@ repair_timing -setup -setup_margin $eco_setup_margin
 # Power recovery above a floor
 # The setup repairs of the earlier stages leave slack on most paths, and the
 # cells that they sized up for it draw power. Giving all of it back saved
-# 0.54 mW but left setup at SS at +8.3 ps, too little for any later change,
-# so the slack is given back only down to a floor. The repair takes back its
-# whole pass when an endpoint ends under the margin, which at 25 ps happened by
-# 1.4 ps, so the margin rises in steps until a pass stands. Hold is repaired
-# after it.
-set recovered_area [rsz::design_area]
-foreach margin $eco_power_margins {
-    repair_timing -recover_power 100 -setup_margin $margin
-    if {[rsz::design_area] < $recovered_area} {
-        puts "power recovery: kept at a setup margin of $margin ps"
-        break
-    }
-    puts "power recovery: taken back at a setup margin of $margin ps"
-}
+# 0.54 mW in release 1.1 but left setup at SS at +8.3 ps, too little for any
+# later change, so the slack is given back only down to a floor. Hold is
+# repaired after it.
+recover_power_above $eco_power_margin
 repair_hold $eco_hold_margin
 repair_design
 detailed_placement

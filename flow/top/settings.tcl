@@ -182,7 +182,7 @@ set eco_hold_margin 10
 # Power recovery keeps setup at SS at least this much (ps) on the flow's own
 # extraction, which read 8.3 ps under the sign-off's in release 1.1. The
 # sign-off's floor is 25 ps and the flow's 15 ps.
-set eco_power_margins {25 28 31 34 37 40}
+set eco_power_margin 25
 # Clock balance on the routed wires, in at most this many rounds. A branch is
 # raised a level only for a gain of at least clock_balance_least_gain, and a
 # buffer resized or added for at least clock_resize_least_gain (ps).
