@@ -198,6 +198,11 @@ set eco_signal_layers M2-M3
 # A patch gate takes a spare at most this far (um, Manhattan) from the
 # registers that the patch feeds, twice the reach of one cluster.
 set eco_spare_reach 50
+# A patch input on a net that keeps wires above the patch's layers is joined
+# to one of the net's load pins; this many of the nearest are tried in turn
+# while the router leaves a rule broken next to the join.
+set eco_tap_candidates 4
+set eco_route_attempts 6
 
 # Routing
 # The real route takes the tracks as they are. With the trial route's margins

@@ -1,0 +1,49 @@
+# Slip estimator: a missing pilot counts as one ambiguous step
+# Gate-level patch of the base layout, made of spare cells. The base gives the
+# ambiguity count register the next value D (0 in reset and at a valid pilot,
+# min(15, M + a) at any other vector, M between vectors). The patch puts
+# min(15, D + 1) on the register's D pin when a vector without a valid pilot
+# has a missing one, which is the RTL's rule:
+#
+#   step  = missing & !valid & real_token[13] & local_rst_n
+#   y     = step & (D != 15) ? D + 1 : D
+#
+# Valid and missing pilots exclude each other in the pilot check, but both are
+# registers of their own, so the valid term keeps the patch equal to the RTL
+# in every state and not only in the reachable ones.
+
+# Registers whose D pin takes the patch's output, with the patch's names for
+# the base value and the new one
+set patch_registers {
+    {u_slip_estimator.ambiguity[0]$_DFFE_PP_ x0 y0}
+    {u_slip_estimator.ambiguity[1]$_DFFE_PP_ x1 y1}
+    {u_slip_estimator.ambiguity[2]$_DFFE_PP_ x2 y2}
+    {u_slip_estimator.ambiguity[3]$_DFFE_PP_ x3 y3}
+}
+
+# Inputs, each the output of a register taken where the base already routes it
+# (1: the register's value, 0: its inverse)
+set patch_inputs {
+    missing_n {u_pilot_check.missing_pilot$_DFF_P_ 0}
+    valid_n   {u_pilot_check.valid_pilot$_DFF_P_ 0}
+    token     {u_slip_estimator.real_token[13]$_DFF_P_ 1}
+    reset     {u_slip_estimator.local_rst_n$_DFF_P_ 0}
+}
+
+# Gates: spare cell type, input pins with their signals, output signal
+set patch_gates {
+    {NOR2x1  {A missing_n B reset}    pilot_missing}
+    {AND2x2  {A valid_n B token}      vector_open}
+    {NAND2x1 {A pilot_missing B vector_open} step_n}
+    {NAND2x1 {A x0 B x1}              low_n}
+    {NAND2x1 {A x2 B x3}              high_n}
+    {NOR2x1  {A low_n B high_n}       full}
+    {NOR2x1  {A step_n B full}        carry0}
+    {XOR2x1  {A x0 B carry0}          y0}
+    {AND2x2  {A x0 B carry0}          carry1}
+    {XOR2x1  {A x1 B carry1}          y1}
+    {AND2x2  {A x1 B carry1}          carry2}
+    {XOR2x1  {A x2 B carry2}          y2}
+    {AND2x2  {A x2 B carry2}          carry3}
+    {XOR2x1  {A x3 B carry3}          y3}
+}
