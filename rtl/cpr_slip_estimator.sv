@@ -1,7 +1,8 @@
 // Slip estimator. At every valid pilot we leak the likelihood, add the slip weight for a
 // detected slip and the ambiguous steps gathered since the last pilot, and compare it with
-// the threshold to set the decoding mode until the next valid pilot. The three slip counters
-// are kept here, and the FEC sideband is carried along to R20.
+// the threshold to set the decoding mode until the next valid pilot. A missing pilot adds one
+// more ambiguous step to the gathered count. The three slip counters are kept here, and the
+// FEC sideband is carried along to R20.
 module cpr_slip_estimator (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -72,6 +73,8 @@ module cpr_slip_estimator (
 
   logic [4:0] ambiguity_sum;
   logic [3:0] ambiguity_next;
+  logic [4:0] ambiguity_held_sum;
+  logic [3:0] ambiguity_held;
   logic [3:0] leaked;
   logic [4:0] steady_sum;
   logic [5:0] slip_sum;
@@ -82,6 +85,8 @@ module cpr_slip_estimator (
 
   assign ambiguity_sum = 5'(ambiguity) + 5'(ambiguous_steps);
   assign ambiguity_next = ambiguity_sum[4] ? 4'd15 : ambiguity_sum[3:0];
+  assign ambiguity_held_sum = 5'(ambiguity_next) + 5'(missing_pilot);
+  assign ambiguity_held = ambiguity_held_sum[4] ? 4'd15 : ambiguity_held_sum[3:0];
   assign leaked = (likelihood > 4'(leak)) ? likelihood - 4'(leak) : 4'd0;
   assign steady_sum = 5'(leaked) + 5'(ambiguity_next);
   assign slip_sum = 6'(steady_sum) + 6'(slip_weight);
@@ -102,7 +107,7 @@ module cpr_slip_estimator (
         ambiguity <= '0;
         differential <= differential_next;
       end else begin
-        ambiguity <= ambiguity_next;
+        ambiguity <= ambiguity_held;
       end
     end
   end
