@@ -112,6 +112,13 @@ def decide_quadrant(i, q):
                      [0, 1, 2, 3], 0)
 
 
+# Slip estimator
+
+def held_ambiguity(ambiguity, ambiguous_steps, missing):
+    """Ambiguity count after a vector without a valid pilot. A missing pilot counts as one more step."""
+    return min(15, ambiguity + ambiguous_steps + int(missing))
+
+
 # Per-vector receiver
 
 @dataclass
@@ -152,6 +159,7 @@ class VectorResult:
     absolute: np.ndarray
     reference: int
     carry: int
+    ambiguity: int
 
     droppable: bool = False
     leave_cycle: int = -1
@@ -245,7 +253,7 @@ class Receiver:
             self.ambiguity = 0
             self.differential = self.likelihood >= self.thresholds.threshold
         else:
-            self.ambiguity = min(15, self.ambiguity + ambiguous_steps)
+            self.ambiguity = held_ambiguity(self.ambiguity, ambiguous_steps, missing)
 
         # Derotate and decide
         lane_index = np.repeat(index, TILE_LANES)
@@ -281,7 +289,7 @@ class Receiver:
                             likelihood=self.likelihood, differential=self.differential, pilot=valid_pilot,
                             slip=slip, missing=missing, ambiguous=ambiguous_steps, index=index, flat=flat,
                             step=step, counts=counts, delta=delta, anchor=anchor, pilot_symbol=pilot_symbol,
-                            absolute=absolute, reference=reference, carry=carry)
+                            absolute=absolute, reference=reference, carry=carry, ambiguity=self.ambiguity)
 
 
 # Cycle-level acceptance
@@ -375,10 +383,10 @@ def trace(folder, alternative=False, first=0, count=None):
     thresholds = Thresholds.from_word(stimulus.meta[3 if alternative else 2])
     vectors = expected_vectors(run(stimulus, thresholds))
     last = len(vectors) if count is None else first + count
-    print("cycle  index                    counts    delta  L  mode  pilot  slip  a")
+    print("cycle  index                    counts    delta  L   M  mode  pilot  slip  a")
     for result in vectors[first:last]:
         print(f"{result.cycle:5d}  {' '.join(f'{k:2d}' for k in result.index)}  "
-              f"{''.join(str(q) for q in result.counts)}  {result.delta:5d}  {result.likelihood:2d}  "
+              f"{''.join(str(q) for q in result.counts)}  {result.delta:5d}  {result.likelihood:2d}  {result.ambiguity:2d}  "
               f"{'diff' if result.differential else 'coh ':4s}  {int(result.pilot):5d}  {int(result.slip):4d}  "
               f"{result.ambiguous}{'  droppable' if result.droppable else ''}")
 
