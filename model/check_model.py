@@ -564,6 +564,110 @@ def check_restart(case, expected):
            ", ".join(f"{name} in {count}" for name, count in changed.items()) + f" of {len(firsts)} first vectors")
 
 
+# Without a valid pilot the estimator's count took a missing pilot as no step at all under the earlier
+# rule. The other two are the likely faults of the step.
+AMBIGUITY_RULES = {
+    "without the step": lambda ambiguity, steps, missing: min(15, ambiguity + steps),
+    "with the step twice": lambda ambiguity, steps, missing: min(15, ambiguity + steps + 2 * int(missing)),
+    "with the step unsaturated": lambda ambiguity, steps, missing: (min(15, ambiguity + steps) + int(missing)) % 16,
+}
+
+
+def run_with_rule(stimulus, thresholds, rule):
+    """The model with another count of ambiguous steps for a vector without a valid pilot."""
+    held = model.held_ambiguity
+    model.held_ambiguity = rule
+    try:
+        return model.run(stimulus, thresholds)
+    finally:
+        model.held_ambiguity = held
+
+
+def vector_outputs(result):
+    return (result.quadrant.tolist(), result.symbol_i.tolist(), result.symbol_q.tolist(), result.likelihood,
+            result.differential, result.pilot, result.slip)
+
+
+def check_missing_pilots(case, expected):
+    """Runs of missing pilots before a valid pilot, each of which changes that pilot's outputs against the
+    earlier rule: the threshold crossed through the added steps alone, missing pilots at M = 14 and 15,
+    right after each core reset and beside slips.
+    """
+    thresholds = model.Thresholds.from_word(case.word)
+    segments = model.run(case.stimulus, thresholds)
+    earlier = run_with_rule(case.stimulus, thresholds, AMBIGUITY_RULES["without the step"])
+    turns = set(case.notes["turns"])
+    vector = case.stimulus.vector
+    crossed = []
+    saturated = {14: 0, 15: 0}
+    first_pilots = []
+    beside_slips = {"slip after missing pilots": 0, "slip before missing pilots": 0,
+                    "quarter turn in a missing-pilot vector": 0}
+    slip_modes = 0
+    for segment, other in zip(segments, earlier):
+        ambiguity = 0
+        run = []
+        slipped = False
+        first = True
+        for result, old in zip(segment.results, other.results):
+            if result.missing:
+                run.append((result, ambiguity))
+            if result.pilot:
+                changed = vector_outputs(result) != vector_outputs(old)
+                if run and changed:
+                    if result.differential and not old.differential:
+                        crossed.append(len(run))
+                    for _, before in run:
+                        if before in saturated:
+                            saturated[before] += 1
+                    if result.slip:
+                        beside_slips["slip after missing pilots"] += 1
+                        slip_modes += result.differential != old.differential
+                    if slipped:
+                        beside_slips["slip before missing pilots"] += 1
+                    if any(vector[missing.cycle] in turns for missing, _ in run) and result.slip:
+                        beside_slips["quarter turn in a missing-pilot vector"] += 1
+                if first:
+                    first_pilots.append((len(run), result.likelihood, old.likelihood, changed))
+                first = False
+                run = []
+                slipped = result.slip
+            ambiguity = result.ambiguity
+
+    report("missing_pilots: threshold crossed by the added steps alone",
+           len(crossed) >= 6 and min(crossed) == 1 and max(crossed) >= 9,
+           f"{len(crossed)} valid pilots decoded differentially that the earlier rule leaves coherent, after "
+           f"{min(crossed, default=0)} to {max(crossed, default=0)} missing pilots (THRESHOLD 0x{case.word:04x})")
+    report("missing_pilots: missing pilots at M = 14 and 15", all(saturated.values()),
+           f"{saturated[14]} at 14 and {saturated[15]} at 15, each changing the next valid pilot's outputs")
+    report("missing_pilots: missing pilots right after each core reset",
+           len(first_pilots) == 3 and all(missing > 0 and changed for missing, _, _, changed in first_pilots),
+           "; ".join(f"{missing} missing, then likelihood {new} against {old}" for missing, new, old, _ in first_pilots))
+    report("missing_pilots: missing pilots beside a slip", all(beside_slips.values()) and slip_modes > 0,
+           ", ".join(f"{name} {count}" for name, count in beside_slips.items())
+           + f", {slip_modes} of them changing the mode")
+
+    # The two resets in traffic, as in reset_core
+    passed = len(segments) == 3
+    details = []
+    for segment in segments[:-1]:
+        last = segment.results[-20:]
+        passed &= all(result.counts[-1] != 0 and result.likelihood >= thresholds.threshold for result in last)
+        details.append(f"carry {last[-1].counts[-1]}, likelihood {last[-1].likelihood}")
+    for number, segment in enumerate(segments[1:]):
+        first_pilot = next(result for result in segment.results if result.pilot)
+        passed &= segment.results[0].carry == 0 and first_pilot.delta != 0 and not first_pilot.slip
+        details[number] += f", then acquired with a correction of {first_pilot.delta}"
+    report("missing_pilots: core resets in traffic", passed, "; ".join(details))
+
+    changed = {}
+    for name, rule in AMBIGUITY_RULES.items():
+        faulty = model.expected_vectors(run_with_rule(case.stimulus, thresholds, rule))
+        changed[name] = sum(vector_outputs(a) != vector_outputs(b) for a, b in zip(expected, faulty))
+    report("missing_pilots: other counts of the step would show", all(changed.values()),
+           ", ".join(f"{name} in {count}" for name, count in changed.items()) + f" of {len(expected)} vectors")
+
+
 def check_alternatives(name, case, expected, alternative):
     """The two files differ only in the mode and the data quadrants that it changes."""
     passed = len(expected) == len(alternative) and all(result.pilot for result in expected)
@@ -602,6 +706,7 @@ def check_cases():
     case, expected, _ = generated["reset_core"]
     check_reset_core(case, expected, model.run(case.stimulus, model.Thresholds.from_word(case.word)))
     check_restart(*generated["restart"][:2])
+    check_missing_pilots(*generated["missing_pilots"][:2])
     for name in ("reset_apb", "thresholds", "restart"):
         check_alternatives(name, *generated[name])
 

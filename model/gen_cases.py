@@ -708,6 +708,97 @@ def build_restart():
                 notes={"periods": periods})
 
 
+# Vectors of the missing_pilots case, one letter each: V a valid pilot, M a missing pilot, N no pilot
+# flag. A lower-case letter clips lanes 16 to 39 to -128-128j, which makes the window of group 3 flat
+# and adds two ambiguous steps. A + puts a quarter turn at lane 0 of the vector after it. Each running
+# period starts with missing pilots, goes through the patterns with a clean stretch after each, and
+# ends with the likelihood held high before the next core reset.
+MISSING_WORD = 0x1159
+MISSING_STARTS = ("MMMMNMMMMMNM V", "NMMMMMMMMMMMM V", "mMmMM NM V")
+MISSING_PATTERNS = (
+    # The threshold is crossed through the added steps alone
+    "MMMMMMMMM V", "nnnn M V", "nnn MMM V", "MM n MM NN m V", "vvvv MMMMM V",
+
+    # Missing pilots at M = 14 and 15
+    "nnnnnnn M M V", "nnnnnn MM M M m V", "nnnnnnnn M V",
+
+    # Missing pilots beside a slip
+    "MM +M MM V", "MMMM +V", "+V MMMMM V", "M +V",
+)
+MISSING_BEFORE_RESET = "v" * 20 + "mv" * 6 + "MMM"
+MISSING_CLEAN = "V" * 16
+MISSING_TAIL = "V" * 60
+MISSING_PILOT_LANES = [lane for lane in range(LANES) if lane % 4 != 0 and not 16 <= lane < 40]
+
+
+def missing_vectors(text):
+    """(kind, clipped, turned) of each vector of a pattern."""
+    vectors = []
+    turned = False
+    for letter in text.replace(" ", ""):
+        if letter == "+":
+            turned = True
+            continue
+        vectors.append((letter.upper(), letter.islower(), turned))
+        turned = False
+    return vectors
+
+
+def build_missing_pilots():
+    rng = np.random.default_rng(1009)
+    periods = []
+    for number, first in enumerate(MISSING_STARTS):
+        order = rng.permutation(len(MISSING_PATTERNS))
+        text = " ".join([first, MISSING_CLEAN] + [MISSING_PATTERNS[k] + MISSING_CLEAN for k in order])
+        text += MISSING_TAIL if number == len(MISSING_STARTS) - 1 else MISSING_BEFORE_RESET
+        periods.append(missing_vectors(text))
+
+    # Core resets as in reset_core, with the last vectors before each at full rate
+    schedule = encoder.Schedule()
+    start(schedule)
+    firsts = []
+    for period, pulse in zip(periods, (10, 4, None)):
+        firsts.append(schedule.vectors)
+        schedule.add(True, encoder.gaps(rng, len(period) - 60, probability=0.05, longest=4))
+        schedule.full_rate(60)
+        if pulse is not None:
+            schedule.full_rate(pulse, rst_n=False)
+            schedule.full_rate(model.STARTUP_CYCLES)
+    finish(schedule)
+
+    # Corner points on the test lanes hold every window on the channel's index, so the clipped
+    # vectors are the only source of ambiguous steps.
+    plan = Plan(rng, schedule.vectors, lane=0)
+    plan.pilot_lane[:] = rng.choice(MISSING_PILOT_LANES, schedule.vectors)
+    for vector in range(schedule.vectors):
+        for tile in range(model.TILES):
+            plan.corners += [(vector, 8 * tile + offset) for offset in model.TEST_LANES]
+    clipped = []
+    turns = []
+    for first, period in zip(firsts, periods):
+        for vector, (kind, flat, turned) in enumerate(period, first):
+            if kind == "N":
+                plan.pilot_lane[vector] = -1
+            if kind == "M":
+                plan.erased.append(vector)
+            if flat:
+                clipped.append(vector)
+            if turned:
+                plan.turn(vector, 0, 1)
+                turns.append(vector)
+    frame = plan.transmit()
+
+    # The channel stays in quadrant 2, so the carry is 2 when each reset comes
+    phase = plan.phase(offset=2 * QUARTER + 3.3 * INDEX_STEP)
+    received_i, received_q = encoder.receive(rng, frame, phase, gain=1.0, noise=0.5, erased=plan.erased)
+    received_i[clipped, 16:40] = -128
+    received_q[clipped, 16:40] = -128
+    stimulus = encoder.assemble(rng, schedule, frame, received_i, received_q)
+    return Case("missing_pilots", stimulus, frame, word=MISSING_WORD,
+                notes={"periods": [(first, first + len(period)) for first, period in zip(firsts, periods)],
+                       "turns": turns})
+
+
 BUILDERS = {
     "workload": build_workload,
     "linerate": build_linerate,
@@ -717,6 +808,7 @@ BUILDERS = {
     "reset_apb": build_reset_apb,
     "thresholds": build_thresholds,
     "restart": build_restart,
+    "missing_pilots": build_missing_pilots,
 }
 
 
@@ -784,7 +876,7 @@ def write_case(case, folder, expected, alternative):
 
 def summary(case, expected):
     differential = sum(result.differential for result in expected)
-    return (f"{case.name:11s} cycles {len(case.stimulus.rst_n):5d}  vectors {len(expected):5d}  "
+    return (f"{case.name:14s} cycles {len(case.stimulus.rst_n):5d}  vectors {len(expected):5d}  "
             f"slips {sum(result.slip for result in expected):3d}  "
             f"missing {sum(result.missing for result in expected):3d}  "
             f"differential {differential:4d}  ambiguous {sum(result.ambiguous for result in expected):4d}")
