@@ -64,7 +64,7 @@
       "+test=slips +apb_phase_ps=250",
       "+test=registers +case=clipped +apb_phase_ps=600",
       "+test=reset_core +apb_phase_ps=0",
-      "+test=reset_core +reset_read=after +apb_phase_ps=450",
+      "+test=reset_core +case=missing_pilots +reset_read=after +apb_phase_ps=450",
       "+test=reset_apb +apb_phase_ps=150",
       "+test=reset_apb +apb_phase_ps=800",
       "+test=thresholds +apb_phase_ps=0",
