@@ -99,3 +99,20 @@ max = 9750
 [[goal]]
 figure = "power_mw"
 max = 156.5
+
+# Faults of the missing pilot's step
+[[fault]]
+patch = "tests/faults/missing_step_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/missing_step_twice.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/missing_step_in_ambiguous_count.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/missing_step_unsaturated.patch"
+fails = "bench"
