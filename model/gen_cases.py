@@ -788,15 +788,14 @@ def build_missing_pilots():
                 turns.append(vector)
     frame = plan.transmit()
 
-    # The channel stays in quadrant 2, so the carry is 2 when each reset comes
+    # The channel starts in quadrant 2, and each period's four quarter turns bring it back there,
+    # so the carry is 2 when each reset comes
     phase = plan.phase(offset=2 * QUARTER + 3.3 * INDEX_STEP)
     received_i, received_q = encoder.receive(rng, frame, phase, gain=1.0, noise=0.5, erased=plan.erased)
     received_i[clipped, 16:40] = -128
     received_q[clipped, 16:40] = -128
     stimulus = encoder.assemble(rng, schedule, frame, received_i, received_q)
-    return Case("missing_pilots", stimulus, frame, word=MISSING_WORD,
-                notes={"periods": [(first, first + len(period)) for first, period in zip(firsts, periods)],
-                       "turns": turns})
+    return Case("missing_pilots", stimulus, frame, word=MISSING_WORD, notes={"turns": turns})
 
 
 BUILDERS = {
