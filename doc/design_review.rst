@@ -15,6 +15,10 @@ plainly what each case had found open.
 A review of the RTL after it had landed raised DR-17, which changed the RTL
 of the tile, the feeder and the pilot check.
 
+Release 1.2 makes pilots that keep failing raise the slip likelihood. The
+review of that change raised DR-18 before the RTL was changed, and the
+change now in the slip estimator is its fix.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -192,3 +196,20 @@ of the tile, the feeder and the pilot check.
        signoff 3"): bench, gate-level runs, coverage and mutants (30 of 30
        at each level, 20 of 20 in the top's control draw), and the
        four-state simulation, all passing after the change
+   * - DR-18
+     - The change first made a pilot missing when its derotated ``I`` and
+       ``Q`` both lie within ±3. The rounded pilot is never formed, since
+       each of the 20 derotators tests its 17-bit products for zero, so the
+       floor needs -895 <= ``u``, ``v`` <= 895 in every derotator, some 340
+       to 780 gates, while a metal-only change has a few dozen spare cells
+       in reach of the pilot check.
+     - high
+     - A pilot is missing only at the origin, as before, and a missing pilot
+       adds one step to the estimator's ambiguity count ``M``, saturating at
+       15. ``AMBIGUOUS_COUNT`` and ``MISSING_PILOT_COUNT`` count as before.
+     - Bench run reset_core on the missing_pilots case (runs of missing
+       pilots across the threshold, at ``M`` = 14 and 15, after each core
+       reset and beside slips) with the model's self-check of that case, and
+       four faults in the top's sign-off configuration (the step dropped,
+       doubled, counted in ``AMBIGUOUS_COUNT`` and unsaturated), each
+       failing the bench

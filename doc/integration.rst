@@ -175,6 +175,16 @@ Both ways the next vector's reference is 2. A slip detected at a pilot
 re-anchors its whole vector and costs one symbol in differential mode
 (*Azalea-CPR specification*, "Differential decoding").
 
+Release 1.2 changes one rule of the slip estimator (*Azalea-CPR
+specification*, "Slip estimator and decoding mode"). A missing pilot now also
+counts as one ambiguous step, so each missing pilot since the last valid
+pilot adds one to ``fec_slip_likelihood`` at the next valid pilot, which
+saturates at 15. With the default thresholds, eight missing pilots in a row
+make that pilot switch to differential decoding even on a clean channel, and
+the FEC must follow ``fec_differential`` as before. Ports, registers and
+latency are unchanged, and ``MISSING_PILOT_COUNT`` and ``AMBIGUOUS_COUNT``
+count as in release 1.1.
+
 Clocks and resets
 -----------------
 

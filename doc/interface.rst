@@ -60,6 +60,14 @@ integration notes*, "Quadrants at the FEC". Every output is driven from a regist
 ``fec_valid`` is low the data outputs hold the last real vector, or zero
 after a reset. ``fec_valid`` is high for exactly one cycle per real vector.
 
+Between core resets, ``fec_slip_likelihood`` and ``fec_differential`` change
+only with a vector that has a valid pilot (``fec_pilot`` high). The
+likelihood then takes in the ambiguous steps since the previous valid pilot
+and one more step for each missing pilot in between, as the *Azalea-CPR
+specification* gives it in "Slip estimator and decoding mode". A run of
+missing pilots can therefore raise the likelihood past the threshold at the
+next valid pilot, and that vector is decoded differentially.
+
 Tile ports
 ----------
 
@@ -126,7 +134,10 @@ Offset   Register                     Access  Fields (reset value)
 0x018    ``AMBIGUOUS_COUNT``          RO      ``[15:0]`` ambiguous steps
 =======  ===========================  ======  ===========================================
 
-Unused bits read as zero and ignore writes.
+Unused bits read as zero and ignore writes. ``MISSING_PILOT_COUNT`` adds one
+for each missing pilot. ``AMBIGUOUS_COUNT`` adds the ambiguous steps of each
+real vector (0 to 8) and leaves out the step that a missing pilot adds to
+the estimator's count.
 
 Access rules
 ~~~~~~~~~~~~

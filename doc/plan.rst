@@ -144,8 +144,8 @@ Pilot check and anchoring
 The pilot lane ``p`` lies in group ``g = p / 8``. Its raw symbol is derotated
 by ``phi(k[g])`` alone (quadrant count 0) with the derotation arithmetic
 below, and its quadrant ``qp`` is decided. A pilot that derotates to (0, 0)
-is missing: it is counted, and the vector is treated as having no pilot
-(no anchor, no estimator update). Otherwise it is a valid pilot, and the
+is missing: it is counted and gives no anchor, and the estimator takes it as
+one more ambiguous step (see below). Otherwise it is a valid pilot, and the
 count that group ``g`` must take is::
 
     A = (qp - fs_pilot_quadrant) mod 4
@@ -179,11 +179,25 @@ and the decoding mode, all zero (coherent) after reset. With a valid pilot::
     M'   = 0
     mode = differential if L' >= threshold, else coherent
 
-Without a valid pilot ``L`` and the mode are kept, and ``M' = min(15, M + a)``.
+Without a valid pilot ``L`` and the mode are kept, and a missing pilot counts
+as one more ambiguous step::
+
+    M' = min(15, M + a + 1)     when the vector's pilot is missing
+    M' = min(15, M + a)         otherwise
+
 ``threshold``, ``weight`` (``slip_weight``) and ``leak`` are register fields.
 The mode applies to the vector whose pilot updated it and to every vector up
 to the next valid pilot. With one pilot in every 64 symbols a pilot interval
 is one vector.
+
+Pilots that keep failing thus raise the likelihood at the next valid pilot.
+For example, with the default fields (threshold 8, leak 1) and ``L`` at 0,
+eight missing pilots in a row with no other ambiguous step take ``M`` to 8,
+and the next valid pilot gives ``L'`` = 8 and differential decoding. Seven
+vectors without a pilot flag and with two ambiguous steps each take ``M`` to
+14, a missing pilot then takes it to 15, and further missing pilots leave it
+at 15. The step is added to ``M`` only, not to the counter of ambiguous
+steps.
 
 Derotation, rounding and decision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -270,7 +284,8 @@ Slip counters
 
 Three 16-bit counters in the core domain saturate at 65535 and clear only on
 a core reset: detected slips, missing pilots, and ambiguous steps (``a``
-added for each real vector). APB reads them through a snapshot.
+added for each real vector, without the step of a missing pilot). APB reads
+them through a snapshot.
 
 Pipeline
 --------
@@ -591,7 +606,9 @@ likelihood and, past the threshold, the following pilot intervals are decoded
 differentially. A false step that a pilot then re-anchors costs one symbol.
 
 A pilot that derotates to the origin carries no quadrant. It is counted as
-missing, and the vector keeps the last anchor and mode.
+missing, and the vector keeps the last anchor and mode. Since the estimator
+takes each missing pilot as an ambiguous step, a run of them can select
+differential decoding at the next valid pilot even on a clean channel.
 
 Size
 ----
@@ -945,7 +962,7 @@ pilot per vector, and a channel with phase drift, phase noise, slips, noise,
 gain and clipping. It never calls the model, so on a clean channel the
 model's decoded output must equal what was sent: the data in a differential
 vector and the transmitted quadrants in a coherent one (see `Differential
-decoding`_). The model's self-check confirms both. The generator writes eight
+decoding`_). The model's self-check confirms both. The generator writes nine
 cases into ``tests/cases``.
 
 The top-level testbench reads a case, drives it cycle by cycle, and compares
@@ -963,9 +980,14 @@ slips                    slips           Pilots at lanes 0, 7, 8, 20, 63, missin
                                          wrong pilots, DR-4, DR-5
 registers                clipped         Register map, strobes, errors, wait states;
                                          clipped inputs, DR-10, DR-12
-reset_core (two runs)    reset_core      Core reset alone in traffic, reads during and
+reset_core               reset_core      Core reset alone in traffic, reads during and
                                          right after it, prior writes reloaded (DR-1,
                                          DR-2)
+reset_core               missing_pilots  The same with the other read first. Missing
+                                         pilots right after each core reset, runs of
+                                         them that take the likelihood past the
+                                         threshold, missing pilots at ``M`` = 14 and
+                                         15 and beside slips (DR-18)
 reset_apb (two runs)     reset_apb       APB reset alone during a snapshot and a load
 thresholds (three runs)  thresholds      Threshold changes and counter reads in traffic
                                          at three ``apb_pclk`` phase offsets (DR-11)
@@ -980,7 +1002,10 @@ restart                  restart         Twelve core resets in traffic, the firs
 The sign-off command also measures line and branch coverage over all runs
 and draws mutants of the RTL, which the runs must catch. A mutant that
 changes nothing observable cannot be caught by any test and is listed with
-its reason in the run records.
+its reason in the run records. Its fault check plants four faults of the
+missing pilot's step in a copy of the RTL (the step dropped, added twice,
+added to the counter of ambiguous steps as well, and added without
+saturation), and the bench must fail on each.
 
 RTL freeze
 ----------
@@ -994,4 +1019,6 @@ is the notch; tiles of 63.936 x 66.960 um at 58.3% starting utilization;
 channels of 10.34 and 10.80 um between tiles; SRAM pairs of 81.63 x 46.8 um
 around 15.13 um pin channels; and spine bands of 34.56 um beside group A and
 25.92 um beside group B. From here on an RTL change needs a reason from a
-report, a review or a failing test.
+report, a review or a failing test. Two have had one since: the reset of the
+tile, the feeder and the pilot check was removed (DR-17), and the slip
+estimator counts a missing pilot as an ambiguous step (DR-18).
