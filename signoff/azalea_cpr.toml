@@ -100,3 +100,20 @@ max = 9750
 [[goal]]
 figure = "power_mw"
 max = 157.0
+
+# Faults of the missing pilot's step
+[[fault]]
+patch = "tests/faults/missing_step_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/missing_step_twice.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/missing_step_in_ambiguous_count.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/missing_step_unsaturated.patch"
+fails = "bench"
