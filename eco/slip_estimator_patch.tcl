@@ -31,19 +31,26 @@ set patch_inputs {
 }
 
 # Gates: spare cell type, input pins with their signals, output signal
+# The base value arrives late, from the valid pilot's long route across the
+# die, so the carries into the upper bits are formed in parallel and no bit
+# waits for the one below it: five gates from any base bit to a new bit. The
+# gates are listed, and take their spares, from the upper bits' paths down to
+# the enable, which arrives earlier.
 set patch_gates {
-    {NOR2x1  {A missing_n B reset}    pilot_missing}
-    {AND2x2  {A valid_n B token}      vector_open}
-    {NAND2x1 {A pilot_missing B vector_open} step_n}
     {NAND2x1 {A x0 B x1}              low_n}
     {NAND2x1 {A x2 B x3}              high_n}
     {NOR2x1  {A low_n B high_n}       full}
     {NOR2x1  {A step_n B full}        carry0}
-    {XOR2x1  {A x0 B carry0}          y0}
+    {AND2x2  {A x0 B x1}              low}
+    {AND2x2  {A low B x2}             lower}
+    {AND2x2  {A lower B carry0}       carry3}
+    {XOR2x1  {A x3 B carry3}          y3}
+    {AND2x2  {A low B carry0}         carry2}
+    {XOR2x1  {A x2 B carry2}          y2}
     {AND2x2  {A x0 B carry0}          carry1}
     {XOR2x1  {A x1 B carry1}          y1}
-    {AND2x2  {A x1 B carry1}          carry2}
-    {XOR2x1  {A x2 B carry2}          y2}
-    {AND2x2  {A x2 B carry2}          carry3}
-    {XOR2x1  {A x3 B carry3}          y3}
+    {XOR2x1  {A x0 B carry0}          y0}
+    {NAND2x1 {A pilot_missing B vector_open} step_n}
+    {AND2x2  {A valid_n B token}      vector_open}
+    {NOR2x1  {A missing_n B reset}    pilot_missing}
 }

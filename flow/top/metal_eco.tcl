@@ -110,8 +110,10 @@ dict for {signal source} $patch_inputs {
 }
 
 # Spares
-# Each gate takes the free spare of its type nearest the anchor, which must
-# lie within eco_spare_reach.
+# The gates are taken in order, each the free spare of its type nearest the
+# middle of the cells that drive its inputs and, for an output to a register,
+# that register, so that a chain of gates stays short. Every spare must lie
+# within eco_spare_reach of the patch's registers.
 set spares {}
 set reach_limit [expr {round($eco_spare_reach * $dbu)}]
 set in_reach [dict create]
@@ -119,8 +121,8 @@ set needed [dict create]
 foreach inst [$block getInsts] {
     if {[regexp {^spare_\d+_\d+$} [$inst getName]]} {
         set reach [distance [location $inst] $anchor]
-        lappend spares [list $inst $reach]
         if {$reach <= $reach_limit} {
+            lappend spares $inst
             dict incr in_reach [[$inst getMaster] getName]
         }
     }
@@ -128,8 +130,12 @@ foreach inst [$block getInsts] {
 foreach gate $patch_gates {
     dict incr needed [lindex $gate 0]_ASAP7_75t_L
 }
-set spares [lsort -integer -index 1 $spares]
+set register_of {}
+foreach entry $patch_registers {
+    dict set register_of [lindex $entry 2] [find_register [lindex $entry 0]]
+}
 set used {}
+set gate_of [dict create]
 set report [open $out/spares.rpt w]
 puts $report "Spares within $eco_spare_reach um of the patch's registers, by type: needed and free"
 dict for {master count} $needed {
@@ -140,22 +146,42 @@ puts $report "Gates"
 foreach gate $patch_gates {
     lassign $gate type pins output
     set master ${type}_ASAP7_75t_L
-    set chosen {}
-    foreach entry $spares {
-        lassign $entry inst reach
-        if {[[$inst getMaster] getName] eq $master && [$inst getName] ni $used} {
-            set chosen $inst
-            break
+    set points {}
+    foreach {pin signal} $pins {
+        if {[dict exists $gate_of $signal]} {
+            lappend points [location [dict get $gate_of $signal]]
+        } elseif {[dict exists $signals $signal] && [lindex [dict get $signals $signal] 0] eq "net"} {
+            lappend points [location [[[lindex [dict get $signals $signal] 1] getFirstOutput] getInst]]
         }
     }
-    if {$chosen eq {} || $reach > $reach_limit} {
+    if {[dict exists $register_of $output]} {
+        lappend points [location [dict get $register_of $output]]
+    }
+    set target $anchor
+    if {[llength $points]} {
+        set target [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+            [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
+    }
+    set chosen {}
+    set best {}
+    foreach inst $spares {
+        if {[[$inst getMaster] getName] ne $master || [$inst getName] in $used} {
+            continue
+        }
+        set reach [distance [location $inst] $target]
+        if {$best eq {} || $reach < $best} {
+            set best $reach
+            set chosen $inst
+        }
+    }
+    if {$chosen eq {}} {
         close $report
         error "eco: no free spare $master within $eco_spare_reach um"
     }
     lappend used [$chosen getName]
     dict set gate_of $output $chosen
-    puts $report [format "  %-14s %-22s %-24s %6.1f um from the anchor" $output $master [$chosen getName] \
-        [expr {$reach / double($dbu)}]]
+    puts $report [format "  %-14s %-22s %-24s %6.1f um from its inputs, %6.1f um from the anchor" $output $master \
+        [$chosen getName] [expr {$best / double($dbu)}] [expr {[distance [location $chosen] $anchor] / double($dbu)}]]
 }
 close $report
 
@@ -244,7 +270,7 @@ foreach net $rerouted {
     }
 }
 
-file delete -force $out/route_status $out/tap_choice.tcl
+file delete -force $out/route_status $out/tap_choice.tcl $out/route_attempts.rpt
 set file [open $out/nets.tcl w]
 puts $file "set eco_rerouted {[lmap net $rerouted {$net getName}]}"
 puts $file "set eco_taps {$taps}"

@@ -175,6 +175,9 @@ foreach {- type nets} [regexp -all -inline {violation type: ([^\n]+)\n\s*srcs: (
     }
 }
 
+set handle [open $out/route_attempts.rpt a]
+puts $handle "attempt $attempt: taps at [join [dict keys $tap_pins] {, }], $faults rules broken"
+close $handle
 set handle [open $out/route_status w]
 if {!$faults} {
     puts $handle clean
