@@ -54,17 +54,19 @@ DESIGN_JSON_azalea_cpr ?= $(firstword $(wildcard designs/azalea_cpr.json) design
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON_$(1)))
 
-# Base of a metal-only ECO
+# Base of the metal-only ECO
 # The top's layout is built from the base's copy of the slip estimator in
-# eco/base, so that a later change to the module in rtl/ can be made as a
-# metal-only ECO on the same layout. Synthesis, the placed netlist's proof
-# and the layout read the base's copy.
+# eco/base, as it was signed off before the change, and the ECO stage then
+# patches the routed base to the RTL in rtl/. Synthesis, the placed netlist's
+# proof and the layout read the base; the final netlist is held to rtl/.
 azalea_cpr_BASE_FILES = $(patsubst rtl/cpr_slip_estimator.sv,eco/base/cpr_slip_estimator.sv,$(call design_files,azalea_cpr))
 layout_files = $(or $($(1)_BASE_FILES),$(call design_files,$(1)))
 
 # Environment of every layout script, for the design of the rule ($*)
+# A stage may add settings of its own in STAGE_ENV, kept private to its targets
+# so that the stages before it don't inherit them.
 LEVEL_ENV = DESIGN_NAME=$* LEVEL_BUILD=$(BUILD)/$* LEVEL_FLOW=flow/$($*_LEVEL) SDC_FUNC=$($*_SDC_FUNC) SDC_SHIFT=$($*_SDC_SHIFT) \
-	EXTRA_LIBS="$($*_EXTRA_LIBS)" EXTRA_LEFS="$($*_EXTRA_LEFS)"
+	EXTRA_LIBS="$($*_EXTRA_LIBS)" EXTRA_LEFS="$($*_EXTRA_LEFS)"$(if $(STAGE_ENV), $(STAGE_ENV))
 
 # Stage stamps
 # A stamp holds one hash of a stage's input files and settings, and is rewritten
@@ -137,14 +139,80 @@ $(BUILD)/%/6_2_eco.odb $(BUILD)/%/6_2_eco.def: $(BUILD)/%/6_2_eco.stamp
 	$(call run_stage,eco)
 	$(call run_stage,eco_shift)
 
-$(BUILD)/azalea_cpr/7_final.stamp: $(BUILD)/azalea_cpr/6_2_eco.def
-
 # Final database, netlist and parasitics
 $(BUILD)/%/7_final.stamp: $(BUILD)/%/6_route.def FORCE
 	$(call stamp,$(filter %.def,$^) flow/$($*_LEVEL)/finish.tcl $(wildcard $(FLOW_HOOKS)/finish.tcl) $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS))
 
 $(BUILD)/%/7_final.odb $(BUILD)/%/7_final.def $(BUILD)/%/7_final.v $(BUILD)/%/7_final.spef: $(BUILD)/%/7_final.stamp
 	$(call run_stage,finish)
+
+# The top's base: the routed layout after its timing ECO, which the
+# metal-only ECO starts from and the frozen check compares against
+$(BUILD)/%/7_base.stamp: $(BUILD)/%/6_2_eco.def FORCE
+	$(call stamp,$< flow/$($*_LEVEL)/finish.tcl $(wildcard $(FLOW_HOOKS)/finish.tcl) $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS))
+
+$(BUILD)/%/7_base.odb $(BUILD)/%/7_base.def $(BUILD)/%/7_base.v $(BUILD)/%/7_base.spef: private STAGE_ENV = FINAL_NAME=7_base
+$(BUILD)/%/7_base.odb $(BUILD)/%/7_base.def $(BUILD)/%/7_base.v $(BUILD)/%/7_base.spef: $(BUILD)/%/7_base.stamp
+	$(call run_stage,finish)
+
+# Metal-only ECO on the base
+# The patch is mapped onto spare cells, routed in a scratch session with every
+# other net held, and spliced back. The final stage then reads the result. The
+# scratch session runs up to eco_route_attempts (6) times, each moving the
+# taps that broke a rule to their next load pin; once the patch is routed
+# clean, the later runs stop at once.
+ECO_PATCH := eco/slip_estimator_patch.tcl
+ECO_SCRIPTS := $(foreach part,metal_eco metal_eco_route metal_eco_splice,flow/top/$(part).tcl)
+
+$(BUILD)/%/7_eco.stamp: $(BUILD)/%/7_base.def FORCE
+	$(call stamp,$< $(ECO_PATCH) $(ECO_SCRIPTS) $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS))
+
+$(BUILD)/%/7_eco.odb $(BUILD)/%/7_eco.def: private STAGE_ENV = ECO_BASE=7_base ECO_PATCH=$(ECO_PATCH)
+$(BUILD)/%/7_eco.odb $(BUILD)/%/7_eco.def: $(BUILD)/%/7_eco.stamp
+	$(call run_stage,metal_eco)
+	$(call run_stage,metal_eco_route)
+	$(call run_stage,metal_eco_route)
+	$(call run_stage,metal_eco_route)
+	$(call run_stage,metal_eco_route)
+	$(call run_stage,metal_eco_route)
+	$(call run_stage,metal_eco_route)
+	$(call run_stage,metal_eco_splice)
+
+$(BUILD)/azalea_cpr/7_final.stamp: $(BUILD)/azalea_cpr/7_eco.def
+$(BUILD)/azalea_cpr/7_final.odb $(BUILD)/azalea_cpr/7_final.def $(BUILD)/azalea_cpr/7_final.v $(BUILD)/azalea_cpr/7_final.spef: \
+	private STAGE_ENV = FINAL_FROM=7_eco
+
+# Synthesis of the RTL in rtl/, which the sign-off's equivalence holds the
+# patched top to
+$(BUILD)/%/eco_synth/1_synth.stamp: FORCE
+	$(call stamp,$(call design_files,$*) $(DESIGN_JSON_$*) $($*_SDC_FUNC) $($*_EXTRA_LIBS) tools/synth.tcl,$(LAYOUT_SETTINGS) $($*_BLACKBOXES))
+
+$(BUILD)/%/eco_synth/1_synth.v: private SYNTH_FILES = $(call design_files,$*)
+$(BUILD)/%/eco_synth/1_synth.v: $(BUILD)/%/eco_synth/1_synth.stamp $$($$*_BLOCK_VIEWS)
+	$(run_synth)
+
+# The routed bases of both levels must equal the ones that were signed off
+# at the base's commit, whose digests eco/base.sha256 holds. That file is
+# written by base-digest-record in a build of the base's commit, whose top
+# finished the base as 7_final.
+BASE_DEFS := $(BUILD)/cpr_tile/7_final.def $(BUILD)/azalea_cpr/7_base.def
+
+.PHONY: base-digest base-digest-bad base-digest-record
+base-digest-record:
+	sha256sum $(BUILD)/cpr_tile/7_final.def $(BUILD)/azalea_cpr/7_final.def \
+	    | sed -e 's|  $(BUILD)/|  build/|' -e 's|azalea_cpr/7_final|azalea_cpr/7_base|' > eco/base.sha256
+	cat eco/base.sha256
+
+base-digest: $(BASE_DEFS)
+	sed 's| build/| $(BUILD)/|' eco/base.sha256 | sha256sum --check --strict
+
+# The same comparison must fail on a copy of the top's base with one cell moved.
+base-digest-bad: $(BASE_DEFS)
+	@mkdir -p $(BUILD)/base_digest_bad
+	perl -pe 'if (!$$done && /^\s+- \S+ \S+ .*\+ PLACED \( (\d+) /) { s/\+ PLACED \( (\d+) /"+ PLACED ( " . ($$1 + 54) . " "/e; $$done = 1 }' \
+	    $(BUILD)/azalea_cpr/7_base.def > $(BUILD)/base_digest_bad/7_base.def
+	! sed -e 's| build/cpr_tile/| $(BUILD)/cpr_tile/|' -e 's| build/azalea_cpr/| $(BUILD)/base_digest_bad/|' eco/base.sha256 \
+	    | sha256sum --check --strict
 
 # GDS, merged with the cells' layouts by KLayout
 $(BUILD)/%/7_final.gds: $(BUILD)/%/7_final.def flow/common/stream.py $$($$*_EXTRA_GDS)
@@ -179,7 +247,7 @@ $(BUILD)/%/4_place_abstract.lef $(BUILD)/%/4_place_abstract_ss.lib $(BUILD)/%/4_
 $(BUILD)/%/equiv.stamp: $(BUILD)/%/4_place.v FORCE
 	$(call stamp,$< $(call layout_files,$*),$(LAYOUT_SETTINGS))
 
-$(BUILD)/%/equiv.pass: EQ_FILES = $(call layout_files,$*)
+$(BUILD)/%/equiv.pass: private EQ_FILES = $(call layout_files,$*)
 $(BUILD)/%/equiv.pass: $(BUILD)/%/equiv.stamp
 	$(run_equivalence)
 	touch $@
@@ -252,7 +320,8 @@ SIGNOFF_azalea_cpr ?= signoff/azalea_cpr.toml
 
 # A hardened block's sign-off run must come first: the top's power and drop
 # take each tile's load from it, and count none without it.
-azalea_cpr_SIGNOFF_NEEDS := $(BUILD)/signoff/cpr_tile/report.json
+azalea_cpr_SIGNOFF_NEEDS := $(BUILD)/signoff/cpr_tile/report.json $(BUILD)/azalea_cpr/eco_synth/1_synth.v \
+	$(BUILD)/azalea_cpr/7_base.def
 
 $(BUILD)/signoff/%/report.json:
 	@echo "signoff: $@ is missing; run the sign-off of $* first, or the level above counts no power for it"
@@ -683,7 +752,7 @@ final-equiv-bad:
 # hand-off set is gathered and read back, and the read-back is seen failing on
 # a pin moved into the notch and a late SRAM clock.
 # Every step runs, and the run fails if any failed.
-SIGNOFF_STEPS := tile-gds tile-abstract top-gds top-views tile-signoff top-signoff \
+SIGNOFF_STEPS := tile-gds tile-abstract top-gds top-views base-digest base-digest-bad tile-signoff top-signoff \
 	four-state final-scan final-equiv final-checks spare-power final-spares-bad \
 	handoff handoff-check handoff-check-bad
 
