@@ -16,10 +16,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops are swapped to scan cells after the floorplan and stitched after the first global placement"
 
+# The layout is the base, built from the base's copy of the slip estimator,
+# with the change to rtl/ made on it as a metal-only ECO. The equivalence
+# holds it to a synthesis of rtl/.
 [files]
-synth = "build/azalea_cpr/1_synth.v"
+synth = "build/azalea_cpr/eco_synth/1_synth.v"
 def = "build/azalea_cpr/7_final.def"
 gds = "build/azalea_cpr/7_final.gds"
+
+# Metal-only ECO against the routed base
+# The patch takes spare cells where they stand and rewires them on M1 to M3,
+# so no cell is added, removed, moved or resized, fill and taps included, the
+# clock tree and the pins are the base's, and every mask from V3 up is unchanged.
+[frozen]
+start = "build/azalea_cpr/7_base.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+reason = "the slip estimator's change for a missing pilot is made in the metal masks alone, on the base's spare cells"
 
 # Modes
 [[mode]]
