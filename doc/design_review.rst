@@ -15,9 +15,11 @@ plainly what each case had found open.
 A review of the RTL after it had landed raised DR-17, which changed the RTL
 of the tile, the feeder and the pilot check.
 
-Release 1.2 makes pilots that keep failing raise the slip likelihood. The
-review of that change raised DR-18 before the RTL was changed, and the
-change now in the slip estimator is its fix.
+Release 1.2 makes pilots that keep failing raise the slip likelihood, as a
+metal-only change to a base that carries spare cells. The review of that
+job raised DR-18 to DR-21 before any of it was built. DR-18 changed the
+function itself, and DR-19 to DR-21 the way the base and the change are
+built and signed off.
 
 .. list-table::
    :header-rows: 1
@@ -212,4 +214,41 @@ change now in the slip estimator is its fix.
        reset and beside slips) with the model's self-check of that case, and
        four faults in the top's sign-off configuration (the step dropped,
        doubled, counted in ``AMBIGUOUS_COUNT`` and unsaturated), each
-       failing the bench
+       failing the bench; the patch's 14 gates against the spares within
+       50 um of the ambiguity count, in the record of "top base 1"
+   * - DR-19
+     - The base and the sign-off of the change read the same RTL, model and
+       cases. With the change in ``rtl/`` the base already has it, and
+       without it the bench fails on the first missing pilot.
+     - high
+     - The repository carries the new function, and the top's layout is
+       built from the base's own copy of the slip estimator in
+       ``eco/base``, which the base was signed off with at its own commit.
+       A synthesis of the module from that file, which has two comment
+       lines more, gave another netlist than one from ``rtl/``, so the copy
+       was in place before the base was built.
+     - The clean build of the release rebuilds the base and the make step
+       ``base-digest`` holds its routed DEFs to the digests recorded at the
+       base's sign-off; ``base-digest-bad`` fails on a copy with one cell
+       moved
+   * - DR-20
+     - A power goal at the unrecovered figure of release 1.1 (157.01 mW)
+       leaves a patch of hundreds of toggling gates nothing, since no cell
+       may be resized in a metal-only change.
+     - medium
+     - The patch is 14 gates on registered signals, and the goal of
+       157.0 mW holds for the base and the patched top alike.
+     - Power of the base and of the patched top in the sign-off, in the
+       records of "top base 1" and of the release
+   * - DR-21
+     - The router moves neighbouring wires and clock trunks, and the flow's
+       timing ECO takes out and puts back fill, while the frozen check holds
+       fill, the clock tree and the unchanged masks. The top's FF skew kept
+       1.4 ps in release 1.1.
+     - medium
+     - The patch is routed in a scratch session from the patched DEF with
+       every other net held as a special net, clock nets first, on M2 and
+       M3, and its wires are spliced back. Fill is never touched.
+     - The sign-off's ``frozen`` check against the base with ``layers``
+       holding every mask from V3 up, and the project's clock tree and flat
+       timing checks on the patched top

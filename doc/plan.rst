@@ -585,9 +585,14 @@ repair, the top's ECO stage narrows the routed registers' spread at SS and
 FF: a late branch is fed from the net above its own, buffers above the
 latest and earliest registers are resized, or the earliest branch gets a
 buffer in front, each move timed on the extracted wires. After its setup
-repair the same stage recovers power: cells on paths with setup slack to
-spare are sized down or moved to a slower threshold, and only then is hold
-repaired, so that the recovery cannot undo a hold fix.
+repair the same stage recovers power down to a floor of 25 ps of setup slack
+at SS: cells on paths with slack to spare are sized down, and only then is
+hold repaired, so that the recovery cannot undo a hold fix. The floor keeps
+room for later changes; release 1.1 gave all of the slack back and kept
++8.3 ps. The repair takes its whole pass back when one endpoint ends under
+the floor, which a pass with threshold swaps did at every floor from 25 to
+40 ps, so a pass without them follows. The tile recovers the same way on its
+global routes, down to 40 ps.
 
 Hold is repaired from the global route on, not after the tree. The placement
 estimates price the clock wires on a single layer, and on the routed trunks
@@ -894,6 +899,60 @@ Scan                     17 chains from scan_in to scan_out, every scan flop on
 Layers                   Signals up to M7, the specification's top layer, and
                          supply up to M9.
 =======================  =========================================================
+
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry spare cells, so that a logic fix after tape-out can be made
+in the metal masks alone. They go in after the port buffers and the
+placement's repair and are legalized with the rest, in clusters over the cell
+rows. A greedy cover over 2 um squares puts a cluster on the square that
+reaches the most cells still out of reach, until every placed cell lies
+within 22 um (Manhattan) of a cluster at the top and 12 um in the tile. That
+leaves 3 um of the 25 um and 15 um that a fix may need to reach, since cells
+move a little after they are placed. Squares in the gaps under 10 um between
+macros take no cluster: at the top the 7.2 um gap between the SRAM row and
+tile 1 had no routing to spare, and three clusters there overflowed it.
+
+Every cluster has a TIELO that ties all of its inputs, and its outputs stay
+open. The gates rotate through a few mixes:
+
+=========  ===================================================================
+Level      Mix of each cluster
+=========  ===================================================================
+Tile       NAND2, NOR2, XOR2, INV, AOI21; AND2, OR2, XNOR2, BUF, OAI21;
+           NAND2, NOR2, XNOR2, NAND3, INV; NAND2, NOR2, XOR2, NOR3, TIEHI
+Top        NAND2, NOR2, AND2, XOR2, and in every other cluster one of INV,
+           OR2, XNOR2, BUF, AOI21, or OAI21 with a TIEHI
+=========  ===================================================================
+
+The top first had an AND2 and an XOR2 in only two clusters of five. The slip
+estimator's ambiguity count lies on the east edge beside the tiles, and a
+trial of the change below found two of each within 50 um, where a saturating
+increment needs four, so every cluster at the top now carries both. The
+library has no multiplexer.
+
+A few clusters, those with the most registers in reach, also hold a
+DFFHQNx1, four in the tile and eight at the top. They are no scan cells and
+stay off the chains, so a used one is a register that scan does not reach.
+Their clock pins come off the clock's root while the tree is built and go to
+the nearest leaf net of the core clock afterwards, so a used one needs no
+clock wiring and is already balanced. Left on the root, they made the tree
+builder reach out to them and widened the top's register spread from 28 to
+37 ps. A fix that needs a unit's gated clock moves the clock pin to a leaf
+of that unit in metal.
+
+The project's checks name the spares (``spare_<cluster>_<n>`` and
+``spare_<cluster>_tie``) and count them apart: the spare check reports the
+mix, area, share and reach, and the scan, delay-cell, SLVT and cell counts
+leave them out of their own figures.
+
+A metal-only ECO is a scripted stage on the routed base. It maps a
+gate-level patch onto the free spares nearest the registers that it feeds,
+routes the changed nets on M2 and M3 in a scratch session in which every
+other net is held as a special net, and splices those wires back. An input
+on a net that the base wires above M3 is joined at one of its load pins, so
+that the net's own wires stay. No cell is added, removed, moved or resized.
 
 Power plan
 ----------
