@@ -60,11 +60,18 @@ proc spare_near {bins radius x y {distance {}}} {
     return $near
 }
 
-proc place_spare_cells {clock_net} {
+# Points (um) where later stages put cells at fixed places, such as the
+# top's tile clock chains, count as cells for the reach but take no cluster.
+proc place_spare_cells {clock_net {later_points {}}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set radius [expr {round($::spare_radius * $dbu)}]
     set cells [spare_cell_centers $block]
+    set later {}
+    foreach point $later_points {
+        lassign $point x y
+        lappend later [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] 0]
+    }
     set bins [spare_bins $cells $radius]
 
     # Greedy cover
@@ -75,9 +82,14 @@ proc place_spare_cells {clock_net} {
     set bin_size [expr {round($::spare_bin * $dbu)}]
     set reach [expr {$radius - $bin_size}]
     set squares [dict create]
-    foreach cell $cells {
+    foreach cell [concat $cells $later] {
         lassign $cell x y
         dict lappend squares [expr {$x / $bin_size}],[expr {$y / $bin_size}] $cell
+    }
+    set later_squares {}
+    foreach cell $later {
+        lassign $cell x y
+        lappend later_squares [expr {$x / $bin_size}],[expr {$y / $bin_size}]
     }
     set square_points {}
     dict for {key members} $squares {
@@ -135,6 +147,9 @@ proc place_spare_cells {clock_net} {
         if {[llength $gaps] && [tcl::mathfunc::min {*}$gaps] < $gap_limit} {
             continue
         }
+        if {[lindex $square 3] in $later_squares} {
+            continue
+        }
         set eligible([lindex $square 3]) 1
         set reached {}
         set gain 0
@@ -188,7 +203,7 @@ proc place_spare_cells {clock_net} {
     # take it, or else on themselves.
     set uncovered 0
     set cluster_bins [spare_bins $clusters $radius]
-    foreach cell $cells {
+    foreach cell [concat $cells $later] {
         lassign $cell x y
         if {[llength [spare_near $cluster_bins $radius $x $y]]} {
             continue

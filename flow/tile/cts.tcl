@@ -23,6 +23,7 @@ set spare_pins [detach_spare_flops]
 # root net, and every register lies behind it.
 set cts_options {}
 source_hook cts
+lappend cts_options -sink_clustering_size $cts_cluster_size
 clock_tree_synthesis \
     -root_buf $cts_root_buffer \
     -buf_list $cts_buffers \

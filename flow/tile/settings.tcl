@@ -80,6 +80,11 @@ set cts_root_buffer BUFx12_ASAP7_75t_L
 # from 0.77 to 0.89 mW. Without them it is 0.83 mW at the same lead.
 set cts_buffers {BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set cts_max_skew 30
+# Leaf buffers drive at most this many registers. With the spares in the
+# rows the tree builder gave its leaves up to 26 registers, against 23 in
+# release 1.1, and the insertion at SS rose from 175 to 203 ps; with 20 it is
+# 197 ps. Moving the clock gate next to the clk pin made it later still.
+set cts_cluster_size 20
 # The input registers are clocked this much ahead of the rest (ps). At 20 ps
 # the tile kept 297 delay cells, at 25 ps 218 and at 30 ps 171, one buffer on
 # most ports and a few on other paths.

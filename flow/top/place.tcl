@@ -67,9 +67,11 @@ global_connect
 
 # Spare cells
 # They go in after the port buffers and the repair, so that the cover
-# reaches those too, and are legalized with the rest.
+# reaches those too, and are legalized with the rest. The tiles' clock chain
+# buffers, which the tree stage puts at fixed points in the channels, count
+# too: one stood 25.7 um from the nearest spare.
 source flow/common/spares.tcl
-place_spare_cells [[[ord::get_db_block] findBTerm clk] getNet]
+place_spare_cells [[[ord::get_db_block] findBTerm clk] getNet] [concat {*}[dict values $tile_clock_chains]]
 global_connect
 save_checkpoint 4_2_repair
 
