@@ -13,12 +13,17 @@
 # in every state and not only in the reachable ones.
 
 # Registers whose D pin takes the patch's output, with the patch's names for
-# the base value and the new one
+# the base value and the new one. The base drives each D pin with an AO32
+# whose A1 input is the next count min(15, M + a) that a vector without a
+# valid pilot loads, and whose A2 and A3 inputs are that load's enable, so D
+# equals A1 whenever the patch adds a step. The patch forms the increment's
+# carries from A1, which arrives early, and only the last gate of each bit
+# waits for D, which comes late from the valid pilot's route across the die.
 set patch_registers {
-    {u_slip_estimator.ambiguity[0]$_DFFE_PP_ x0 y0}
-    {u_slip_estimator.ambiguity[1]$_DFFE_PP_ x1 y1}
-    {u_slip_estimator.ambiguity[2]$_DFFE_PP_ x2 y2}
-    {u_slip_estimator.ambiguity[3]$_DFFE_PP_ x3 y3}
+    {u_slip_estimator.ambiguity[0]$_DFFE_PP_ x0 y0 {A1 n0}}
+    {u_slip_estimator.ambiguity[1]$_DFFE_PP_ x1 y1 {A1 n1}}
+    {u_slip_estimator.ambiguity[2]$_DFFE_PP_ x2 y2 {A1 n2}}
+    {u_slip_estimator.ambiguity[3]$_DFFE_PP_ x3 y3 {A1 n3}}
 }
 
 # Inputs, each the output of a register taken where the base already routes it
@@ -31,25 +36,22 @@ set patch_inputs {
 }
 
 # Gates: spare cell type, input pins with their signals, output signal
-# The base value arrives late, from the valid pilot's long route across the
-# die, so the carries into the upper bits are formed in parallel and no bit
-# waits for the one below it: five gates from any base bit to a new bit. The
-# gates are listed, and take their spares, from the upper bits' paths down to
-# the enable, which arrives earlier.
+# The gates are listed, and take their spares, from the last gate of each
+# bit back to the enable, which arrives earlier.
 set patch_gates {
-    {NAND2x1 {A x0 B x1}              low_n}
-    {NAND2x1 {A x2 B x3}              high_n}
-    {NOR2x1  {A low_n B high_n}       full}
-    {NOR2x1  {A step_n B full}        carry0}
-    {AND2x2  {A x0 B x1}              low}
-    {AND2x2  {A low B x2}             lower}
-    {AND2x2  {A lower B carry0}       carry3}
     {XOR2x1  {A x3 B carry3}          y3}
-    {AND2x2  {A low B carry0}         carry2}
     {XOR2x1  {A x2 B carry2}          y2}
-    {AND2x2  {A x0 B carry0}          carry1}
     {XOR2x1  {A x1 B carry1}          y1}
     {XOR2x1  {A x0 B carry0}          y0}
+    {NAND2x1 {A n0 B n1}              low_n}
+    {NAND2x1 {A n2 B n3}              high_n}
+    {NOR2x1  {A low_n B high_n}       full}
+    {NOR2x1  {A step_n B full}        carry0}
+    {AND2x2  {A n0 B n1}              low}
+    {AND2x2  {A low B n2}             lower}
+    {AND2x2  {A lower B carry0}       carry3}
+    {AND2x2  {A low B carry0}         carry2}
+    {AND2x2  {A n0 B carry0}          carry1}
     {NAND2x1 {A pilot_missing B vector_open} step_n}
     {AND2x2  {A valid_n B token}      vector_open}
     {NOR2x1  {A missing_n B reset}    pilot_missing}

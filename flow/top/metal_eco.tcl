@@ -63,10 +63,18 @@ set anchor_y 0
 set signals [dict create]
 set register_pins {}
 foreach entry $patch_registers {
-    lassign $entry name base_signal new_signal
+    lassign $entry name base_signal new_signal source
     set register [find_register $name]
     set pin [$register findITerm D]
     dict set signals $base_signal [list net [$pin getNet]]
+    # A signal taken at an input pin of the cell that drives the D pin
+    if {[llength $source]} {
+        lassign $source source_pin source_signal
+        set driver [[[$pin getNet] getFirstOutput] getInst]
+        set source_net [[$driver findITerm $source_pin] getNet]
+        dict set signals $source_signal [list taps [list $source_net]]
+        puts "eco: $source_signal is [$source_net getName], at [$driver getName]/$source_pin"
+    }
     lappend register_pins $pin $new_signal
     lassign [location $register] x y
     incr anchor_x $x
@@ -150,8 +158,12 @@ foreach gate $patch_gates {
     foreach {pin signal} $pins {
         if {[dict exists $gate_of $signal]} {
             lappend points [location [dict get $gate_of $signal]]
-        } elseif {[dict exists $signals $signal] && [lindex [dict get $signals $signal] 0] eq "net"} {
-            lappend points [location [[[lindex [dict get $signals $signal] 1] getFirstOutput] getInst]]
+        } elseif {[dict exists $signals $signal]} {
+            lassign [dict get $signals $signal] kind value
+            set net [expr {$kind eq "net" ? $value : [lindex $value 0]}]
+            if {$kind eq "net" || [llength $value] == 1} {
+                lappend points [location [[$net getFirstOutput] getInst]]
+            }
         }
     }
     if {[dict exists $register_of $output]} {
