@@ -1,2 +1,2 @@
-ebe0a56ebf80abb6fe5af676fcd7e8e685a8d24e08cabcb37f15bf0325dcb8d0  build/cpr_tile/7_final.def
-6e64011a7be12475d79a9400a669fc9a975c1c41e9017b2fd9758f4d1d507756  build/azalea_cpr/7_base.def
+7f65cc9a38e7766cc576f50700a83593b30b53bc1ab4934a78fc160a76331c90  build/cpr_tile/7_final.def
+e0a8d0eba0a66583e90ccb354a8f6c8b75f625ec0bb9655e72ef9f609241fbec  build/azalea_cpr/7_base.def
