@@ -18,14 +18,6 @@ synth = "build/cpr_tile/1_synth.v"
 def = "build/cpr_tile/7_final.def"
 gds = "build/cpr_tile/7_final.gds"
 
-# The top's metal-only ECO leaves the tile as the base built it, which the
-# base digest ties to the tile signed off with the base. Every part is held.
-[frozen]
-start = "build/cpr_tile/7_final.def"
-keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
-reason = "the tile is not part of the top's metal-only ECO"
-
 # Modes
 [[mode]]
 name = "func"
