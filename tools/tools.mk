@@ -128,3 +128,12 @@ define run_four_state
 	    || { tail -n 30 $@; exit 1; }
 	@tail -n 2 $@
 endef
+
+# Four-state simulation of the final netlists of both levels, from X
+define run_four_state_netlist
+	$(POPPY) sim $(@D)/cells.v $(SIM_MODELS) $(FOUR_STATE_NETLISTS) $(FOUR_STATE_BENCH) \
+	    --top $(basename $(notdir $(lastword $(FOUR_STATE_BENCH)))) -nospecify --timescale 1ns/1ps --threads $(THREADS) \
+	    --seed 1 $(addprefix +case=,$(FOUR_STATE_CASE)) $(addprefix +lines=,$(FOUR_STATE_LINES)) > $@ 2>&1 \
+	    || { tail -n 30 $@; exit 1; }
+	@tail -n 2 $@
+endef
