@@ -457,7 +457,7 @@ SCAN_NETLISTS_azalea_cpr ?= $(BUILD)/azalea_cpr/4_place.v $(SCAN_NETLISTS_cpr_ti
 SCAN_BENCH := tb/cpr_scan_shift_tb.sv
 SIM_MODELS := tb/models/ICGx2_ASAP7_75t_L.sv rtl/sim/fakeram7_64x256.sv
 
-.PRECIOUS: $(BUILD)/%/scan/shift.log $(BUILD)/azalea_cpr/four_state.log
+.PRECIOUS: $(BUILD)/%/scan/shift.log $(BUILD)/azalea_cpr/four_state.log $(BUILD)/azalea_cpr/four_state_final/sim.log
 
 $(BUILD)/%/scan/cells.v: $$(SCAN_NETLISTS_$$*) scripts/cell_models.py
 	python3 scripts/cell_models.py $(SCAN_NETLISTS_$*) --kit $(PLATFORM_DIR)/verilog/stdcell \
@@ -485,6 +485,21 @@ $(BUILD)/azalea_cpr/four_state.log: FORCE
 
 .PHONY: four-state
 four-state: $(BUILD)/azalea_cpr/four_state.log
+
+# The same simulation on the final netlists of the top and the tile, with the
+# cells' own models, so that the patched top is run from X as well
+FOUR_STATE_NETLISTS := $(BUILD)/azalea_cpr/7_final.v $(BUILD)/cpr_tile/7_final.v
+
+$(BUILD)/azalea_cpr/four_state_final/cells.v: scripts/cell_models.py FORCE
+	@mkdir -p $(@D)
+	python3 scripts/cell_models.py $(FOUR_STATE_NETLISTS) --kit $(PLATFORM_DIR)/verilog/stdcell \
+	    --skip $(basename $(notdir $(SIM_MODELS))) -o $@
+
+$(BUILD)/azalea_cpr/four_state_final/sim.log: $(BUILD)/azalea_cpr/four_state_final/cells.v FORCE
+	$(run_four_state_netlist)
+
+.PHONY: final-four-state
+final-four-state: $(BUILD)/azalea_cpr/four_state_final/sim.log
 
 # CI
 # The steps of a lane run one after another, and the lanes run side by side at
@@ -753,7 +768,7 @@ final-equiv-bad:
 # a pin moved into the notch and a late SRAM clock.
 # Every step runs, and the run fails if any failed.
 SIGNOFF_STEPS := tile-gds tile-abstract top-gds top-views base-digest base-digest-bad tile-signoff top-signoff \
-	four-state final-scan final-equiv final-checks spare-power final-spares-bad \
+	four-state final-four-state final-scan final-equiv final-checks spare-power final-spares-bad \
 	handoff handoff-check handoff-check-bad
 
 .PHONY: final-scan final-checks final-spares-bad signoff
