@@ -424,6 +424,40 @@ build leaves 2.01% below the 3%. Any change of the M9 straps changes both
 the drop and that margin. Every tile reads 4.60 to 5.63 mV at its supply
 pins on either rail, so the least margin is 4.9 mV against the top's 10.5.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Release 1.2 is the base layout, which carries spare cells, with the slip
+estimator's change made on it as a metal-only ECO. Against the base, the
+ECO adds, removes, moves and resizes no cell, fill and taps included, keeps
+the clock tree and the pins, and changes only the wires and vias of M1 to
+M3 (masks M1, V1, M2, V2 and M3). Every mask from V3 up is the base's. The
+tile is the base's tile, byte for byte.
+
+Spare clusters lie over the cell rows of both levels. Each has a TIELO
+that ties all of its inputs, with the outputs open. Every standard cell
+lies within 25 um (Manhattan) of a spare at the top and 15 um in a tile.
+The spare flip-flops are DFFHQNx1 on a leaf of the core clock's tree, with
+D tied low. They are no scan cells and stay off the chains.
+
+================  =========  ================  ========================================
+Level             Clusters   Spares, left      Mix
+================  =========  ================  ========================================
+Top               185        1,040, 1,024      TIELO, NAND2, NOR2, AND2 and XOR2 in
+                                               each; INV, OR2, XNOR2, BUF, AOI21 or
+                                               OAI21 with a TIEHI in every other; eight
+                                               flip-flops
+Tile (each)       33         202, 202          TIELO in each; NAND2, NOR2, XOR2, XNOR2,
+                                               INV, AND2, OR2, BUF, AOI21, OAI21, NAND3,
+                                               NOR3, TIEHI; four flip-flops
+================  =========  ================  ========================================
+
+The 1.2 patch took 16 spares at the top (three NAND2, three NOR2, six AND2
+and four XOR2) within 20 um of the slip estimator's ambiguity count on the
+east edge. A later fix should take spares near the logic that it changes,
+route on the lowest layers it can, and keep the nets that it only taps as
+they are (flow/top/metal_eco.tcl).
+
 What was not checked
 --------------------
 

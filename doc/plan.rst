@@ -645,6 +645,21 @@ out 217 cells and 12.9 um2 larger with one flop fewer. After placement, the
 tree and repair, the signed-off tile holds 19,472 cells and the top 72,097,
 taps and fill aside.
 
+From release 1.2 both levels also carry spare cells ("Spare cells and
+metal-only changes" below), counted apart from the figures above. In the
+clean build of the base ("tile base 1", "top base 1"):
+
+=========  ========  ==============  ============  ==========================
+Level      Spares    Placed cells    Spare area    Share of cells, of area
+=========  ========  ==============  ============  ==========================
+Tile       202       19,361          20.4 um2      1.04%, 0.77%
+Top        1,040     64,528          101.3 um2     1.61%, 1.06%
+=========  ========  ==============  ============  ==========================
+
+The counts take in each cluster's TIELO (33 and 185) and the flip-flops
+(4 and 8). The top's share is above the 1% first planned, because every
+cluster there carries an AND2 and an XOR2 (see below).
+
 Floorplan
 ---------
 
