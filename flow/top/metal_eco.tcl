@@ -201,7 +201,7 @@ close $report
 # A spare's inputs leave its cluster's tie net, which is routed again. The
 # gates' outputs drive new nets, the registers' D pins the last of them.
 set rerouted {}
-set taps {}
+set taps [dict create]
 foreach gate $patch_gates {
     lassign $gate type pins output
     set inst [dict get $gate_of $output]
@@ -263,7 +263,14 @@ foreach gate $patch_gates {
                 lappend candidates [list [[$load getInst] getName] [[$load getMTerm] getName]]
             }
         }
-        lappend taps [list [$net getName] $candidates [$inst getName] $pin]
+        # Patch inputs on one net share its tap.
+        if {[dict exists $taps [$net getName]]} {
+            dict with taps [$net getName] {
+                lappend pins [list [$inst getName] $pin]
+            }
+        } else {
+            dict set taps [$net getName] [dict create candidates $candidates pins [list [list [$inst getName] $pin]]]
+        }
     }
 }
 foreach {pin signal} $register_pins {
@@ -285,9 +292,9 @@ foreach net $rerouted {
 file delete -force $out/route_status $out/tap_choice.tcl $out/route_attempts.rpt
 set file [open $out/nets.tcl w]
 puts $file "set eco_rerouted {[lmap net $rerouted {$net getName}]}"
-puts $file "set eco_taps {$taps}"
+puts $file "set eco_taps {[lmap {name tap} $taps {list $name [dict get $tap candidates] [dict get $tap pins]}]}"
 close $file
-puts "eco: [llength $used] spares used, [llength $rerouted] nets to route, [llength $taps] taps on routed nets"
+puts "eco: [llength $used] spares used, [llength $rerouted] nets to route, [dict size $taps] taps on routed nets"
 
 write_db $out/patched.odb
 write_def $out/patched.def

@@ -44,13 +44,15 @@ set index 0
 set tap_parents {}
 set tap_pins {}
 foreach tap $eco_taps {
-    lassign $tap net_name candidates patch_inst patch_pin
+    lassign $tap net_name candidates patch_pins
     if {[llength $choice] <= $index} {
         lappend choice 0
     }
     if {[lindex $choice $index] >= [llength $candidates]} {
         set net [$block findNet $net_name]
-        odb::dbWire_destroy [$net getWire]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
         lappend eco_rerouted $net_name
         puts "eco: tap $index routes $net_name again whole"
         incr index
@@ -58,7 +60,8 @@ foreach tap $eco_taps {
     }
     lassign [lindex $candidates [lindex $choice $index]] load_inst load_pin
     set net [odb::dbNet_create $block eco_tap_$index]
-    foreach {inst_name pin} [list $load_inst $load_pin $patch_inst $patch_pin] {
+    foreach entry [concat [list [list $load_inst $load_pin]] $patch_pins] {
+        lassign $entry inst_name pin
         set iterm [[$block findInst $inst_name] findITerm $pin]
         $iterm disconnect
         $iterm connect $net
@@ -136,14 +139,25 @@ set moved {}
 set text {}
 if {$access} {
     # A load pin that the held wires of its own net shut in. The router names
-    # it only in its log, so the taps that moved to a new pin for this attempt
-    # move on, or all of them in the first.
+    # it in its log alone, which the stage writes as it goes.
     if {$message ne "DRT-0073" || ![dict size $tap_pins]} {
         error $message
     }
     incr faults
-    set moved [expr {$attempt > 1 ? $last_moved : [dict values $tap_pins]}]
-    puts "eco: a tap's load pin has no access point"
+    set log $::env(LEVEL_BUILD)/logs/metal_eco_route.log
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    foreach {- inst_name pin} [regexp -all -inline {No access point for (\S+)/(\S+) } $text] {
+        if {[dict exists $tap_pins $inst_name/$pin]} {
+            lappend moved [dict get $tap_pins $inst_name/$pin]
+            puts "eco: no access point for $inst_name/$pin"
+        }
+    }
+    if {![llength $moved]} {
+        error "eco: $message on a pin that is no tap's"
+    }
+    set text {}
 } else {
     set handle [open $out/route_drc.rpt]
     set text [read $handle]

@@ -85,7 +85,12 @@ foreach name $eco_rerouted {
         error "eco: the scratch session left $name unrouted"
     }
     set routing [routing_of [dict get $routed $name]]
-    set entry [string trimright [regsub {;\s*$} [dict get $patched $name] {}]]
+    # Wires that the patched DEF still holds for a net routed again whole go.
+    set entry [dict get $patched $name]
+    if {[regexp -indices {\+ ROUTED } $entry found]} {
+        set entry [string range $entry 0 [expr {[lindex $found 0] - 1}]]
+    }
+    set entry [string trimright [regsub {;\s*$} $entry {}]]
     dict set patched $name "$entry\n      + ROUTED $routing ;"
     incr spliced
 }
