@@ -23,9 +23,22 @@ on both levels from the release commit on that build.
 |---|---|---|---|---|
 | 1.0 | `07c5cde` | `78f5b3e` | "tile signoff 3", "top signoff 3"; "tile release 1", "top release 1" | runs/azalea_cpr_closure_1.rst |
 | 1.1 | `f81cee3` | `e4d14eb` | "tile signoff 6", "top signoff 6"; "tile release 2", "top release 2" | runs/azalea_cpr_release_1.rst |
+| 1.2 base, not signed off | `d4e7cb0` | `189976f` | "tile base 1", "top base 1" | runs/azalea_cpr_base_1.rst |
+| 1.2, not signed off | `39a5d74` | `8dbead0` | "tile signoff 7", "top signoff 7"; no release run | runs/azalea_cpr_release_2.rst |
 
-Release 1.1 keeps the RTL, model, test cases, testbench and constraints of
-1.0 and recovers what the 1.0 layout spent on hold: it repairs hold from the
+Release 1.2 is a base with spare cells in both levels and a floor of setup
+slack under the top's power recovery, built clean at its own commit, with one
+change of function made on it as a metal-only ECO: a missing pilot now
+counts as one ambiguous step in the slip estimator. The ECO rewires 16 of
+the top's spare cells on M1 to M3 and keeps every cell, the clock tree, the
+fill and every mask from V3 up as the base has them. The clean build of the
+release rebuilds the base from committed files and holds it to the digests
+recorded at the base's sign-off before it applies the ECO. Neither the base
+nor the release is signed off: the top misses the slew limit on one pin in
+the base and on two after the ECO (see Status).
+
+Release 1.1 kept the RTL, model, test cases, testbench and constraints of
+1.0 and recovered what the 1.0 layout spent on hold: it repairs hold from the
 global route on and pads only ends that miss the margin, stitches the scan
 chains again in the order of the built clock tree, clocks the SRAMs and the
 tile's input registers ahead of the tree, balances the top's routed tree in
@@ -36,36 +49,40 @@ in runs/signoff.csv.
 
 ## Targets and results
 
-Figures come from the clean build of release 1.1 (`e4d14eb`, runs "tile
-signoff 6" and "top signoff 6") at the slow corner (SS,
-0.63 V, 100 C) unless marked, with release 1.0's beside them. "Sign-off" is
-the machine's `signoff` command. The SRAM-bound figures rest on the SRAM's
-typical-only timing view, and power and drop on the assumed 2.5 mW of each
-SRAM, so they are estimates.
+Figures come from the clean build of release 1.2 (`8dbead0`, runs "tile
+signoff 7" and "top signoff 7") at the slow corner (SS, 0.63 V, 100 C)
+unless marked, with release 1.1's beside them. The tile is the base's tile,
+byte for byte; the top is the base with the ECO. "Sign-off" is the machine's
+`signoff` command. The SRAM-bound figures rest on the SRAM's typical-only
+timing view, and power and drop on the assumed 2.5 mW of each SRAM, so they
+are estimates.
 
-| Target | Limit | Tile 1.1 | Top 1.1 | 1.0, tile and top | Source |
+| Target | Limit | Tile 1.2 | Top 1.2 | 1.1, tile and top | Source |
 |---|---|---|---|---|---|
-| Delay cells (HB cells and hold buffers) | at most 230 a tile, 7,289 at the top | 171 | 3,994 | 461; 14,579 | own check, `make delay-cells` |
-| Top cell area | at most 9,750 um2 | 2,621.8 um2 | 9,431.6 um2 | 2,646.5; 10,133.6 um2 | sign-off goal |
-| Power, workload at TT | at most 8.46 mW a tile, 156.5 mW at the top | 8.375 mW | 156.47 mW, tiles included | 8.463; 158.28 mW | sign-off goal (estimate) |
-| Clock skew, own budget | 30 ps at SS and FF | 5.7 and 5.9 ps, input registers 23.7 to 28.9 ps ahead at SS and 13.0 to 18.1 ps at FF by design | 28.3 and 28.6 ps (tiles' spread 25.2 and 22.0 ps); SRAMs 20.7 to 43.8 ps ahead at SS and 2.8 to 24.3 ps at FF by design | 5.8 and 4.9; 24.4 and 29.3 ps | own check |
-| Clock insertion, own budget | 200 ps tile, 400 ps top | 175.4 ps | 348.9 ps | 166.2; 341.0 ps | own check |
-| Clock, setup slack | 1.0 GHz, 30 ps uncertainty, 5% OCV | +89.7 ps | +8.3 ps | +63.5; +78.8 ps | sign-off, routed |
-| Hold slack at FF | 8 ps uncertainty | +8.3 ps | +7.4 ps | +9.6; +11.8 ps | sign-off, routed |
-| Flat timing through the center, each tile | met at SS and FF | | setup at least 260.7 ps at SS and 585.4 ps at FF, hold at least 47.3 ps at SS and 16.1 ps at FF | setup 303.1 and 611.0, hold 64.4 and 26.2 ps | own check |
+| Setup slack at SS after the ECO | at least +20 ps at the top (the base: +25 ps) | +62.8 ps | +38.1 ps (base +38.1 ps) | +89.7; +8.3 ps | sign-off, routed |
+| Setup at SS, flow and flat | at least +15 ps at the top | +55.5 ps flow | +29.7 ps flow, +29.7 ps flat through the whole top | +80.2; +0.03 and 0.0 ps | flow's final report; own check |
+| Hold slack at FF | 8 ps uncertainty | +7.2 ps | +4.9 ps | +8.3; +7.4 ps | sign-off, routed |
+| Power, workload at TT | at most 8.46 mW a tile, 157.0 mW at the top | 8.368 mW | 156.68 mW, tiles included (base 156.68 mW) | 8.375; 156.47 mW | sign-off goal (estimate) |
+| Top cell area | at most 9,750 um2 | 2,643.0 um2 | 9,555.0 um2 | 2,621.8; 9,431.6 um2 | sign-off goal |
+| Electrical limits | slew 320 ps, capacitance | met | **missed**: 2 pins over the slew limit (0.4625 ns at a patch input, 0.3225 ns from the base) | met | sign-off electrical |
+| Delay cells (HB cells and hold buffers) | at most 230 a tile, 7,289 at the top | 176 | 4,529 | 171; 3,994 | own check |
+| Clock skew, own budget | 30 ps at SS and FF | 7.5 and 7.0 ps, input registers 24.4 to 29.0 ps ahead at SS by design | 21.6 and 22.3 ps | 5.7 and 5.9; 28.3 and 28.6 ps | own check |
+| Clock insertion, own budget | 200 ps tile, 400 ps top | 197.2 ps | 368.4 ps | 175.4; 348.9 ps | own check |
+| Flat timing through the center, each tile | met at SS and FF | | setup at least 211.9 ps at SS and 578.7 ps at FF, hold at least 50.6 ps at SS and 15.1 ps at FF | setup 260.7 and 585.4, hold 47.3 and 16.1 ps | own check |
+| Spare cells | within 25 um of every cell at the top, 15 um in the tile, about 1% | 202 (1.04%), 11.1 um | 1,040 (1.61%), 24.6 um; 16 used, 1,024 left | none | own check |
+| Metal-only change | no cell added, removed, moved or resized; masks from V3 up kept | | 0 cells added, removed, resized or moved; 34 nets rerouted; M1, V1, M2, V2 and M3 changed | | sign-off frozen |
+| Equivalence of the patched top | with rtl/ | | proved (sign-off equiv, rtl; final netlist proof) | | sign-off equiv and rtl; own proof |
 | Port budgets | eq 400, fs 450, fec 500 ps; APB 5 ns | met | met | met | sign-off sdc and slack |
 | Throughput | 64 symbols per cycle | 64.0 | 64.0 | 64.0 | testbench, workload run |
 | Latency, line rate | at most 24 cycles | 23 | 23 | 23 | testbench, line-rate run |
-| Outline | 4,282 and 144,522 um2 | 63.936 x 66.960 um, 4,281.2 um2 | 380.16 um box, 144,521.6 um2 | the same | sign-off goals |
-| Tile starting utilization | 58% | 58.7% | | 58.7% | own floorplan check in CI |
-| Channels between tiles | at most 12 um | | 10.34 to 10.80 um | the same | own floorplan check in CI |
-| SLVT share | at most 32% | 7.2% | 2.1% (5.7% in all) | 11.0%; 2.2% (8.3%) | own check |
-| Static IR drop | 1.5% per level, 3% per rail | 0.20% | 0.80% (0.99% both levels) | 0.22%; 0.80% (1.02%) | sign-off; own check for the sum |
-| Spine global-route overflow | 0 | | 0 and 0 | 0 and 0 | own check on the top's global route |
+| Outline | 4,282 and 144,522 um2 | 63.936 x 66.960 um | 380.16 um box, 144,521.6 um2 | the same | sign-off goals |
+| SLVT share | at most 32% | 6.0% | 2.9% (5.1% in all) | 7.2%; 2.1% (5.7%) | own check |
+| Static IR drop | 1.5% per level, 3% per rail | 0.20% | 0.80% (0.99% both levels) | 0.20%; 0.80% (0.99%) | sign-off; own check for the sum |
+| Spine global-route overflow | 0 | | 0 and 0 | 0 and 0 | own check |
 | Router and DRC violations | 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off (DRC on a fifth of the windows) |
-| Cells | plan: 24,000 a tile and 18,000 at the top, about 210,000; at 20 phases the plan's size section gives 17,962 and 44,935 | 17,962 synthesized, 19,170 placed and routed | 45,001 synthesized, 62,934 placed and routed | 19,472; 72,097 placed and routed | sign-off size and placement |
-| Coverage, lines and branches | 90% | 100%, 100% | 100%, 97.0% | the same | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 30 of 30; control not drawn | 30 of 30, 20 of 20 | the same | sign-off mutants |
+| Cells | plan: 24,000 a tile, 18,000 at the top | 17,962 synthesized, 19,361 placed with 202 spares | 45,058 synthesized (base), 64,528 placed with 1,040 spares | 19,170; 62,934 | sign-off size and placement |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, 97.7% | 100%; 100%, 97.0% | sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 30 of 30 | 30 of 30, 20 of 20 | the same | sign-off mutants |
 
 The unwrapped phase carry closes in one cycle by construction (a 2-bit select
 and add at R14) and meets timing with the rest of the top. The sign-off's own
@@ -75,31 +92,52 @@ top.
 
 ## Status
 
+Release 1.2 is not signed off. Its base was built clean at its own commit
+`189976f` ("tile base 1", "top base 1"): the tile passed sign-off, and the
+top passed 28 checks but failed `electrical` on one pin, whose slew reads
+0.3225 ns at SS against 0.32 ns. The pin, `u_phase_network.center_cost[1418]`'s
+D, is driven straight from a tile's `cost_out` pin across the top, and the
+timing ECO's last electrical repair runs before its detailed route. The
+release's clean build of `8dbead0` rebuilt that base equal to the recorded
+digests, applied the metal-only ECO, and ran the sign-off on both levels: SIGNOFF PASS for `cpr_tile` (27 checks, the base's tile) and SIGNOFF FAIL for `azalea_cpr`, 30 checks passed and `electrical` failed on two pins, the base's and one input of the patch (`spare_76_2/A`, 0.4625 ns at SS), which joins the valid pilot's inverted net, an INVx2 with seven loads, at a load pin 12.7 um away. Everything else the issue asked of the patched top passed there: the frozen table against the base (no cell added, removed, resized or moved, 34 nets rerouted, every mask from V3 up held), the equivalence with rtl/ and the four faults, setup at SS of +38.1 ps, hold met, power 156.68 mW, and the project's steps on the patched top (proof, scan shift, four-state runs of the RTL and of the final netlists, every check of `make checks`). Because of that
+miss, `signoff run --release` was not run for 1.2. The miss and the hand-off
+read-back's early line below stand in `signoff/pending`. A spare buffer on
+that net in the metal-only ECO, or an electrical repair after the timing
+ECO's detailed route in a new base, is the fix.
+
+Open, weak or unchecked in 1.2:
+
+* The slew miss above, at the base and the release.
+* The hand-off read-back's clock line at the early end fails: the top's
+  timing model gives an earliest clock arrival of 321.3 ps at SS and
+  197.6 ps at FF against the routed earliest sink (the SRAMs) at 331.4 and
+  213.8 ps, 10.1 and 16.2 ps apart against our 5 ps (1.1: 2.1 and 3.8 ps).
+  It was not traced in this session.
+* The top's hold at FF is +4.9 ps in sign-off (1.1: +7.4 ps), the
+  tile's +7.2 ps (1.1: +8.3 ps), and flat timing through the center keeps
+  15.1 ps of hold at FF.
+* The tile's clock insertion is 197.2 ps against our 200 ps; release 1.1
+  had 175.4 ps. With the spares in its rows the tree builder made larger
+  leaves, and we did not find why; leaves of at most 20 registers bring it
+  under the budget.
+* The top's spares are 1.61% of its cells, above the 1% first planned,
+  since every cluster carries an AND2 and an XOR2 for patches like 1.2's.
+  The farthest cell lies 24.6 um from a spare, under the 25 um limit by
+  0.4 um.
+* The tile carries no frozen table: the sign-off refuses a start equal to
+  the final layout. The base digest holds it byte for byte instead.
+* The DRC reads a fifth of the die's windows in each draw; SRAM-bound
+  timing, power and drop are estimates on the SRAM's typical-only view; no
+  design above has placed the LEF.
+
+## Release 1.1
+
 Release 1.1 is signed off. `make signoff`, run once from a fresh clone of
 commit `e4d14eb` with an empty build folder (`THREADS=4 SIGNOFF_CORES=12
 SIGNOFF_FLAGS=--record`, 5,307 s), passed all 13 steps: SIGNOFF PASS for
-`cpr_tile` (27 checks) and for `azalea_cpr` (29 checks), among them setup and
-hold in both modes at SS and FF, DRC, LVS, drop and the goals of cell area
-(9,431.6 against 9,750 um2) and power (156.47 against 156.5 mW at the top,
-8.375 against 8.46 mW in the tile). The project's own steps passed too: the
-scan shift through all 17 chains and both tile chains of the final netlists,
-the four-state simulation, the proofs of both final netlists, every check of
-`make checks` (delay cells, clock budgets, flat timing, SLVT share, the drop
-of both levels and the spine's overflow), the hand-off set and its
-read-back, and the read-back seen failing on two bad inputs.
+`cpr_tile` (27 checks) and for `azalea_cpr` (29 checks), and
 `signoff run --release` then passed at both levels from the release commit
-`f81cee3`, which carries that run's record, on the same build (SIGNOFF PASS
-`cpr_tile`, 28 checks, and `azalea_cpr`, 30 checks, every recorded figure
-matched; runs "tile release 2" and "top release 2").
-
-The read-back of the first clean build of 1.1 failed its clock insertion
-line at SS. That line held the midway of the model's clock insertion to the
-routed registers' mean, but the model's span runs from the SRAM clock pins,
-clocked ahead on purpose, to the tiles' latest registers. The read-back now
-holds the model's early end to the routed earliest sink (-2.1 ps at SS,
--3.8 ps at FF, limit 5 ps) and times every port budget from both the
-model's midway and the registers' mean, which lies 6.7 ps above the midway
-at SS and 2.4 ps at FF; all pass (runs/azalea_cpr_release_1.rst).
+`f81cee3` (runs "tile release 2" and "top release 2").
 
 What 1.1 changed, by the class of hold path that the 1.0 top spent its delay
 cells on (runs/azalea_cpr_recovery_1.rst gives the trials and figures):
@@ -138,24 +176,6 @@ and SRAMs, with the registers free, so these registers are proved through
 everything they drive. In the clean build of `e4d14eb` both final proofs
 passed (12 and 18 s), and on the build of `78f5b3e` one changed gate in a
 derotator product or a window sum failed them (runs/final_equiv_1.rst).
-
-Open, weak or unchecked in 1.1:
-
-* The power recovery spent most of the top's setup margin: +8.3 ps at SS by
-  the sign-off (1.0: +78.8 ps), +0.03 ps by the flow's own extraction, and
-  our flat timing of the whole top reads 0.0 ps at SS (it passes at zero).
-  The power goal is met by 0.03 mW.
-* The top's clock skew keeps 1.4 ps of our own 30 ps budget at FF (28.6 ps).
-* The tile's hold slack at FF is +8.3 ps against +9.6 ps in 1.0, and flat
-  timing through the center keeps 16.1 ps of hold at FF against 26.2 ps.
-* The top's input ports keep 2,244 delay cells: their registers stay at the
-  mean arrival, since a lead there moved the hold cells onto the next path.
-* The DRC reads a fifth of the die's windows in each draw; SRAM-bound
-  timing, power and drop are estimates on the SRAM's typical-only view; no
-  design above has placed the LEF.
-* The top's global route is at full capacity in one gcell under tile 1's
-  south-west corner, and three trial builds of 1.1 stopped on one gcell edge
-  over, which we did not locate.
 
 ## Hand-off set
 
@@ -222,7 +242,8 @@ minutes (753 s), against 30.3 minutes when the steps ran one after another,
 one of commit `78f5b3e` in 8.7 minutes (521 s), one of `6248008` in 9.9
 minutes (595 s, 15 of 15 steps, beside a layout run), one of `e4d14eb`
 in 11.4 minutes (685 s, 15 of 15 steps, beside the clean build of release
-1.1), and one of `1cac41b` in 8.0 minutes (479 s, 15 of 15 steps). The top's function run
+1.1), one of `1cac41b` in 8.0 minutes (479 s, 15 of 15 steps), and one of `8dbead0`
+in 10.5 minutes (630 s, 15 of 15 steps, beside the clean builds of 1.2). The top's function run
 sets that time, with the layout lane close behind. Other work loaded the
 machine during these runs, so they are upper figures. runs/ci_1.rst gives
 the time of each step.
@@ -236,9 +257,15 @@ the cells and the farthest cell from a spare). `make check-spares-bad` shows
 it failing on a DEF without one cluster, and `make spare-power` prices the
 spares by the sign-off's power of each instance. `make final-equiv` proves
 both levels' final netlists equal to their RTL, and `make final-equiv-bad`
-shows that proof failing on a copy with one gate changed. `make signoff` does
-all of that in order but the failing copy, with the scan shift and four-state
-simulations of the final netlists, the spares' pricing, the spare check
+shows that proof failing on a copy with one gate changed. The top's layout is
+built from the base's copy of the slip estimator (`eco/base/`), finished as
+`7_base`, and the metal-only ECO (`flow/top/metal_eco*.tcl` with the patch in
+`eco/slip_estimator_patch.tcl`) turns it into `7_final`; `make base-digest`
+holds both levels' routed bases to the digests in `eco/base.sha256`, and
+`make base-digest-bad` shows that failing on a copy with one cell moved.
+`make signoff` does all of that in order but the failing copy of the proof,
+with the scan shift and four-state simulations of the final netlists (`make
+final-scan`, `make final-four-state`), the spares' pricing, the spare check
 seen failing, and the hand-off set with its read-back,
 which `make handoff-check-bad` then shows failing on a pin moved into the
 notch and on an SRAM clock 10 ps late; it prints each step's wall time. `SIGNOFF_CORES` sets the sign-off's cores and
