@@ -271,20 +271,26 @@ registers.
 ==========================  ==========================  =================================
 Figure                      Delivered build             Source
 ==========================  ==========================  =================================
-Setup slack, SS             +8.3 ps                     "top signoff 6"
-Hold slack, FF              +7.4 ps                     "top signoff 6"
-Flat setup, SS              +0.0 ps, in the top         ``make check-flat``
-Flat hold, FF               +9.3 ps, inside a tile      ``make check-flat``
-Clock arrival, SS           320.6 to 348.9 ps           ``make check-clocks``
-Clock arrival, FF           202.5 to 231.1 ps           ``make check-clocks``
-Registers' mean, SS and FF  333.8 and 212.2 ps          ``make check-clocks``
-SRAM clock pins, SS         290.0 to 313.0 ps           ``make check-clocks``
-Skew at port registers, FF  17.5 ps                     "top signoff 6"
-Model insertion, SS         284.0 to 362.3 ps, midway   ``make handoff-check``
-                            323.2 ps
-Model insertion, FF         181.8 to 233.2 ps, midway   ``make handoff-check``
-                            207.5 ps
+Setup slack, SS             +38.1 ps                    "top signoff 7"
+Hold slack, FF              +4.9 ps                     "top signoff 7"
+Flat setup, SS              +29.7 ps, in the top        ``make check-flat``
+Flat hold, FF               +10.3 ps, SRAM data in      ``make check-flat``
+Clock arrival, SS           346.8 to 368.4 ps           ``make check-clocks``
+Clock arrival, FF           218.4 to 240.7 ps           ``make check-clocks``
+Registers' mean, SS and FF  357.8 and 229.0 ps          ``make check-clocks``
+SRAM clock pins, SS         331.4 to 349.1 ps           ``make check-clocks``
+Skew at port registers      9.8 ps                      "top signoff 7"
+Model insertion, SS         321.3 to 389.6 ps, with     ``make handoff-check``
+                            the pin
+Model insertion, FF         197.6 to 247.4 ps, with     ``make handoff-check``
+                            the pin
 ==========================  ==========================  =================================
+
+In release 1.2 the read-back fails its early line at both corners: the
+model's earliest arrival lies 10.1 ps (SS) and 16.2 ps (FF) before the
+routed earliest sink, against our 5 ps, and we have not traced why. The
+port budgets meet from both the model's midway and the registers' mean.
+The paragraph below describes release 1.1's build.
 
 Arrivals count from the clock's edge at the ``clk`` port, with the port's
 driver; the model's insertion counts from the macro's pin, which the
