@@ -60,8 +60,8 @@ The spare check (``make check-spares``) gives the mix, share and reach, and
 ``make spare-power`` prices the spares by the sign-off's power of each
 instance.
 
-The patch of the change (RV-1)
-------------------------------
+The patch of the change
+----------------------
 
 Before the base was fixed, the change's patch was mapped onto the base's
 spares by the ECO's first part (``flow/top/metal_eco.tcl``). Its 16 gates,

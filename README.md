@@ -99,7 +99,7 @@ top passed 28 checks but failed `electrical` on one pin, whose slew reads
 D, is driven straight from a tile's `cost_out` pin across the top, and the
 timing ECO's last electrical repair runs before its detailed route. The
 release's clean build of `8dbead0` rebuilt that base equal to the recorded
-digests, applied the metal-only ECO, and ran the sign-off on both levels: SIGNOFF PASS for `cpr_tile` (27 checks, the base's tile) and SIGNOFF FAIL for `azalea_cpr`, 30 checks passed and `electrical` failed on two pins, the base's and one input of the patch (`spare_76_2/A`, 0.4625 ns at SS), which joins the valid pilot's inverted net, an INVx2 with seven loads, at a load pin 12.7 um away. Everything else the issue asked of the patched top passed there: the frozen table against the base (no cell added, removed, resized or moved, 34 nets rerouted, every mask from V3 up held), the equivalence with rtl/ and the four faults, setup at SS of +38.1 ps, hold met, power 156.68 mW, and the project's steps on the patched top (proof, scan shift, four-state runs of the RTL and of the final netlists, every check of `make checks`). Because of that
+digests, applied the metal-only ECO, and ran the sign-off on both levels: SIGNOFF PASS for `cpr_tile` (27 checks, the base's tile) and SIGNOFF FAIL for `azalea_cpr`, 30 checks passed and `electrical` failed on two pins, the base's and one input of the patch (`spare_76_2/A`, 0.4625 ns at SS), which joins the valid pilot's inverted net, an INVx2 with seven loads, at a load pin 12.7 um away. Everything else the release asks of the patched top passed there: the frozen table against the base (no cell added, removed, resized or moved, 34 nets rerouted, every mask from V3 up held), the equivalence with rtl/ and the four faults, setup at SS of +38.1 ps, hold met, power 156.68 mW, and the project's steps on the patched top (proof, scan shift, four-state runs of the RTL and of the final netlists, every check of `make checks`). Because of that
 miss, `signoff run --release` was not run for 1.2. The miss and the hand-off
 read-back's early line below stand in `signoff/pending`. A spare buffer on
 that net in the metal-only ECO, or an electrical repair after the timing
