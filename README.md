@@ -242,8 +242,9 @@ minutes (753 s), against 30.3 minutes when the steps ran one after another,
 one of commit `78f5b3e` in 8.7 minutes (521 s), one of `6248008` in 9.9
 minutes (595 s, 15 of 15 steps, beside a layout run), one of `e4d14eb`
 in 11.4 minutes (685 s, 15 of 15 steps, beside the clean build of release
-1.1), one of `1cac41b` in 8.0 minutes (479 s, 15 of 15 steps), and one of `8dbead0`
-in 10.5 minutes (630 s, 15 of 15 steps, beside the clean builds of 1.2). The top's function run
+1.1), one of `1cac41b` in 8.0 minutes (479 s, 15 of 15 steps), one of `8dbead0`
+in 10.5 minutes (630 s, 15 of 15 steps, beside the clean builds of 1.2), and
+one of `e4cc771` in 9.8 minutes (589 s, 15 of 15 steps). The top's function run
 sets that time, with the layout lane close behind. Other work loaded the
 machine during these runs, so they are upper figures. runs/ci_1.rst gives
 the time of each step.
