@@ -27,11 +27,14 @@ set patch_registers {
 }
 
 # Inputs, each the output of a register taken where the base already routes it
-# (1: the register's value, 0: its inverse)
+# (1: the register's value, 0: its inverse). The valid pilot is taken in its
+# true polarity: the base carries that to the slip estimator through buffers,
+# while its inverse ends 200 um away at the pilot check, and a first patch
+# that joined it there put 0.46 ns of slew on the spare's pin at SS.
 set patch_inputs {
     missing_n {u_pilot_check.missing_pilot$_DFF_P_ 0}
-    valid_n   {u_pilot_check.valid_pilot$_DFF_P_ 0}
-    token     {u_slip_estimator.real_token[13]$_DFF_P_ 1}
+    valid     {u_pilot_check.valid_pilot$_DFF_P_ 1}
+    token_n   {u_slip_estimator.real_token[13]$_DFF_P_ 0}
     reset     {u_slip_estimator.local_rst_n$_DFF_P_ 0}
 }
 
@@ -53,6 +56,6 @@ set patch_gates {
     {AND2x2  {A low B carry0}         carry2}
     {AND2x2  {A n0 B carry0}          carry1}
     {NAND2x1 {A pilot_missing B vector_open} step_n}
-    {AND2x2  {A valid_n B token}      vector_open}
+    {NOR2x1  {A valid B token_n}      vector_open}
     {NOR2x1  {A missing_n B reset}    pilot_missing}
 }
