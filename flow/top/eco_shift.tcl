@@ -47,4 +47,7 @@ if {$antenna_nets} {
     error "antenna: $antenna_nets nets break the rules"
 }
 
+# Electrical limits on the routed wires of both passes
+close_electrical $build/6_2_eco_closing.spef $repair_corners
+
 save_checkpoint 6_2_eco

@@ -35,6 +35,15 @@ report_corners $stage $final_corners
 report_groups $stage $final_corners
 report_clock_skew -digits 1 > $reports/${stage}_skew.rpt
 
+# Electrical limits
+# No stage after this one changes the wires, and the metal-only ECO adds no
+# cell that could mend a slew, so a pin over a limit here stops the build.
+set over [electrical_violators]
+if {[llength $over]} {
+    error "electrical: [llength $over] pins over a limit on the $stage layout, such as [lindex $over 0]"
+}
+puts "electrical: no pin over a limit on the $stage layout"
+
 # Clock arrival
 # The top's own registers, the SRAMs and the tiles' registers, the last as
 # the tile's pin plus the tree inside it that its view gives.

@@ -183,6 +183,13 @@ set eco_hold_margin 10
 # extraction, which read 8.3 ps under the sign-off's in release 1.1. The
 # sign-off's floor is 25 ps and the flow's 15 ps.
 set eco_power_margin 25
+# The library's slew limit (ps), and the closing round's margin under it in
+# percent: sign-off read a slew 0.5 % above the flow's extraction in the first
+# base of release 1.2. A net that a block drives and that comes within the
+# margin at a cell's input gets the closing buffer at the block's pin.
+set max_slew_ps 320
+set closing_slew_margin 5
+set closing_buffer BUFx4_ASAP7_75t_L
 # Clock balance on the routed wires, in at most this many rounds. A branch is
 # raised a level only for a gain of at least clock_balance_least_gain, and a
 # buffer resized or added for at least clock_resize_least_gain (ps).
