@@ -45,6 +45,8 @@ tile base 1         cpr_tile    sign-off     +62.8     0         +7.2      0    
 top base 1          azalea_cpr  sign-off     +38.1     0         +4.9      0         0      9,555      azalea_cpr_base_1.rst
 tile signoff 7      cpr_tile    sign-off     +62.8     0         +7.2      0         0      2,643      azalea_cpr_release_2.rst
 top signoff 7       azalea_cpr  sign-off     +38.1     0         +4.9      0         0      9,555      azalea_cpr_release_2.rst
+tile base 2         cpr_tile    sign-off     +62.8     0         +7.2      0         0      2,643      azalea_cpr_base_2.rst
+top base 2          azalea_cpr  sign-off     +38.1     0         +4.9      0         0      9,555      azalea_cpr_base_2.rst
 ==================  ==========  ===========  ========  ========  ========  ========  =====  =========  ==============================
 
 Runs 1 are at ``NUM_PHASES`` = 16 and runs 2 at 20. The synthesis slacks come
