@@ -967,7 +967,22 @@ gate-level patch onto the free spares nearest the registers that it feeds,
 routes the changed nets on M2 and M3 in a scratch session in which every
 other net is held as a special net, and splices those wires back. An input
 on a net that the base wires above M3 is joined at one of its load pins, so
-that the net's own wires stay. No cell is added, removed, moved or resized.
+that the net's own wires stay. No cell is added, removed, moved or resized,
+so no repair can mend a slew that the patch causes: a patch input takes its
+signal in the polarity that the base already carries near the patch, and
+the final stage stops on any pin over a slew, capacitance or fanout limit.
+The first patch took the valid pilot's inverse, whose nets end at the pilot
+check 200 um away, and its spare's input read 0.4625 ns of slew at SS.
+
+The top's timing ECO ends with a closing round on the routed wires, after the
+scan mode's detailed route. repair_design leaves a net that a tile or an SRAM
+drives as it is, and in the first base of 1.2 one net from a tile's
+``cost_out`` pin to a register of the phase network, 160 um long, read
+0.3225 ns of slew at SS in sign-off (0.321 ns in the flow). The round
+extracts the wires, gives each net that a block drives and that reaches a
+cell's input within 5% of the 320 ps limit one BUFx4 at the block's pin,
+routes the changed nets, and stops the stage if any pin is then over a
+limit. In the second base one net took the buffer.
 
 Power plan
 ----------

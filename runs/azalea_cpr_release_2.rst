@@ -27,9 +27,13 @@ checks passed, ``frozen``, ``equiv``, ``rtl``, ``faults``, ``goals`` and
 
 The second pin is the base's ("top base 1"). The first is the patch's own:
 ``spare_76_2`` (vector_open) takes the valid pilot's inverse from a net
-that an INVx2 drives to seven loads with 46 fF, joined at a load pin
-12.7 um from the spare, and no stage of the flow checks slew after the
-metal-only ECO. The hand-off read-back failed its early clock line at both
+that an INVx2 drives to seven loads with 46 fF, and no stage of the flow
+checked slew after the metal-only ECO. This record first gave the joint as
+a load pin 12.7 um from the spare; a later reading of the routed top found
+the nearest load of that polarity, ``rebuffer13746/A``, 210 um away at the
+pilot check's end of the net, whose loads already read 294 to 310 ps. The
+next build takes the valid pilot in its true polarity, which the base
+carries to the slip estimator (runs/azalea_cpr_release_3.rst). The hand-off read-back failed its early clock line at both
 corners, as in the base. Because of these misses ``signoff run --release``
 was not run; the misses stand in ``signoff/pending``.
 
