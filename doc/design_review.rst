@@ -214,8 +214,9 @@ built and signed off.
        reset and beside slips) with the model's self-check of that case, and
        four faults in the top's sign-off configuration (the step dropped,
        doubled, counted in ``AMBIGUOUS_COUNT`` and unsaturated), each
-       failing the bench; the patch's 14 gates against the spares within
-       50 um of the ambiguity count, in the record of "top base 1"
+       failing the bench; the patch's 16 gates against the spares within
+       50 um of the ambiguity count, in the records of "top base 1" and
+       "top base 2"
    * - DR-19
      - The base and the sign-off of the change read the same RTL, model and
        cases. With the change in ``rtl/`` the base already has it, and
@@ -236,10 +237,10 @@ built and signed off.
        leaves a patch of hundreds of toggling gates nothing, since no cell
        may be resized in a metal-only change.
      - medium
-     - The patch is 14 gates on registered signals, and the goal of
+     - The patch is 16 gates on registered signals, and the goal of
        157.0 mW holds for the base and the patched top alike.
      - Power of the base and of the patched top in the sign-off, in the
-       records of "top base 1" and of the release
+       records of "top base 2" and of the release ("top signoff 8")
    * - DR-21
      - The router moves neighbouring wires and clock trunks, and the flow's
        timing ECO takes out and puts back fill, while the frozen check holds
@@ -251,4 +252,5 @@ built and signed off.
        M3, and its wires are spliced back. Fill is never touched.
      - The sign-off's ``frozen`` check against the base with ``layers``
        holding every mask from V3 up, and the project's clock tree and flat
-       timing checks on the patched top
+       timing checks on the patched top, in the release's clean build
+       ("top signoff 8")

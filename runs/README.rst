@@ -47,6 +47,8 @@ tile signoff 7      cpr_tile    sign-off     +62.8     0         +7.2      0    
 top signoff 7       azalea_cpr  sign-off     +38.1     0         +4.9      0         0      9,555      azalea_cpr_release_2.rst
 tile base 2         cpr_tile    sign-off     +62.8     0         +7.2      0         0      2,643      azalea_cpr_base_2.rst
 top base 2          azalea_cpr  sign-off     +38.1     0         +4.9      0         0      9,555      azalea_cpr_base_2.rst
+tile signoff 8      cpr_tile    sign-off     +62.8     0         +7.2      0         0      2,643      azalea_cpr_release_3.rst
+top signoff 8       azalea_cpr  sign-off     +38.1     0         +4.9      0         0      9,555      azalea_cpr_release_3.rst
 ==================  ==========  ===========  ========  ========  ========  ========  =====  =========  ==============================
 
 Runs 1 are at ``NUM_PHASES`` = 16 and runs 2 at 20. The synthesis slacks come
@@ -91,3 +93,13 @@ top's ECO stage and the read-back's new insertion lines to ``6248008``. Both
 levels passed. The release runs 2 read the same build from commit
 ``f81cee3``, which adds that run's record and the pricing of the delay cells
 by class (``scripts/delay_cell_power.py``), which the sign-off does not read.
+
+Runs "tile base 1" and "top base 1" are the clean build of release 1.2's
+first base, ``make signoff`` from an empty build folder on commit
+``189976f``; the top missed the slew limit on one pin. Runs "tile base 2" and
+"top base 2" are the clean build of the second base, commit ``ee76313``,
+which adds the closing round for the electrical limits; both levels passed.
+Runs 7 are the first clean build of release 1.2 on commit ``8dbead0``, whose
+patch broke the slew limit on a spare's input; runs 8 the second, on commit
+``02fccc6``, on the second base with the patch's input taken in its true
+polarity, which passed at both levels.

@@ -1,7 +1,7 @@
 name,figure,value
 azalea_cpr,bench_latency_cycles,23
 azalea_cpr,bench_symbols_per_cycle,64
-azalea_cpr,cell_area_um2,9554.97
+azalea_cpr,cell_area_um2,9555.08
 azalea_cpr,core_area_um2,142884
 azalea_cpr,die_area_um2,144522
 azalea_cpr,excepted_endpoints,224
@@ -13,7 +13,7 @@ azalea_cpr,power_mw,156.68
 azalea_cpr,setup_slack_ns,0.03807
 azalea_cpr,synth_cells,44967
 azalea_cpr,timed_endpoints,65294
-azalea_cpr,wire_length_um,1.36292e+06
+azalea_cpr,wire_length_um,1.36272e+06
 cpr_tile,bench_latency_cycles,23
 cpr_tile,bench_symbols_per_cycle,64
 cpr_tile,cell_area_um2,2642.96
