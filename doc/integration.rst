@@ -8,10 +8,12 @@ notes give what the DSP's team needs to place, connect, clock, supply and test
 the macro. The function behind the ports is defined in the *Azalea-CPR
 specification* and the ports and registers in the *Azalea-CPR interface*.
 
-Figures come from the delivered build, the clean build of commit ``e4d14eb``
-(runs "tile signoff 6" and "top signoff 6"), which is release 1.1, unless a
-row names another run. Release 1.0, the clean build of ``78f5b3e``, has the
-same ports, pins and outline. Paths such as ``build/azalea_cpr/8_abstract.lef`` are those that
+Figures come from the delivered build, the clean build of commit ``02fccc6``
+(runs "tile signoff 8" and "top signoff 8"), which is release 1.2, unless a
+row names another run; rows that name "top signoff 6" are release 1.1's
+clean build of ``e4d14eb``, whose drop and supply figures release 1.2 read
+again within rounding (0.80% at the top, 0.20% in a tile). Releases 1.0 and
+1.1 have the same ports, pins and outline. Paths such as ``build/azalea_cpr/8_abstract.lef`` are those that
 ``make top-views`` and ``make signoff`` write in the build folder.
 
 =======================  ===========================================================
@@ -271,26 +273,31 @@ registers.
 ==========================  ==========================  =================================
 Figure                      Delivered build             Source
 ==========================  ==========================  =================================
-Setup slack, SS             +38.1 ps                    "top signoff 7"
-Hold slack, FF              +4.9 ps                     "top signoff 7"
+Setup slack, SS             +38.1 ps                    "top signoff 8"
+Hold slack, FF              +4.9 ps                     "top signoff 8"
 Flat setup, SS              +29.7 ps, in the top        ``make check-flat``
 Flat hold, FF               +10.3 ps, SRAM data in      ``make check-flat``
 Clock arrival, SS           346.8 to 368.4 ps           ``make check-clocks``
 Clock arrival, FF           218.4 to 240.7 ps           ``make check-clocks``
 Registers' mean, SS and FF  357.8 and 229.0 ps          ``make check-clocks``
 SRAM clock pins, SS         331.4 to 349.1 ps           ``make check-clocks``
-Skew at port registers      9.8 ps                      "top signoff 7"
+Tiles' earliest register    317.9 ps at SS, 195.9 ps    ``make check-clocks``
+                            at FF (``u_tile_5``)
+Skew at port registers      9.8 ps                      "top signoff 8"
 Model insertion, SS         321.3 to 389.6 ps, with     ``make handoff-check``
                             the pin
 Model insertion, FF         197.6 to 247.4 ps, with     ``make handoff-check``
                             the pin
 ==========================  ==========================  =================================
 
-In release 1.2 the read-back fails its early line at both corners: the
-model's earliest arrival lies 10.1 ps (SS) and 16.2 ps (FF) before the
-routed earliest sink, against our 5 ps, and we have not traced why. The
-port budgets meet from both the model's midway and the registers' mean.
-The paragraph below describes release 1.1's build.
+In release 1.2 the model's early end is a tile's earliest register, the
+tile's clock pin plus its view's earliest clock tree path, which comes
+13.5 ps (SS) and 17.9 ps (FF) before the SRAM clock pins. The read-back
+holds the model's early end to the earliest of the SRAMs, the top's
+registers and the tiles' registers: +3.4 ps at SS and +1.7 ps at FF
+against our 5 ps. The port budgets meet from both the model's midway and
+the registers' mean. The paragraph below describes release 1.1's build, in
+which the SRAMs came first.
 
 Arrivals count from the clock's edge at the ``clk`` port, with the port's
 driver; the model's insertion counts from the macro's pin, which the
@@ -458,11 +465,20 @@ Tile (each)       33         202, 202          TIELO in each; NAND2, NOR2, XOR2,
                                                NOR3, TIEHI; four flip-flops
 ================  =========  ================  ========================================
 
-The 1.2 patch took 16 spares at the top (three NAND2, three NOR2, six AND2
+The 1.2 patch took 16 spares at the top (three NAND2, four NOR2, five AND2
 and four XOR2) within 20 um of the slip estimator's ambiguity count on the
 east edge. A later fix should take spares near the logic that it changes,
+take each input in the polarity that the layout already carries near them,
 route on the lowest layers it can, and keep the nets that it only taps as
-they are (flow/top/metal_eco.tcl).
+they are (flow/top/metal_eco.tcl). No cell can be resized in such a change,
+so a patch input on a long net breaks the slew limit, as the first 1.2 patch
+did on the valid pilot's inverse; the final stage stops on any pin over a
+limit.
+
+The base's timing ECO ends with a closing round that gives a net from a
+tile's or an SRAM's output one BUFx4 at the block's pin where the routed
+slew at a cell's input comes within 5% of the 320 ps limit. In the 1.2
+base one net took it, from ``u_tile_7``'s ``cost_out[18]``.
 
 What was not checked
 --------------------

@@ -121,6 +121,10 @@ net's route statements layer by layer, the 33 nets differ on M2, V2 and M3, and 
 M1 only by the landings of the V1 vias that reach the cells' pins: no M1
 wire changed.
 
+The routed pictures of both levels in this folder (``azalea_cpr_route.png``,
+``cpr_tile_route.png``) were drawn from this build (``make top-route-image
+tile-route-image``).
+
 What failed or went unchecked
 -----------------------------
 
