@@ -647,13 +647,15 @@ taps and fill aside.
 
 From release 1.2 both levels also carry spare cells ("Spare cells and
 metal-only changes" below), counted apart from the figures above. In the
-clean build of the base ("tile base 1", "top base 1"):
+clean build of the second base ("tile base 2", "top base 2"; the first
+base had the same spares and one placed cell fewer at the top, before the
+closing round's buffer):
 
 =========  ========  ==============  ============  ==========================
 Level      Spares    Placed cells    Spare area    Share of cells, of area
 =========  ========  ==============  ============  ==========================
 Tile       202       19,361          20.4 um2      1.04%, 0.77%
-Top        1,040     64,528          101.3 um2     1.61%, 1.06%
+Top        1,040     64,529          101.3 um2     1.61%, 1.06%
 =========  ========  ==============  ============  ==========================
 
 The counts take in each cluster's TIELO (33 and 185) and the flip-flops

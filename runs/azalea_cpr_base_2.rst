@@ -25,8 +25,10 @@ and passed all 15 of its steps. Both levels are signed off::
 The tile's routed DEF is the first base's, byte for byte, and the top's
 digest changed with the one buffer below. Both digests are in
 ``eco/base.sha256``; they were taken from a development build of this
-commit and reproduced by a second development build and by the release's
-clean build (``base-digest``, runs/azalea_cpr_release_3.rst).
+commit and reproduced by a second development build, by this run's own
+routed DEFs (``sha256sum`` of its ``cpr_tile/7_final.def`` and
+``azalea_cpr/7_final.def``), and by the release's clean build
+(``base-digest``, runs/azalea_cpr_release_3.rst).
 
 What changed from the first base
 --------------------------------

@@ -28,8 +28,15 @@ The tile is the base's tile, byte for byte, and is signed off as it stands.
 The patched top passed every check that applies, ``frozen``, ``equiv``,
 ``rtl``, ``electrical``, ``faults`` (the four planted faults of the change,
 each caught by the bench) and ``goals`` among them. The record of this run
-is ``runs/signoff.csv``. ``signoff run --release`` at both levels, from the
-commit that carries this record, is in the README's release table.
+is ``runs/signoff.csv``. ``signoff run --release`` then ran at both levels
+on the same build from ``e26393d``, the commit that carries this record,
+each with its own output folder, and passed, its record check included::
+
+    SIGNOFF PASS cpr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS azalea_cpr: 32 passed; not applicable: antenna, rebuilt
+
+Those are runs "tile release 3" (1,183 s at 4 cores) and "top release 3"
+(3,381 s at 10 cores), side by side.
 
 =============================  ==================  ==================  ===================
 Figure                         Patched top         Base 2              Release 1.1

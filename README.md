@@ -23,19 +23,23 @@ on both levels from the release commit on that build.
 |---|---|---|---|---|
 | 1.0 | `07c5cde` | `78f5b3e` | "tile signoff 3", "top signoff 3"; "tile release 1", "top release 1" | runs/azalea_cpr_closure_1.rst |
 | 1.1 | `f81cee3` | `e4d14eb` | "tile signoff 6", "top signoff 6"; "tile release 2", "top release 2" | runs/azalea_cpr_release_1.rst |
-| 1.2 base, not signed off | `d4e7cb0` | `189976f` | "tile base 1", "top base 1" | runs/azalea_cpr_base_1.rst |
-| 1.2, not signed off | `39a5d74` | `8dbead0` | "tile signoff 7", "top signoff 7"; no release run | runs/azalea_cpr_release_2.rst |
+| 1.2 first base, not signed off | `d4e7cb0` | `189976f` | "tile base 1", "top base 1" | runs/azalea_cpr_base_1.rst |
+| 1.2 first build, not signed off | `39a5d74` | `8dbead0` | "tile signoff 7", "top signoff 7"; no release run | runs/azalea_cpr_release_2.rst |
+| 1.2 base | `528c5b1` | `ee76313` | "tile base 2", "top base 2" | runs/azalea_cpr_base_2.rst |
+| 1.2 | `e26393d` | `02fccc6` | "tile signoff 8", "top signoff 8"; "tile release 3", "top release 3" | runs/azalea_cpr_release_3.rst |
 
 Release 1.2 is a base with spare cells in both levels and a floor of setup
-slack under the top's power recovery, built clean at its own commit, with one
-change of function made on it as a metal-only ECO: a missing pilot now
-counts as one ambiguous step in the slip estimator. The ECO rewires 16 of
-the top's spare cells on M1 to M3 and keeps every cell, the clock tree, the
-fill and every mask from V3 up as the base has them. The clean build of the
-release rebuilds the base from committed files and holds it to the digests
-recorded at the base's sign-off before it applies the ECO. Neither the base
-nor the release is signed off: the top misses the slew limit on one pin in
-the base and on two after the ECO (see Status).
+slack under the top's power recovery, signed off at its own commit
+(`ee76313`), with one change of function made on it as a metal-only ECO: a
+missing pilot now counts as one ambiguous step in the slip estimator. The
+ECO rewires 16 of the top's spare cells on M1 to M3 and keeps every cell,
+the clock tree, the fill and every mask from V3 up as the base has them.
+The clean build of the release rebuilds the base from committed files and
+holds it to the digests recorded for the base before it applies the ECO.
+The first base and the first build of the release missed the slew limit on
+one and two pins of the top; the second base closes the electrical limits
+after its last route, and the patch takes its inputs in the polarity that
+the base carries near it (see Status).
 
 Release 1.1 kept the RTL, model, test cases, testbench and constraints of
 1.0 and recovered what the 1.0 layout spent on hold: it repairs hold from the
@@ -49,8 +53,8 @@ in runs/signoff.csv.
 
 ## Targets and results
 
-Figures come from the clean build of release 1.2 (`8dbead0`, runs "tile
-signoff 7" and "top signoff 7") at the slow corner (SS, 0.63 V, 100 C)
+Figures come from the clean build of release 1.2 (`02fccc6`, runs "tile
+signoff 8" and "top signoff 8") at the slow corner (SS, 0.63 V, 100 C)
 unless marked, with release 1.1's beside them. The tile is the base's tile,
 byte for byte; the top is the base with the ECO. "Sign-off" is the machine's
 `signoff` command. The SRAM-bound figures rest on the SRAM's typical-only
@@ -63,14 +67,14 @@ are estimates.
 | Setup at SS, flow and flat | at least +15 ps at the top | +55.5 ps flow | +29.7 ps flow, +29.7 ps flat through the whole top | +80.2; +0.03 and 0.0 ps | flow's final report; own check |
 | Hold slack at FF | 8 ps uncertainty | +7.2 ps | +4.9 ps | +8.3; +7.4 ps | sign-off, routed |
 | Power, workload at TT | at most 8.46 mW a tile, 157.0 mW at the top | 8.368 mW | 156.68 mW, tiles included (base 156.68 mW) | 8.375; 156.47 mW | sign-off goal (estimate) |
-| Top cell area | at most 9,750 um2 | 2,643.0 um2 | 9,555.0 um2 | 2,621.8; 9,431.6 um2 | sign-off goal |
-| Electrical limits | slew 320 ps, capacitance | met | **missed**: 2 pins over the slew limit (0.4625 ns at a patch input, 0.3225 ns from the base) | met | sign-off electrical |
+| Top cell area | at most 9,750 um2 | 2,643.0 um2 | 9,555.1 um2 | 2,621.8; 9,431.6 um2 | sign-off goal |
+| Electrical limits | slew 320 ps, capacitance | met | met; the patch's inputs at most 214.0 ps | met | sign-off electrical |
 | Delay cells (HB cells and hold buffers) | at most 230 a tile, 7,289 at the top | 176 | 4,529 | 171; 3,994 | own check |
 | Clock skew, own budget | 30 ps at SS and FF | 7.5 and 7.0 ps, input registers 24.4 to 29.0 ps ahead at SS by design | 21.6 and 22.3 ps | 5.7 and 5.9; 28.3 and 28.6 ps | own check |
 | Clock insertion, own budget | 200 ps tile, 400 ps top | 197.2 ps | 368.4 ps | 175.4; 348.9 ps | own check |
 | Flat timing through the center, each tile | met at SS and FF | | setup at least 211.9 ps at SS and 578.7 ps at FF, hold at least 50.6 ps at SS and 15.1 ps at FF | setup 260.7 and 585.4, hold 47.3 and 16.1 ps | own check |
 | Spare cells | within 25 um of every cell at the top, 15 um in the tile, about 1% | 202 (1.04%), 11.1 um | 1,040 (1.61%), 24.6 um; 16 used, 1,024 left | none | own check |
-| Metal-only change | no cell added, removed, moved or resized; masks from V3 up kept | | 0 cells added, removed, resized or moved; 34 nets rerouted; M1, V1, M2, V2 and M3 changed | | sign-off frozen |
+| Metal-only change | no cell added, removed, moved or resized; masks from V3 up kept | | 0 cells added, removed, resized or moved; 33 nets rerouted; M1 (V1 landings only), V1, M2, V2 and M3 changed | | sign-off frozen |
 | Equivalence of the patched top | with rtl/ | | proved (sign-off equiv, rtl; final netlist proof) | | sign-off equiv and rtl; own proof |
 | Port budgets | eq 400, fs 450, fec 500 ps; APB 5 ns | met | met | met | sign-off sdc and slack |
 | Throughput | 64 symbols per cycle | 64.0 | 64.0 | 64.0 | testbench, workload run |
@@ -80,7 +84,7 @@ are estimates.
 | Static IR drop | 1.5% per level, 3% per rail | 0.20% | 0.80% (0.99% both levels) | 0.20%; 0.80% (0.99%) | sign-off; own check for the sum |
 | Spine global-route overflow | 0 | | 0 and 0 | 0 and 0 | own check |
 | Router and DRC violations | 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off (DRC on a fifth of the windows) |
-| Cells | plan: 24,000 a tile, 18,000 at the top | 17,962 synthesized, 19,361 placed with 202 spares | 45,058 synthesized (base), 64,528 placed with 1,040 spares | 19,170; 62,934 | sign-off size and placement |
+| Cells | plan: 24,000 a tile, 18,000 at the top | 17,962 synthesized, 19,361 placed with 202 spares | 45,058 synthesized (base), 64,529 placed with 1,040 spares | 19,170; 62,934 | sign-off size and placement |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 97.7% | 100%; 100%, 97.0% | sign-off coverage |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 30 of 30 | 30 of 30, 20 of 20 | the same | sign-off mutants |
 
@@ -92,27 +96,38 @@ top.
 
 ## Status
 
-Release 1.2 is not signed off. Its base was built clean at its own commit
-`189976f` ("tile base 1", "top base 1"): the tile passed sign-off, and the
-top passed 28 checks but failed `electrical` on one pin, whose slew reads
-0.3225 ns at SS against 0.32 ns. The pin, `u_phase_network.center_cost[1418]`'s
-D, is driven straight from a tile's `cost_out` pin across the top, and the
-timing ECO's last electrical repair runs before its detailed route. The
-release's clean build of `8dbead0` rebuilt that base equal to the recorded
-digests, applied the metal-only ECO, and ran the sign-off on both levels: SIGNOFF PASS for `cpr_tile` (27 checks, the base's tile) and SIGNOFF FAIL for `azalea_cpr`, 30 checks passed and `electrical` failed on two pins, the base's and one input of the patch (`spare_76_2/A`, 0.4625 ns at SS), which joins the valid pilot's inverted net, an INVx2 with seven loads, at a load pin 12.7 um away. Everything else the release asks of the patched top passed there: the frozen table against the base (no cell added, removed, resized or moved, 34 nets rerouted, every mask from V3 up held), the equivalence with rtl/ and the four faults, setup at SS of +38.1 ps, hold met, power 156.68 mW, and the project's steps on the patched top (proof, scan shift, four-state runs of the RTL and of the final netlists, every check of `make checks`). Because of that
-miss, `signoff run --release` was not run for 1.2. The miss and the hand-off
-read-back's early line below stand in `signoff/pending`. A spare buffer on
-that net in the metal-only ECO, or an electrical repair after the timing
-ECO's detailed route in a new base, is the fix.
+Release 1.2 is signed off. Its base was built clean at its own commit
+`ee76313` ("tile base 2", "top base 2", 5,436 s, 15 of 15 steps): SIGNOFF
+PASS for `cpr_tile` (27 checks) and for `azalea_cpr` (29 checks). The
+release's clean build of `02fccc6` ("tile signoff 8", "top signoff 8",
+5,681 s, 18 of 18 steps) rebuilt that base equal to the recorded digests,
+applied the metal-only ECO and signed both levels off: SIGNOFF PASS for
+`cpr_tile` (27 checks, the base's tile) and for the patched `azalea_cpr`
+(31 checks: the frozen table against the base, with no cell added,
+removed, resized or moved, 33 nets rerouted and every mask from V3 up held;
+the equivalence with rtl/ and the four faults of the change; setup at SS of
++38.1 ps, hold met, power 156.68 mW). The project's steps on the patched top
+passed too: the proof of both final netlists, the scan shift, the four-state
+runs of the RTL and of the final netlists, every check of `make checks`, and
+the hand-off set with its read-back. `signoff run --release` then passed at
+both levels from the release commit `e26393d` on that build ("tile release
+3", SIGNOFF PASS `cpr_tile` with 28 checks in 1,183 s; "top release 3",
+SIGNOFF PASS `azalea_cpr` with 32 checks in 3,381 s; the record check
+included; runs/azalea_cpr_release_3.rst).
+
+The first base (`189976f`, "top base 1") missed the slew limit on one pin, a
+net from a tile's `cost_out` pin across the top that repair_design leaves as
+it is; the second base closes the electrical limits after its last detailed
+route with one buffer at that tile pin. The first release build (`8dbead0`,
+"top signoff 7") also missed it on a patch input joined to the valid
+pilot's inverse 210 um away; the patch now takes the true polarity, which
+the base carries to the slip estimator, and the final stage stops on any
+pin over a limit. The hand-off read-back's early clock line, which both
+failed, left out the tiles' earliest registers, which the top's timing model
+counts: with them it reads +3.4 ps at SS and +1.7 ps at FF against our 5 ps.
 
 Open, weak or unchecked in 1.2:
 
-* The slew miss above, at the base and the release.
-* The hand-off read-back's clock line at the early end fails: the top's
-  timing model gives an earliest clock arrival of 321.3 ps at SS and
-  197.6 ps at FF against the routed earliest sink (the SRAMs) at 331.4 and
-  213.8 ps, 10.1 and 16.2 ps apart against our 5 ps (1.1: 2.1 and 3.8 ps).
-  It was not traced in this session.
 * The top's hold at FF is +4.9 ps in sign-off (1.1: +7.4 ps), the
   tile's +7.2 ps (1.1: +8.3 ps), and flat timing through the center keeps
   15.1 ps of hold at FF.
@@ -124,6 +139,8 @@ Open, weak or unchecked in 1.2:
   since every cluster carries an AND2 and an XOR2 for patches like 1.2's.
   The farthest cell lies 24.6 um from a spare, under the 25 um limit by
   0.4 um.
+* The closing round's one buffer stands 21.1 um from the tile pin that it
+  serves, since the channel had no free site nearer; the net passes.
 * The tile carries no frozen table: the sign-off refuses a start equal to
   the final layout. The base digest holds it byte for byte instead.
 * The DRC reads a fifth of the die's windows in each draw; SRAM-bound
@@ -243,8 +260,10 @@ one of commit `78f5b3e` in 8.7 minutes (521 s), one of `6248008` in 9.9
 minutes (595 s, 15 of 15 steps, beside a layout run), one of `e4d14eb`
 in 11.4 minutes (685 s, 15 of 15 steps, beside the clean build of release
 1.1), one of `1cac41b` in 8.0 minutes (479 s, 15 of 15 steps), one of `8dbead0`
-in 10.5 minutes (630 s, 15 of 15 steps, beside the clean builds of 1.2), and
-one of `e4cc771` in 9.8 minutes (589 s, 15 of 15 steps). The top's function run
+in 10.5 minutes (630 s, 15 of 15 steps, beside the clean builds of 1.2),
+one of `e4cc771` in 9.8 minutes (589 s, 15 of 15 steps), and one of `02fccc6`
+in 11.2 minutes (672 s, 15 of 15 steps, beside the clean builds of the
+second 1.2 base and release). The top's function run
 sets that time, with the layout lane close behind. Other work loaded the
 machine during these runs, so they are upper figures. runs/ci_1.rst gives
 the time of each step.
@@ -269,7 +288,8 @@ with the scan shift and four-state simulations of the final netlists (`make
 final-scan`, `make final-four-state`), the spares' pricing, the spare check
 seen failing, and the hand-off set with its read-back,
 which `make handoff-check-bad` then shows failing on a pin moved into the
-notch and on an SRAM clock 10 ps late; it prints each step's wall time. `SIGNOFF_CORES` sets the sign-off's cores and
+notch and on a clock check report whose earliest sinks all come 20 ps late;
+it prints each step's wall time. `SIGNOFF_CORES` sets the sign-off's cores and
 `SIGNOFF_FLAGS` passes `--record` or `--release` (not both: a release
 compares its figures with the record). `make tile-route-image`, `top-route-image` and
 `top-spine-image` draw the pictures in runs/.
