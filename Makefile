@@ -352,12 +352,17 @@ handoff-check-bad:
 	grep -E '^(PASS|FAIL) (pin_places|notch lef)' $(HANDOFF_CHECK)/moved_pin.log
 	grep -q '^FAIL notch lef' $(HANDOFF_CHECK)/moved_pin.log
 	grep -q '^FAIL pin_places' $(HANDOFF_CHECK)/moved_pin.log
-# and the timing read-back must fail on a clock check report whose earliest SRAM
-# clock pin comes 10 ps later than the routed top's.
+# and the timing read-back must fail on a clock check report whose earliest
+# sinks, the SRAM clock pins, the registers and the blocks' registers, all come
+# 20 ps later than the routed top's.
 	test -s $(HANDOFF_CHECK)/wrapper.v
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	    text = re.sub(r"^(azalea_cpr SS: \d+ SRAM clock pins, arrival )([-0-9.]+)", \
-	        lambda m: m.group(1) + f"{float(m.group(2)) + 10:.1f}", text, count=1, flags=re.M); \
+	    later = lambda m: m.group(1) + f"{float(m.group(2)) + 20:.1f}"; \
+	    patterns = [r"^(azalea_cpr SS: \d+ SRAM clock pins, arrival )([-0-9.]+)", r"^(azalea_cpr SS: \d+ registers, arrival )([-0-9.]+)", \
+	        r"^(azalea_cpr SS: \d+ blocks, earliest register )([-0-9.]+)"]; \
+	    counts = [re.subn(p, later, text, count=1, flags=re.M)[1] for p in patterns]; \
+	    [text := re.sub(p, later, text, count=1, flags=re.M) for p in patterns]; \
+	    counts == [1, 1, 1] or sys.exit("late_sram: a sink line is missing from " + sys.argv[1]); \
 	    open(sys.argv[2], "w").write(text)' $(BUILD)/azalea_cpr/checks/7_final_clock_tree.rpt $(HANDOFF_CHECK)/late_sram.rpt
 	! CORNER=SS HANDOFF=$(HANDOFF) WRAPPER=$(HANDOFF_CHECK)/wrapper.v \
 	    KIT_LIBS="$(filter %INVBUF_LVT_SS_nldm_220122.lib.gz,$(LIBS_SS))" ROUTED_CLOCK_REPORT=$(HANDOFF_CHECK)/late_sram.rpt \

@@ -269,6 +269,7 @@ proc lookup {text at slew} {
     expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
 }
 
+# The view's earliest and latest register behind the pin, in ps
 proc view_latency {master corner pin} {
     set extra $::env(EXTRA_LIBS)
     if {[info exists ::env(EXTRA_LIBS_$corner)]} {
@@ -299,7 +300,7 @@ proc view_latency {master corner pin} {
             }
             lappend latency [expr {$scale * [lookup $text $at [expr {$slew / $scale}]]}]
         }
-        return [expr {([lindex $latency 0] + [lindex $latency 1]) / 2.0}]
+        return $latency
     }
     error "clock_tree: no view of $master among the libraries of $corner"
 }
@@ -318,6 +319,7 @@ foreach corner $corners {
     say ""
     say "$corner        Pin ps  Inside ps  Registers ps"
     set times {}
+    set earliest {}
     foreach inst [lsort -dictionary [lmap inst $blocks {get_full_name $inst}]] {
         set master [get_property [get_cells $inst] ref_name]
         set clock_pins [get_pins -of_objects [get_cells $inst] -filter "is_clock == 1"]
@@ -325,9 +327,14 @@ foreach corner $corners {
             error "clock_tree: $inst has [llength $clock_pins] clock pins, expected one"
         }
         set pin_arrival [arrival [lindex $clock_pins 0] $corner]
-        set inside [view_latency $master $corner [lindex $clock_pins 0]]
+        lassign [view_latency $master $corner [lindex $clock_pins 0]] inside_early inside_late
+        set inside [expr {($inside_early + $inside_late) / 2.0}]
         set total [expr {$pin_arrival + $inside}]
         lappend times $total
+        set first [expr {$pin_arrival + $inside_early}]
+        if {$earliest eq {} || $first < [lindex $earliest 0]} {
+            set earliest [list $first $inst]
+        }
         say [format "%-10s %7.1f %10.1f %13.1f" $inst $pin_arrival $inside $total]
     }
     set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
@@ -335,6 +342,11 @@ foreach corner $corners {
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     say [format "blocks' registers: mean %.1f ps, %+.1f ps from the mean of %s's own" \
         $mean [expr {$mean - [dict get $own_arrival $corner]}] $design]
+    # The earliest register inside a block: its pin plus the view's earliest
+    # clock tree path, the first sink of the whole tree where it comes before
+    # the SRAMs
+    say [format "%s %s: %d blocks, earliest register %.1f ps (%s)" \
+        $design $corner [llength $blocks] {*}$earliest]
     result [expr {$spread <= $spread_limit}] "block_clock_spread $design $corner" \
         [format "%.1f ps, limit %g ps" $spread $spread_limit]
     result [expr {$latest <= $insertion_limit}] "block_clock_insertion $design $corner" \

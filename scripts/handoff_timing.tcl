@@ -66,29 +66,34 @@ puts [format "handoff_timing %s: clk reaches the pins at %.1f ps, the model's in
     $corner $core_pin $core_early $core_late $core_insertion]
 
 # Against the routed top's own clock tree, from the project's clock check
-# The model's clock tree paths span every sink behind the pin: from the SRAM
-# clock pins, which the tree clocks ahead of the registers on purpose, to the
-# tiles' latest registers. Their midway is therefore not the registers' mean,
-# from which the budgets count. The model's early end must match the routed
-# tree's earliest sink, and its span must hold every routed register.
+# The model's clock tree paths span every sink behind the pin: from the
+# earliest of the SRAM clock pins, which the tree clocks ahead of the registers
+# on purpose, and the tiles' registers (the tile's pin plus its view's
+# earliest path), to the tiles' latest registers. Their midway is therefore
+# not the registers' mean, from which the budgets count. The model's early end
+# must match the routed tree's earliest sink, and its span must hold every
+# routed register of the top.
 set report [open $::env(ROUTED_CLOCK_REPORT)]
 set text [read $report]
 close $report
 set registers [regexp -inline -line "^azalea_cpr $corner: (\\d+) registers, arrival (\[-0-9.\]+) to (\[-0-9.\]+) ps, mean (\[-0-9.\]+) ps" $text]
 set srams [regexp -inline -line "^azalea_cpr $corner: (\\d+) SRAM clock pins, arrival (\[-0-9.\]+) to (\[-0-9.\]+) ps" $text]
-if {![llength $registers] || ![llength $srams]} {
-    result 0 "insertion $corner" "no register or SRAM clock arrival for $corner in $::env(ROUTED_CLOCK_REPORT)"
+set blocks [regexp -inline -line "^azalea_cpr $corner: (\\d+) blocks, earliest register (\[-0-9.\]+) ps \\((\\S+)\\)" $text]
+if {![llength $registers] || ![llength $srams] || ![llength $blocks]} {
+    result 0 "insertion $corner" "no register, SRAM or block clock arrival for $corner in $::env(ROUTED_CLOCK_REPORT)"
     finish
 }
 lassign $registers -> register_count register_first register_last routed
 lassign $srams -> sram_count sram_first
+lassign $blocks -> block_count block_first block_name
 set model_first [expr {$core_pin + $core_early}]
 set model_last [expr {$core_pin + $core_late}]
-set routed_first [tcl::mathfunc::min $register_first $sram_first]
+set routed_first [tcl::mathfunc::min $register_first $sram_first $block_first]
 set gap [expr {$model_first - $routed_first}]
 result [expr {abs($gap) <= $::env(INSERTION_TOLERANCE)}] "insertion $corner early" [format \
-    "model %.1f ps with the pin, routed earliest sink %.1f ps (%d SRAM clock pins from %.1f ps, %d registers from %.1f ps), %+.1f ps, limit %s ps" \
-    $model_first $routed_first $sram_count $sram_first $register_count $register_first $gap $::env(INSERTION_TOLERANCE)]
+    "model %.1f ps with the pin, routed earliest sink %.1f ps (%d SRAM clock pins from %.1f ps, %d registers from %.1f ps, the registers of %d blocks from %.1f ps in %s), %+.1f ps, limit %s ps" \
+    $model_first $routed_first $sram_count $sram_first $register_count $register_first \
+    $block_count $block_first $block_name $gap $::env(INSERTION_TOLERANCE)]
 result [expr {$model_first <= $register_first && $model_last >= $register_last}] "insertion $corner span" \
     [format "model %.1f to %.1f ps with the pin, routed registers %.1f to %.1f ps" \
         $model_first $model_last $register_first $register_last]
