@@ -28,8 +28,9 @@ pin across the top, and the flow's own final report already read 0.321 ns
 there: the timing ECO's last electrical repair runs before its detailed
 route. The read-back's early line holds the model's earliest clock arrival
 to the routed earliest sink; in release 1.1 they lay 2.1 and 3.8 ps apart.
-Its cause was not found in this session. Both stay open in the pending
-list. Every other own step passed: the four-state simulation, the scan shift
+Its cause was not found in this session. Both stayed open in the pending
+list; the second base closes both (runs/azalea_cpr_base_2.rst): the
+read-back had left out the tiles' earliest registers. Every other own step passed: the four-state simulation, the scan shift
 through the final netlists, the proofs of both final netlists, every check
 of ``make checks`` (delay cells 176 and 4,529, clock skew 7.5 and 22.2 ps at
 SS, insertion 197.2 and 368.4 ps, flat timing, SLVT, drop, spine, spares),
