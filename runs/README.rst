@@ -49,8 +49,12 @@ tile base 2         cpr_tile    sign-off     +62.8     0         +7.2      0    
 top base 2          azalea_cpr  sign-off     +38.1     0         +4.9      0         0      9,555      azalea_cpr_base_2.rst
 tile signoff 8      cpr_tile    sign-off     +62.8     0         +7.2      0         0      2,643      azalea_cpr_release_3.rst
 top signoff 8       azalea_cpr  sign-off     +38.1     0         +4.9      0         0      9,555      azalea_cpr_release_3.rst
-tile release 3      cpr_tile    sign-off     +62.8     0         +7.2      0         0      2,643      azalea_cpr_release_3.rst
-top release 3       azalea_cpr  sign-off     +38.1     0         +4.9      0         0      9,555      azalea_cpr_release_3.rst
+tile release 3      cpr_tile    release      +62.8     0         +7.2      0         0      2,643      azalea_cpr_release_3.rst
+top release 3       azalea_cpr  release      +38.1     0         +4.9      0         0      9,555      azalea_cpr_release_3.rst
+tile signoff 9      cpr_tile    sign-off     +62.8     0         +7.2      0         0      2,643      azalea_cpr_release_3.rst
+top signoff 9       azalea_cpr  sign-off     +38.1     0         +4.9      0         0      9,555      azalea_cpr_release_3.rst
+tile release 4      cpr_tile    release      +62.8     0         +7.2      0         0      2,643      azalea_cpr_release_3.rst
+top release 4       azalea_cpr  release      +38.1     0         +4.9      0         0      9,555      azalea_cpr_release_3.rst
 ==================  ==========  ===========  ========  ========  ========  ========  =====  =========  ==============================
 
 Runs 1 are at ``NUM_PHASES`` = 16 and runs 2 at 20. The synthesis slacks come
@@ -106,3 +110,9 @@ patch broke the slew limit on a spare's input; runs 8 the second, on commit
 ``02fccc6``, on the second base with the patch's input taken in its true
 polarity, which passed at both levels. The release runs 3 read that build
 from commit ``e26393d``, which adds that run's record.
+
+Runs 9 rebuilt release 1.2 on a replaced machine: ``make signoff`` from an
+empty build folder on commit ``073fdd8``, which adds only documents to
+``e26393d``, without ``--record``. Both bases matched their digests and
+every figure matched the record. The release runs 4 read that build from
+the same commit.

@@ -132,6 +132,35 @@ The routed pictures of both levels in this folder (``azalea_cpr_route.png``,
 ``cpr_tile_route.png``) were drawn from this build (``make top-route-image
 tile-route-image``).
 
+Rebuilt on a replaced machine
+-----------------------------
+
+The machine that built the release was replaced afterwards. On the new
+one, ``make signoff`` ran once more from a fresh clone of ``073fdd8``
+(``e26393d`` with documents only) into an empty build folder, with the
+same settings but without ``--record`` (``THREADS=4 SIGNOFF_CORES=8``),
+runs "tile signoff 9" and "top signoff 9". All 18 steps passed in
+6,319 s. Both routed bases matched the digests recorded at the base's
+sign-off, and every figure of the sign-off equals runs/signoff.csv to the
+digits that the record keeps. The sign-off was version 1.6d. Run without ``--record``, its record
+check compared the figures with runs/signoff.csv and passed at both
+levels::
+
+    build/cpr_tile/7_final.def: OK
+    build/azalea_cpr/7_base.def: OK
+    SIGNOFF PASS cpr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS azalea_cpr: 32 passed; not applicable: antenna, rebuilt
+    signoff: 18 passed, 0 failed, 6319 s
+
+The frozen table read 0 cells added, removed, resized or moved and 33 nets
+rerouted, as above, and the project's checks gave the same figures (delay
+cells 176 and 4,529, skew 21.6 and 22.3 ps, tile insertion 197.2 ps,
+spares 16 used and 1,024 left). ``signoff run --release`` then passed at
+both levels from ``073fdd8`` on that build, each with its own output
+folder: "tile release 4", SIGNOFF PASS ``cpr_tile`` with 28 checks in
+1,116 s at 4 cores, and "top release 4", SIGNOFF PASS ``azalea_cpr`` with 32 checks in 3,922 s
+at 10 cores, their record checks included (16 and 17 figures).
+
 What failed or went unchecked
 -----------------------------
 

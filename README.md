@@ -113,7 +113,12 @@ the hand-off set with its read-back. `signoff run --release` then passed at
 both levels from the release commit `e26393d` on that build ("tile release
 3", SIGNOFF PASS `cpr_tile` with 28 checks in 1,183 s; "top release 3",
 SIGNOFF PASS `azalea_cpr` with 32 checks in 3,381 s; the record check
-included; runs/azalea_cpr_release_3.rst).
+included; runs/azalea_cpr_release_3.rst). On a replaced machine, the same
+`make signoff` from a fresh clone of `073fdd8` (documents only beyond
+`e26393d`, no `--record`; "tile signoff 9", "top signoff 9", 6,319 s, 18 of
+18 steps) rebuilt both bases equal to their digests and gave every recorded
+figure again, and `signoff run --release` passed at both levels on that
+build ("tile release 4", "top release 4").
 
 The first base (`189976f`, "top base 1") missed the slew limit on one pin, a
 net from a tile's `cost_out` pin across the top that repair_design leaves as
@@ -263,7 +268,8 @@ in 11.4 minutes (685 s, 15 of 15 steps, beside the clean build of release
 in 10.5 minutes (630 s, 15 of 15 steps, beside the clean builds of 1.2),
 one of `e4cc771` in 9.8 minutes (589 s, 15 of 15 steps), and one of `02fccc6`
 in 11.2 minutes (672 s, 15 of 15 steps, beside the clean builds of the
-second 1.2 base and release). The top's function run
+second 1.2 base and release), and one of `073fdd8` in 8.6 minutes (515 s,
+15 of 15 steps, beside the rebuild of release 1.2 on a replaced machine). The top's function run
 sets that time, with the layout lane close behind. Other work loaded the
 machine during these runs, so they are upper figures. runs/ci_1.rst gives
 the time of each step.
