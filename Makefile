@@ -7,7 +7,14 @@ SHELL := bash
 .SECONDEXPANSION:
 .PHONY: FORCE
 
-BUILD ?= build
+# Speed grades
+# GRADE=g1100 builds the 1.1 GHz grade: the same levels from the grade's own
+# design files, constraints, flow settings and sign-off configurations, in a
+# build folder of its own. Without GRADE the 1.0 GHz grade is built.
+GRADE ?=
+grade_suffix := $(if $(GRADE),_$(GRADE))
+
+BUILD ?= build$(if $(GRADE),/$(GRADE))
 THREADS ?= 4
 .DEFAULT_GOAL := tile-place
 
@@ -25,7 +32,8 @@ include tools/tools.mk
 # Each design names its level (the folder of its stage scripts), its constraints
 # and the views of the macros it holds. The RTL list comes from designs/NAME.json.
 cpr_tile_LEVEL := tile
-cpr_tile_SDC_FUNC := constraints/cpr_tile.func.sdc
+# The tile's shift mode runs at 100 MHz in every grade.
+cpr_tile_SDC_FUNC := constraints/cpr_tile$(grade_suffix).func.sdc
 cpr_tile_SDC_SHIFT := constraints/cpr_tile.shift.sdc
 cpr_tile_IMAGE_GROUPS := 0 u_bps_cost_0* 1 u_bps_cost_1* 2 g_lane* 3 u_decider* 4 g_cost*
 
@@ -34,8 +42,8 @@ cpr_tile_IMAGE_GROUPS := 0 u_bps_cost_0* 1 u_bps_cost_1* 2 g_lane* 3 u_decider* 
 TILE_VIEWS ?= 8_abstract
 
 azalea_cpr_LEVEL := top
-azalea_cpr_SDC_FUNC := constraints/azalea_cpr.func.sdc
-azalea_cpr_SDC_SHIFT := constraints/azalea_cpr.shift.sdc
+azalea_cpr_SDC_FUNC := constraints/azalea_cpr$(grade_suffix).func.sdc
+azalea_cpr_SDC_SHIFT := constraints/azalea_cpr$(grade_suffix).shift.sdc
 azalea_cpr_EXTRA_LIBS := $(LIB_DIR)/fakeram7_64x256.lib $(BUILD)/cpr_tile/$(TILE_VIEWS)_ss.lib
 azalea_cpr_EXTRA_LEFS := $(LEF_DIR)/fakeram7_64x256.lef $(BUILD)/cpr_tile/$(TILE_VIEWS).lef
 azalea_cpr_BLACKBOXES := cpr_tile
@@ -46,8 +54,12 @@ azalea_cpr_EXTRA_GDS := $(BUILD)/cpr_tile/7_final.gds
 azalea_cpr_EMPTY_CELLS := fakeram7_64x256
 azalea_cpr_CLOCKS := clk apb_pclk
 
-DESIGN_JSON_cpr_tile ?= designs/cpr_tile.json
+DESIGN_JSON_cpr_tile ?= designs/cpr_tile$(grade_suffix).json
+ifdef GRADE
+DESIGN_JSON_azalea_cpr ?= designs/azalea_cpr$(grade_suffix).json
+else
 DESIGN_JSON_azalea_cpr ?= $(firstword $(wildcard designs/azalea_cpr.json) design.json)
+endif
 
 # A level may add to these in flow/<level>/level.mk
 -include $(wildcard flow/*/level.mk)
@@ -59,14 +71,17 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 # eco/base, as it was signed off before the change, and the ECO stage then
 # patches the routed base to the RTL in rtl/. Synthesis, the placed netlist's
 # proof and the layout read the base; the final netlist is held to rtl/.
+# A speed grade is laid out from rtl/ itself, with no ECO.
+ifndef GRADE
 azalea_cpr_BASE_FILES = $(patsubst rtl/cpr_slip_estimator.sv,eco/base/cpr_slip_estimator.sv,$(call design_files,azalea_cpr))
+endif
 layout_files = $(or $($(1)_BASE_FILES),$(call design_files,$(1)))
 
 # Environment of every layout script, for the design of the rule ($*)
 # A stage may add settings of its own in STAGE_ENV, kept private to its targets
 # so that the stages before it don't inherit them.
 LEVEL_ENV = DESIGN_NAME=$* LEVEL_BUILD=$(BUILD)/$* LEVEL_FLOW=flow/$($*_LEVEL) SDC_FUNC=$($*_SDC_FUNC) SDC_SHIFT=$($*_SDC_SHIFT) \
-	EXTRA_LIBS="$($*_EXTRA_LIBS)" EXTRA_LEFS="$($*_EXTRA_LEFS)"$(if $(STAGE_ENV), $(STAGE_ENV))
+	EXTRA_LIBS="$($*_EXTRA_LIBS)" EXTRA_LEFS="$($*_EXTRA_LEFS)"$(if $(GRADE), GRADE=$(GRADE))$(if $(STAGE_ENV), $(STAGE_ENV))
 
 # Stage stamps
 # A stamp holds one hash of a stage's input files and settings, and is rewritten
@@ -81,6 +96,7 @@ define stamp
 endef
 
 LAYOUT_INPUTS = $(wildcard flow/common/*.tcl) flow/$($*_LEVEL)/settings.tcl $(wildcard flow/$($*_LEVEL)/checks.tcl) \
+	$(if $(GRADE),flow/$($*_LEVEL)/$(GRADE).tcl) \
 	$(wildcard $(FLOW_HOOKS)/repair.tcl) \
 	$($*_SDC_FUNC) $($*_SDC_SHIFT) \
 	$($*_EXTRA_LIBS) $($*_EXTRA_LEFS)
@@ -178,9 +194,15 @@ $(BUILD)/%/7_eco.odb $(BUILD)/%/7_eco.def: $(BUILD)/%/7_eco.stamp
 	$(call run_stage,metal_eco_route)
 	$(call run_stage,metal_eco_splice)
 
+# A speed grade's top has no metal-only ECO, and is finished from its timing
+# ECO's checkpoint.
+ifdef GRADE
+$(BUILD)/azalea_cpr/7_final.stamp: $(BUILD)/azalea_cpr/6_2_eco.def
+else
 $(BUILD)/azalea_cpr/7_final.stamp: $(BUILD)/azalea_cpr/7_eco.def
 $(BUILD)/azalea_cpr/7_final.odb $(BUILD)/azalea_cpr/7_final.def $(BUILD)/azalea_cpr/7_final.v $(BUILD)/azalea_cpr/7_final.spef: \
 	private STAGE_ENV = FINAL_FROM=7_eco
+endif
 
 # Synthesis of the RTL in rtl/, which the sign-off's equivalence holds the
 # patched top to
@@ -214,6 +236,19 @@ base-digest-bad: $(BASE_DEFS)
 	! sed -e 's| build/cpr_tile/| $(BUILD)/cpr_tile/|' -e 's| build/azalea_cpr/| $(BUILD)/base_digest_bad/|' eco/base.sha256 \
 	    | sha256sum --check --strict
 
+# The final routed layouts of the 1.0 GHz grade must equal release 1.2's,
+# whose digests eco/final.sha256 holds, written by final-digest-record in a
+# build of the release commit. A speed grade may change no byte of them.
+FINAL_DEFS := $(BUILD)/cpr_tile/7_final.def $(BUILD)/azalea_cpr/7_final.def
+
+.PHONY: final-digest final-digest-record
+final-digest-record: $(FINAL_DEFS)
+	sha256sum $(FINAL_DEFS) | sed -e 's|  $(BUILD)/|  build/|' > eco/final.sha256
+	cat eco/final.sha256
+
+final-digest: $(FINAL_DEFS)
+	sed 's| build/| $(BUILD)/|' eco/final.sha256 | sha256sum --check --strict
+
 # GDS, merged with the cells' layouts by KLayout
 $(BUILD)/%/7_final.gds: $(BUILD)/%/7_final.def flow/common/stream.py $$($$*_EXTRA_GDS)
 	klayout -zz -rd def_file=$< -rd gds=$@ -rd top=$* -rd tech=$(KLAYOUT_TECH) \
@@ -229,6 +264,37 @@ $(BUILD)/%/8_abstract.lef $(BUILD)/%/8_abstract_ss.lib $(BUILD)/%/8_abstract_tt.
 	$(call run_stage,abstract,SS)
 	$(call run_stage,abstract,TT)
 	$(call run_stage,abstract,FF)
+
+# Outline and pins of each level's LEF against release 1.2's
+# The tables flow/LEVEL/release_1_2_pins.txt are written by lef-pins-record
+# from the LEFs of a 1.0 GHz build of release 1.2. The tile's table also
+# places a speed grade's tile pins.
+LEF_PINS = python3 scripts/lef_pins.py $(BUILD)/$(1)/8_abstract.lef --macro $(1)
+
+.PHONY: lef-pins-record lef-compare lef-compare-bad
+lef-pins-record: $(BUILD)/cpr_tile/8_abstract.lef $(BUILD)/azalea_cpr/8_abstract.lef
+	$(call LEF_PINS,cpr_tile) --source "release 1.2" --write flow/tile/release_1_2_pins.txt
+	$(call LEF_PINS,azalea_cpr) --source "release 1.2" --write flow/top/release_1_2_pins.txt
+
+lef-compare: $(BUILD)/cpr_tile/8_abstract.lef $(BUILD)/azalea_cpr/8_abstract.lef
+	@failed=0; \
+	$(call LEF_PINS,cpr_tile) --reference flow/tile/release_1_2_pins.txt || failed=$$((failed + 1)); \
+	$(call LEF_PINS,azalea_cpr) --reference flow/top/release_1_2_pins.txt || failed=$$((failed + 1)); \
+	test $$failed -eq 0
+
+# The comparison must fail on a copy of the top's LEF with fec_valid moved
+# 0.192 um, four pin tracks, along the south edge.
+lef-compare-bad: $(BUILD)/azalea_cpr/8_abstract.lef
+	@mkdir -p $(BUILD)/lef_compare_bad
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    text, moved = re.subn(r"(PIN fec_valid\n(?:.*\n)*?\s*RECT\s+)(\S+) (\S+) (\S+) (\S+)", \
+	        lambda m: m.group(1) + " ".join(f"{float(v) + d:.3f}" for v, d in zip(m.groups()[1:], (0.192, 0, 0.192, 0))), text, count=1); \
+	    moved or sys.exit("lef-compare-bad: no fec_valid pin in " + sys.argv[1]); \
+	    open(sys.argv[2], "w").write(text)' $< $(BUILD)/lef_compare_bad/azalea_cpr.lef
+	! python3 scripts/lef_pins.py $(BUILD)/lef_compare_bad/azalea_cpr.lef --macro azalea_cpr \
+	    --reference flow/top/release_1_2_pins.txt > $(BUILD)/lef_compare_bad/compare.log
+	grep -E '^(PASS|FAIL) lef_' $(BUILD)/lef_compare_bad/compare.log
+	grep -q '^FAIL lef_pins azalea_cpr: 1 of' $(BUILD)/lef_compare_bad/compare.log
 
 # Views of the placed level, for the placement of the level above in CI
 # Its pins are fixed at the floorplan, so the level above is placed against the
@@ -315,15 +381,23 @@ top-spine-image: $(BUILD)/azalea_cpr/spine_congestion.png
 # the level targets, such as --record or --release.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
-SIGNOFF_cpr_tile ?= signoff/cpr_tile.toml
-SIGNOFF_azalea_cpr ?= signoff/azalea_cpr.toml
+SIGNOFF_cpr_tile ?= signoff/cpr_tile$(grade_suffix).toml
+SIGNOFF_azalea_cpr ?= signoff/azalea_cpr$(grade_suffix).toml
+
+# The sign-off command's reports, by the names of its configurations
+SIGNOFF_REPORTS := build/signoff
+signoff_report = $(SIGNOFF_REPORTS)/$(1)$(grade_suffix)/$(or $(2),report.json)
 
 # A hardened block's sign-off run must come first: the top's power and drop
 # take each tile's load from it, and count none without it.
-azalea_cpr_SIGNOFF_NEEDS := $(BUILD)/signoff/cpr_tile/report.json $(BUILD)/azalea_cpr/eco_synth/1_synth.v \
+ifdef GRADE
+azalea_cpr_SIGNOFF_NEEDS := $(call signoff_report,cpr_tile)
+else
+azalea_cpr_SIGNOFF_NEEDS := $(call signoff_report,cpr_tile) $(BUILD)/azalea_cpr/eco_synth/1_synth.v \
 	$(BUILD)/azalea_cpr/7_base.def
+endif
 
-$(BUILD)/signoff/%/report.json:
+$(SIGNOFF_REPORTS)/%/report.json:
 	@echo "signoff: $@ is missing; run the sign-off of $* first, or the level above counts no power for it"
 	@exit 1
 
@@ -392,10 +466,12 @@ handoff: $(BUILD)/azalea_cpr/8_func.sdc $(BUILD)/azalea_cpr/8_shift.sdc
 # stage (make check-clocks CHECK_STAGE=7_final).
 HANDOFF_CHECK := $(BUILD)/handoff_check
 HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
+# The core clock's period of the grade (ps), as its functional constraints give it
+CORE_PERIOD_PS := $(if $(GRADE),909,1000)
 INSERTION_TOLERANCE_PS := 5
 
 define handoff_timing
-	CORNER=$(1) HANDOFF=$(2) WRAPPER=$(HANDOFF_CHECK)/wrapper.v KIT_LIBS="$(filter %INVBUF_LVT_$(1)_nldm_220122.lib.gz,$(LIBS_$(1)))" \
+	CORNER=$(1) CORE_PERIOD=$(CORE_PERIOD_PS) HANDOFF=$(2) WRAPPER=$(HANDOFF_CHECK)/wrapper.v KIT_LIBS="$(filter %INVBUF_LVT_$(1)_nldm_220122.lib.gz,$(LIBS_$(1)))" \
 	    ROUTED_CLOCK_REPORT=$(BUILD)/azalea_cpr/checks/7_final_clock_tree.rpt INSERTION_TOLERANCE=$(INSERTION_TOLERANCE_PS) \
 	    sta -no_splash -exit scripts/handoff_timing.tcl || failed=$$((failed + 1));
 endef
@@ -433,7 +509,7 @@ handoff-check-bad:
 	    [text := re.sub(p, later, text, count=1, flags=re.M) for p in patterns]; \
 	    counts == [1, 1, 1] or sys.exit("late_sram: a sink line is missing from " + sys.argv[1]); \
 	    open(sys.argv[2], "w").write(text)' $(BUILD)/azalea_cpr/checks/7_final_clock_tree.rpt $(HANDOFF_CHECK)/late_sram.rpt
-	! CORNER=SS HANDOFF=$(HANDOFF) WRAPPER=$(HANDOFF_CHECK)/wrapper.v \
+	! CORNER=SS CORE_PERIOD=$(CORE_PERIOD_PS) HANDOFF=$(HANDOFF) WRAPPER=$(HANDOFF_CHECK)/wrapper.v \
 	    KIT_LIBS="$(filter %INVBUF_LVT_SS_nldm_220122.lib.gz,$(LIBS_SS))" ROUTED_CLOCK_REPORT=$(HANDOFF_CHECK)/late_sram.rpt \
 	    INSERTION_TOLERANCE=$(INSERTION_TOLERANCE_PS) sta -no_splash -exit scripts/handoff_timing.tcl > $(HANDOFF_CHECK)/late_sram.log
 	grep -E '^(PASS|FAIL) insertion SS' $(HANDOFF_CHECK)/late_sram.log
@@ -507,20 +583,28 @@ $(BUILD)/azalea_cpr/four_state_final/sim.log: $(BUILD)/azalea_cpr/four_state_fin
 final-four-state: $(BUILD)/azalea_cpr/four_state_final/sim.log
 
 # CI
-# The steps of a lane run one after another, and the lanes run side by side at
-# thread counts that add up to 12. Every layout step stays in one lane, because
-# two makes that check the same stage stamp at once can fail on its temporary file.
-# The top is placed against the placed tile's views, which carry their own
-# names. Every step runs, its output is kept in $(BUILD)/ci/STEP.log, and the
-# run fails if any step failed.
-CI_LANES := top tile layout
+# The steps of a lane run one after another, and the lanes run side by side.
+# Every layout step of a grade stays in one lane, because two makes that check
+# the same stage stamp at once can fail on its temporary file. The 1.1 GHz
+# grade's lanes build in their own folder, so they share no stamp with the
+# 1.0 GHz grade's. The top is placed against the placed tile's views, which
+# carry their own names. Every step runs, its output is kept in
+# $(BUILD)/ci/LANE.STEP.log, and the run fails if any step failed.
+LAYOUT_CI_STEPS := tile-place tile-equiv tile-check tile-early tile-scan \
+	tile-abstract-placed top-place top-equiv top-check top-early top-scan
+CI_LANES := top tile layout g1100_top g1100_tile g1100_layout
 CI_STEPS_top := top-function
 CI_STEPS_tile := tile-function model-check four-state
-CI_STEPS_layout := tile-place tile-equiv tile-check tile-early tile-scan \
-	tile-abstract-placed top-place top-equiv top-check top-early top-scan
-CI_SETTINGS_top := SIGNOFF_CORES=6
+CI_STEPS_layout := $(LAYOUT_CI_STEPS)
+CI_STEPS_g1100_top := top-function
+CI_STEPS_g1100_tile := tile-function
+CI_STEPS_g1100_layout := $(LAYOUT_CI_STEPS)
+CI_SETTINGS_top := SIGNOFF_CORES=5
 CI_SETTINGS_tile := SIGNOFF_CORES=2 THREADS=2
-CI_SETTINGS_layout := THREADS=4 TILE_VIEWS=4_place_abstract
+CI_SETTINGS_layout := THREADS=3 TILE_VIEWS=4_place_abstract
+CI_SETTINGS_g1100_top := GRADE=g1100 SIGNOFF_CORES=5
+CI_SETTINGS_g1100_tile := GRADE=g1100 SIGNOFF_CORES=2 THREADS=2
+CI_SETTINGS_g1100_layout := GRADE=g1100 THREADS=3 TILE_VIEWS=4_place_abstract
 CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_STEPS_$(lane)))
 CI_LOGS := $(BUILD)/ci
 
@@ -531,21 +615,23 @@ ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS) && : > $(CI_LOGS)/failed; \
 	begin=$$(date +%s); \
 	run_lane() { \
-	    settings=$$1; \
-	    shift; \
+	    lane=$$1; \
+	    settings=$$2; \
+	    shift 2; \
 	    for step in "$$@"; do \
-	        echo "ci: $$step started"; \
+	        log=$(CI_LOGS)/$$lane.$$step.log; \
+	        echo "ci: $$lane $$step started"; \
 	        start=$$(date +%s); \
-	        if $(MAKE) --no-print-directory $$settings $$step > $(CI_LOGS)/$$step.log 2>&1; then \
-	            echo "ci: $$step passed in $$(($$(date +%s) - start)) s"; \
+	        if $(MAKE) --no-print-directory $$settings $$step > $$log 2>&1; then \
+	            echo "ci: $$lane $$step passed in $$(($$(date +%s) - start)) s"; \
 	        else \
-	            echo "ci: $$step failed in $$(($$(date +%s) - start)) s, last lines of $(CI_LOGS)/$$step.log:"; \
-	            tail -n 20 $(CI_LOGS)/$$step.log; \
-	            echo $$step >> $(CI_LOGS)/failed; \
+	            echo "ci: $$lane $$step failed in $$(($$(date +%s) - start)) s, last lines of $$log:"; \
+	            tail -n 20 $$log; \
+	            echo $$lane.$$step >> $(CI_LOGS)/failed; \
 	        fi; \
 	    done; \
 	}; \
-	$(foreach lane,$(CI_LANES),run_lane "$(CI_SETTINGS_$(lane))" $(CI_STEPS_$(lane)) & ) \
+	$(foreach lane,$(CI_LANES),run_lane $(lane) "$(CI_SETTINGS_$(lane))" $(CI_STEPS_$(lane)) & ) \
 	wait; \
 	failed=$$(wc -l < $(CI_LOGS)/failed); \
 	echo "ci: $$(($(words $(CI_STEPS)) - failed)) passed, $$failed failed in $$(($$(date +%s) - begin)) s"; \
@@ -576,7 +662,8 @@ IR_LIMIT_PCT := 3
 # registers on ASAP7.
 CLOCK_SKEW_LIMIT_PS := 30
 BLOCK_SPREAD_LIMIT_PS := 30
-cpr_tile_INSERTION_LIMIT_PS := 200
+# The 1.1 GHz grade's tile is held to 190 ps, under the 197 ps of release 1.2.
+cpr_tile_INSERTION_LIMIT_PS := $(if $(GRADE),190,200)
 azalea_cpr_INSERTION_LIMIT_PS := 400
 
 # Spare cells: every other cell within reach of a spare gate or flip-flop, and
@@ -685,7 +772,7 @@ check-spares-bad:
 $(BUILD)/%/check_ir_share.log: FORCE
 	@mkdir -p $(@D)
 	python3 scripts/ir_share.py --share $(IR_SHARE_PCT) --limit $(IR_LIMIT_PCT) \
-	    $(foreach level,$(CHECK_LEVELS),--level $(level) $(BUILD)/signoff/$(level)/report.json) \
+	    $(foreach level,$(CHECK_LEVELS),--level $(level) $(call signoff_report,$(level))) \
 	    > $@ || { cat $@; exit 1; }
 	@cat $@
 
@@ -704,7 +791,7 @@ $(BUILD)/%/delay_cells.log: $(BUILD)/%/check_parasitics.log FORCE
 .PHONY: spare-power
 spare-power:
 	python3 scripts/spare_power.py $(foreach level,$(CHECK_LEVELS),--level $(level) \
-	    $(BUILD)/$(level)/checks/7_final_spare_cells.tsv $(BUILD)/signoff/$(level)/power/instances.tsv)
+	    $(BUILD)/$(level)/checks/7_final_spare_cells.tsv $(call signoff_report,$(level),power/instances.tsv))
 
 .PHONY: check-slvt check-spares check-clocks check-flat check-ir check-spine delay-cells checks
 check-slvt: $(BUILD)/$(CHECK_TOP)/check_slvt_share.log
@@ -771,8 +858,16 @@ final-equiv-bad:
 # spare check is seen failing on a DEF without one of its clusters. Last, the
 # hand-off set is gathered and read back, and the read-back is seen failing on
 # a pin moved into the notch and a late SRAM clock.
+# The 1.0 GHz grade's routed bases and final layouts are held to their
+# digests. A speed grade's LEFs are held to the 1.0 GHz grade's outline and
+# pins, and that comparison is seen failing on a pin moved.
 # Every step runs, and the run fails if any failed.
-SIGNOFF_STEPS := tile-gds tile-abstract top-gds top-views base-digest base-digest-bad tile-signoff top-signoff \
+ifdef GRADE
+SIGNOFF_LAYOUT_STEPS := lef-compare lef-compare-bad
+else
+SIGNOFF_LAYOUT_STEPS := base-digest base-digest-bad final-digest
+endif
+SIGNOFF_STEPS := tile-gds tile-abstract top-gds top-views $(SIGNOFF_LAYOUT_STEPS) tile-signoff top-signoff \
 	four-state final-four-state final-scan final-equiv final-checks spare-power final-spares-bad \
 	handoff handoff-check handoff-check-bad
 

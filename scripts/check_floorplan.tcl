@@ -542,7 +542,11 @@ dict for {blocks group} $through_blocks {
 # The flow's top layer must be the specification's, no pin lies above it, and
 # supply wires reach at most the specification's supply layer.
 set top_layer [lindex [split $signal_layers -] 1]
-set limits [open signoff/$::env(DESIGN_NAME).limits.toml]
+set limit_name $::env(DESIGN_NAME)
+if {[info exists ::env(GRADE)]} {
+    append limit_name _$::env(GRADE)
+}
+set limits [open signoff/$limit_name.limits.toml]
 set limit_text [read $limits]
 close $limits
 set limit_layer [lindex [regexp -inline {\ntop_layer\s*=\s*"(\w+)"} $limit_text] 1]

@@ -32,8 +32,10 @@ if {$corner ni {SS FF}} {
     finish
 }
 
-# Clocks as the macro's own constraints give them
-create_clock -name clk -period 1000 [get_ports clk]
+# Clocks as the macro's own constraints give them, the core clock at its
+# grade's period
+set core_period $::env(CORE_PERIOD)
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -161,10 +163,10 @@ foreach {reference core_insertion} [list "model midway" $core_insertion "registe
     # name clock period budget pin-latency insertion ports
     # The APB clock has no SRAMs behind it, so its groups are timed once.
     set inputs [list \
-        eq_ clk 1000 400 $core_pin $core_insertion {eq_*} \
-        fs_ clk 1000 450 $core_pin $core_insertion {fs_*}]
+        eq_ clk $core_period 400 $core_pin $core_insertion {eq_*} \
+        fs_ clk $core_period 450 $core_pin $core_insertion {fs_*}]
     set outputs [list \
-        fec_ clk 1000 500 $core_pin $core_insertion {fec_*}]
+        fec_ clk $core_period 500 $core_pin $core_insertion {fec_*}]
     if {$reference eq "model midway"} {
         lappend inputs apb_ apb_clk 10000 5000 $apb_pin $apb_insertion \
             {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* apb_pprot*}

@@ -113,3 +113,9 @@ foreach threshold {L SL} {
         lappend fill_cells ${cell}_ASAP7_75t_$threshold
     }
 }
+
+# Speed grade
+# A grade's own settings come last and take the place of the ones above.
+if {[info exists ::env(GRADE)]} {
+    source flow/tile/$::env(GRADE).tcl
+}

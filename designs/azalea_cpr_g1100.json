@@ -1,0 +1,99 @@
+{
+  "top": "azalea_cpr",
+  "files": [
+    "rtl/cpr_pkg.sv",
+    "rtl/cpr_phase_table_pkg.sv",
+    "rtl/cpr_sync.sv",
+    "rtl/cpr_clock_gate.sv",
+    "rtl/cpr_sram_64x256.sv",
+    "rtl/cpr_bps_cost.sv",
+    "rtl/cpr_derotator.sv",
+    "rtl/cpr_decider.sv",
+    "rtl/cpr_tile.sv",
+    "rtl/cpr_reset_control.sv",
+    "rtl/cpr_input_stage.sv",
+    "rtl/cpr_feeder.sv",
+    "rtl/cpr_delay_line.sv",
+    "rtl/cpr_phase_network.sv",
+    "rtl/cpr_pilot_check.sv",
+    "rtl/cpr_slip_estimator.sv",
+    "rtl/cpr_output_stage.sv",
+    "rtl/cpr_apb_regs.sv",
+    "rtl/azalea_cpr.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "azalea_cpr_tb",
+    "files": [
+      "tb/cpr_tb_apb_master.sv",
+      "tb/cpr_tb_scoreboard.sv",
+      "tb/azalea_cpr_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=linerate",
+      "+test=slips +apb_phase_ps=250",
+      "+test=registers +case=clipped +apb_phase_ps=600",
+      "+test=reset_core +apb_phase_ps=0",
+      "+test=reset_core +case=missing_pilots +reset_read=after +apb_phase_ps=450",
+      "+test=reset_apb +apb_phase_ps=150",
+      "+test=reset_apb +apb_phase_ps=800",
+      "+test=thresholds +apb_phase_ps=0",
+      "+test=thresholds +apb_phase_ps=330",
+      "+test=thresholds +apb_phase_ps=670",
+      "+test=restart +apb_phase_ps=500"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/cpr_model.py",
+  "macros": [
+    "fakeram7_64x256",
+    "cpr_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/top/settings.tcl",
+    "sdc": [
+      "constraints/azalea_cpr_g1100.func.sdc",
+      "constraints/azalea_cpr_g1100.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbols_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
