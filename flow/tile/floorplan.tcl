@@ -66,10 +66,32 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-place_pins \
-    -hor_layers $pin_layer_horizontal \
-    -ver_layers $pin_layer_vertical \
-    -corner_avoidance $pin_corner_keepout
+# A speed grade's tile keeps release 1.2's pins, so that it drops into the
+# same top. The pin placer would place them by this netlist's own wiring, so
+# each pin is placed from the table that pin_places names instead.
+if {[info exists pin_places]} {
+    set table [open $pin_places]
+    set placed_pins 0
+    foreach line [split [read $table] "\n"] {
+        lassign $line kind name direction use layer x1 y1 x2 y2
+        if {$kind ne "pin" || $use ne "SIGNAL"} {
+            continue
+        }
+        place_pin -pin_name $name -layer $layer \
+            -location [list [format %.3f [expr {($x1 + $x2) / 2}]] [format %.3f [expr {($y1 + $y2) / 2}]]] \
+            -pin_size [list [format %.3f [expr {$x2 - $x1}]] [format %.3f [expr {$y2 - $y1}]]]
+        incr placed_pins
+    }
+    close $table
+    if {$placed_pins != [llength $placed]} {
+        error "pins: $pin_places places $placed_pins pins, the design has [llength $placed]"
+    }
+} else {
+    place_pins \
+        -hor_layers $pin_layer_horizontal \
+        -ver_layers $pin_layer_vertical \
+        -corner_avoidance $pin_corner_keepout
+}
 
 # Scan flops
 source flow/common/scan_swap.tcl
