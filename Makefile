@@ -786,6 +786,17 @@ $(BUILD)/%/delay_cells.log: $(BUILD)/%/check_parasitics.log FORCE
 	$(call run_layout_script,scripts/delay_cells.tcl,$@)
 	@cat $(@D)/checks/$(CHECK_STAGE_$*)_delay_cells.rpt
 
+# Worst setup slack at SS by class of path, on each level's checkpoint
+$(BUILD)/%/path_classes.log: export LEVEL_STAGE = $(CHECK_STAGE_$*)
+$(BUILD)/%/path_classes.log: export CHECK_CLOCK := $(CHECK_CLOCK)
+
+$(BUILD)/%/path_classes.log: FORCE
+	$(call run_layout_script,scripts/path_classes.tcl,$@)
+	@cat $(@D)/checks/$(CHECK_STAGE_$*)_path_classes.rpt
+
+.PHONY: path-classes
+path-classes: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/path_classes.log)
+
 # Power of the spares in each level's sign-off, priced by the lists that the
 # spare check writes for the routed levels (make check-spares CHECK_STAGE=7_final)
 .PHONY: spare-power
