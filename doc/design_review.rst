@@ -21,6 +21,12 @@ job raised DR-18 to DR-21 before any of it was built. DR-18 changed the
 function itself, and DR-19 to DR-21 the way the base and the change are
 built and signed off.
 
+Release 1.3 adds a second speed grade, ``g1100``, at 1.1 GHz beside the
+1.0 GHz grade, built from the same repository. The review of that job raised
+DR-22 to DR-24 before its plan was issued. They keep the pipeline's depth,
+bound the line that the grade may serve, and set its power goals and the
+SRAMs' power.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -254,3 +260,50 @@ built and signed off.
        holding every mask from V3 up, and the project's clock tree and flat
        timing checks on the patched top, in the release's clean build
        ("top signoff 8")
+   * - DR-22
+     - The grade's first plan added one register stage. The locked testbench
+       follows every vector through exactly the stages of release 1.2, so a
+       vector presented in cycle 0 would leave in cycle 22. The bench then
+       reports it due with ``fec_valid`` low in cycle 21 and a mismatch
+       against the next vector in cycle 22, in every run, on RTL, netlists
+       and mutants alike.
+     - high
+     - The grade keeps the 1.0 GHz grade's stages and closes its paths
+       within them, by restructuring logic within a stage, moving work
+       between the stages of one unit, placement, sizing and SLVT. No RTL
+       differs between the grades so far.
+     - The locked testbench, unchanged, on the grade at 0.909 ns on RTL and
+       netlists, with ``signoff lock``, in the grade's CI lanes and its
+       first sign-off runs ("tile g1100 signoff 1", "top g1100 signoff 1")
+   * - DR-23
+     - The first plan served a line of up to 65.8 GBd. The 24-cycle bound
+       needs invalid cycles singly and at least 15 apart, at least 14 valid
+       cycles in 15, which at 70.4 GBd is a line of at least 65.7 GBd. The
+       400ZR line on the grade is 85% valid, and a vector presented in cycle
+       0 with invalid inputs at 1, 8, 15 and 21 leaves in cycle 25.
+     - high
+     - The grade serves a 65.8 GBd line, the 1.0 GHz grade's share of valid
+       cycles (59.84 of 64). The specification and the integration notes
+       state that line and that a line below 65.7 GBd (70.4 x 14/15) needs
+       the 1.0 GHz grade.
+     - The specification's and the integration notes' sections "Speed grade
+       g1100", and the grade's line-rate run, ``FIGURE latency_cycles``
+       against the locked goal of 24 ("top g1100 signoff 1")
+   * - DR-24
+     - The first plan scaled both power goals by 1.1 and nothing else.
+       Release 1.2's tile scaled to 1.1 GHz draws about 9.21 mW, 0.1 mW
+       under 8.46 x 1.1, while the grade's tile needs about 43 ps more setup
+       slack than 1.2's (+62.8 ps at 1.0 ns against +15 ps at 0.909 ns), and
+       SLVT cost about 0.1 mW a thousand cells in the first 1.2 base. An added stage would cost at
+       least 1,024 flip-flops at the top, or 128 to 272 a tile in the
+       derotator. The SRAMs were still taken at 2.5 mW, though the same
+       energy per access is 2.75 mW at 1.1 GHz.
+     - medium
+     - No added stage (DR-22). Power goals of 176.0 mW at the top and 9.5 mW
+       a tile, about 2% more energy per symbol than the 1.0 GHz grade's, with
+       cell area of at most 10,250 um2 at the top and 2,780 um2 a tile. Each
+       SRAM is taken at 2.75 mW in the grade's locked limits, for power and
+       drop.
+     - The grade's power goals and drop in its sign-off ("tile g1100 signoff
+       1", "top g1100 signoff 1"), against release 1.2 scaled to 1.1 GHz
+       (172.4 mW, 9.21 mW) in their record

@@ -7,14 +7,20 @@ of 380.16 um with its north-east quarter left to the frame synchronizer. These
 notes give what the DSP's team needs to place, connect, clock, supply and test
 the macro. The function behind the ports is defined in the *Azalea-CPR
 specification* and the ports and registers in the *Azalea-CPR interface*.
+The macro comes in two speed grades with the same outline and pins, the
+1.0 GHz grade described below and the 1.1 GHz grade ``g1100`` (`Speed grade
+g1100`_).
 
-Figures come from the delivered build, the clean build of commit ``02fccc6``
-(runs "tile signoff 8" and "top signoff 8"), which is release 1.2, unless a
-row names another run; rows that name "top signoff 6" are release 1.1's
-clean build of ``e4d14eb``, whose drop and supply figures release 1.2 read
-again within rounding (0.80% at the top, 0.20% in a tile). Releases 1.0 and
-1.1 have the same ports, pins and outline. Paths such as ``build/azalea_cpr/8_abstract.lef`` are those that
-``make top-views`` and ``make signoff`` write in the build folder.
+Figures are the 1.0 GHz grade's and come from the delivered build, the
+clean build of commit ``02fccc6`` (runs "tile signoff 8" and "top signoff
+8"), which is release 1.2, unless a row names another run; rows that name
+"top signoff 6" are release 1.1's clean build of ``e4d14eb``, whose drop and
+supply figures release 1.2 read again within rounding (0.80% at the top,
+0.20% in a tile). Releases 1.0 and 1.1 have the same ports, pins and
+outline. Paths such as ``build/azalea_cpr/8_abstract.lef`` are those that
+``make top-views`` and ``make signoff`` write in the build folder for the
+1.0 GHz grade. The grade ``g1100`` writes the same files under
+``build/g1100/``.
 
 =======================  ===========================================================
 View                     File
@@ -190,7 +196,8 @@ count as in release 1.1.
 Clocks and resets
 -----------------
 
-``clk`` runs at 1.0 GHz and enters on the notch edge beside the inner corner.
+``clk`` runs at 1.0 GHz, or at 1.1 GHz in the grade ``g1100``, and enters
+on the notch edge beside the inner corner.
 ``apb_pclk`` runs at 100 MHz, asynchronous to ``clk``, and enters on the APB
 edge with the rest of the APB port. Both resets are active low and
 asynchronous at the pins. Each passes a two-stage synchronizer in its own
@@ -256,12 +263,17 @@ the budgets were closed against.
 =======================  ===========================================
 Interface                Budget
 =======================  ===========================================
-``eq_`` inputs           400 ps of the 1 ns cycle outside the macro
+``eq_`` inputs           400 ps of the ``clk`` cycle outside the macro
 ``fs_`` inputs           450 ps outside
 ``fec_`` outputs         500 ps outside, 10 fF load
 APB                      5 ns of the 10 ns ``apb_pclk`` cycle outside
 Scan (shift mode only)   3 ns of the 10 ns cycle outside
 =======================  ===========================================
+
+These budgets are the same in both grades, so the ``eq_`` inputs leave
+600 ps of the 1.0 ns cycle inside the macro in the 1.0 GHz grade and 509 ps
+of the 0.909 ns cycle in the grade ``g1100``. The rest of this section gives
+the 1.0 GHz grade's views and figures.
 
 The views are ``build/azalea_cpr/8_abstract_ss.lib``, ``_tt.lib`` and
 ``_ff.lib``, written from the routed top with its own parasitics, one corner
@@ -321,8 +333,8 @@ The limits of these views:
   tiles in place with their own parasitics, and its worst paths lie inside
   the tiles, as the table gives.
 * One set of RC rules serves the slow and the fast corner.
-* Only the shift mode times ``scan_en``. Capture at 1.0 GHz is not
-  constrained.
+* Only the shift mode times ``scan_en``. Capture at the functional clock
+  (1.0 GHz, or 1.1 GHz in the grade ``g1100``) is not constrained.
 * No design above has placed the LEF. The read-back (``make handoff-check``)
   links the Liberty with two instances in a timing session and checks the
   views against each other, the pin table and the notch.
@@ -425,8 +437,9 @@ Both levels            0.99%                  IR share check on the delivered bu
 Left under 3%          2.01% (14.1 mV)        3% less the line above
 =====================  =====================  ======================================
 
-These figures are estimates. Each SRAM is taken at the 2.5 mW that the
-requirements give, and each tile at the 8.38 mW of its own full-rate run. The
+These figures are estimates, and they are the 1.0 GHz grade's. Each SRAM is
+taken at the 2.5 mW that the requirements give, and each tile at the
+8.38 mW of its own full-rate run. The
 whole macro draws 156.5 mW in the workload run at the typical corner
 ("top signoff 6", also an estimate), about 0.22 A at 0.7 V.
 
@@ -480,11 +493,90 @@ tile's or an SRAM's output one BUFx4 at the block's pin where the routed
 slew at a cell's input comes within 5% of the 320 ps limit. In the 1.2
 base one net took it, from ``u_tile_7``'s ``cost_out[18]``.
 
+Speed grade g1100
+-----------------
+
+Release 1.3 adds the grade ``g1100`` for a DSP whose core clock runs at
+1.1 GHz. It has the same function, ports, registers, latency in cycles,
+outline, pins, supply straps and orientations as the 1.0 GHz grade, so it
+drops into the same place in the DSP. ``make GRADE=g1100 lef-compare`` holds
+the grade's LEFs to release 1.2's outline, obstructions and pin shapes,
+supply pins included. Everything in these notes applies to the grade as
+well, except the items below and the measured figures, which are the
+1.0 GHz grade's.
+
+==============================  ==============================  ==============================
+Item                            1.0 GHz grade                   Grade ``g1100``
+==============================  ==============================  ==============================
+``clk``, functional mode        1.0 GHz (1.0 ns)                1.1 GHz (0.909 ns)
+``clk`` in shift, ``apb_pclk``  100 MHz                         100 MHz
+Line                            59.84 GBd (400ZR)               65.8 GBd, and never below
+                                                                65.7 GBd
+Throughput at full rate         64 GBd                          70.4 GBd
+Latency at full rate            21 cycles, 21.0 ns              21 cycles, 19.1 ns
+Latency at the line rate        at most 23 cycles, 23.0 ns      at most 23 cycles, 20.9 ns
+Latency bound                   24 cycles, 24.0 ns              24 cycles, 21.8 ns
+Port budgets outside            ``eq_`` 400, ``fs_`` 450,       the same
+                                ``fec_`` 500 ps, APB 5 ns
+Crossing bound inside           one core period, 1.0 ns         one core period, 0.909 ns
+Power, workload at TT           goal 157.0 mW, 156.68 mW        goal 176.0 mW, not yet
+                                delivered                       measured
+SRAMs, for power and drop       2.5 mW each                     2.75 mW each
+Sign-off levels                 ``cpr_tile``, ``azalea_cpr``    ``cpr_tile_g1100``,
+                                                                ``azalea_cpr_g1100``
+Hand-off set                    ``build/handoff``               ``build/g1100/handoff``
+==============================  ==============================  ==============================
+
+The latency bound holds only while invalid cycles reach the macro singly
+and at least 15 cycles apart, that is with at least 14 valid cycles in every
+15. At 70.4 GBd of capacity that is a line of at least 70.4 x 14/15 =
+65.7 GBd. On the grade the 400ZR line would leave 15% of the cycles invalid,
+and a vector could then take 25 cycles. The 400ZR line, and any other line
+below 65.7 GBd, must therefore use the 1.0 GHz grade.
+
+The port budgets are the same in picoseconds (see `Timing`_). Inside the
+macro the paths between ``apb_clk`` and ``clk``, and those from ``rst_n``,
+``apb_presetn`` and the scan pins in the functional mode, are bounded by one
+core period, 0.909 ns in the grade. The reset rules of `Clocks and resets`_
+hold as given in ``clk`` cycles. A ``THRESHOLD`` write that completes
+before edge E + 72 applies from the first accepted vector on the grade too.
+Its own load lands three APB cycles ahead of the reload that it delays, and
+on the grade that reload may land after E + 72, by E + 75, carrying the same
+value (specification, section "Core reset alone"). The testbench's restart
+run checks the rule on the grade.
+
+The grade's power goal is 176.0 mW at the top, tiles included, about
+0.25 A at 0.7 V, and 9.5 mW a tile. The static drop keeps the split of
+`Supply`_, 1.5% in the top and 1.5% in each tile, with the SRAMs taken at
+2.75 mW. The grade's measured power, drop, timing, clock arrivals, scan
+chains and timing models will come from its first sign-off runs ("tile
+g1100 signoff 1" and "top g1100 signoff 1"). Until then only the goals are
+given.
+
+Take the grade's own hand-off set, which ``make GRADE=g1100 handoff``
+gathers into ``build/g1100/handoff`` under the same file names as the
+1.0 GHz grade's, and ``make GRADE=g1100 handoff-check`` reads back. Its
+constraints are written from ``constraints/azalea_cpr_g1100.func.sdc`` and
+``constraints/azalea_cpr_g1100.shift.sdc``. The two grades' LEFs are held
+to the same outline and pins, but their Liberty, netlists, parasitics and
+constraints differ, so the views of one grade must never be mixed with
+those of the other.
+
+The grade's RTL has release 1.2's function, so the grade has no metal-only
+ECO. Its spare cells are placed by the same rules as in the 1.0 GHz grade,
+and the grade keeps the same choice for its spare flip-flops. Each is
+clocked from the nearest leaf of the core clock's tree, so a change that
+uses one needs no clock wiring, and none is on a scan chain. A spare
+flip-flop that a later change uses is therefore a register that scan does
+not reach, and that change must list it with the scan coverage that it
+costs. Putting them on the chains would have made every chain pass through
+cells that carry no function and changed the chain order of release 1.2.
+
 What was not checked
 --------------------
 
 Besides the limits of the timing views above, these were not checked on the
-delivered build:
+delivered build of the 1.0 GHz grade:
 
 * The DRC ran on 305 of the die's 1,521 windows in each draw, as the
   sign-off draws them (runs/drc_draws_1.rst gives the further draws). The
@@ -493,4 +585,5 @@ delivered build:
   cells' pins, took the SRAMs as their LEF pins and the tiles at their pins.
 * Equivalence was proved with ``scan_en`` at 0 alone, and the search for
   clock-domain crossings left out the shift mode.
-* Power leaves out glitches, and the SRAMs' power is the assumed 2.5 mW.
+* Power leaves out glitches, and the SRAMs' power is the assumed 2.5 mW
+  (2.75 mW in the grade ``g1100``).

@@ -15,7 +15,8 @@ Top ports
 =========================  ===  =====  ============  ===========================
 Port                       Dir  Width  Clock         Use
 =========================  ===  =====  ============  ===========================
-``clk``                    in   1                    Core clock, 1.0 GHz
+``clk``                    in   1                    Core clock, 1.0 GHz, or
+                                                     1.1 GHz in grade ``g1100``
 ``rst_n``                  in   1      async         Core reset, active low
 ``eq_valid``               in   1      ``clk``       A vector is present
 ``eq_symbol_i``            in   512    ``clk``       Lane ``l`` at ``8l+7:8l``

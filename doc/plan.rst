@@ -8,6 +8,8 @@ groups, resolve the quadrant with the pilots, derotate the raw symbols that an
 SRAM delay line has held meanwhile, and hand the FEC the derotated symbols
 with their quadrant bits. The block runs at 1.0 GHz on ASAP7 and is hardened
 once as an L-shaped macro, which the DSP places once for each polarization.
+A second speed grade of the same macro runs at 1.1 GHz (`Speed grade
+g1100`_).
 
 This document is the specification. The ports and registers are tabulated in
 *Azalea-CPR interface*, and the reference model in model/ follows this
@@ -364,10 +366,10 @@ zero after a reset.
 Clocks, resets and modes
 ------------------------
 
-``clk`` is the core clock, 1.0 GHz in the functional mode. ``apb_pclk``
-(SDC name ``apb_clk``) runs at 100 MHz and is asynchronous to ``clk``. Every
-flip-flop has a synchronous reset or none, and only the reset synchronizers
-see the raw pins.
+``clk`` is the core clock, 1.0 GHz in the functional mode (1.1 GHz in the
+speed grade g1100). ``apb_pclk`` (SDC name ``apb_clk``) runs at 100 MHz and
+is asynchronous to ``clk``. Every flip-flop has a synchronous reset or none,
+and only the reset synchronizers see the raw pins.
 
 =================  ===========================================================
 Reset              Path
@@ -401,18 +403,20 @@ which it reloads every threshold from the APB registers. Let E be the first
 rising edge of ``clk`` at which ``rst_n`` is sampled high. The first vector
 accepted is the one sampled at edge E + 72. Vectors presented before that are
 dropped, since no port accepts a transfer while the logic behind it is in
-reset. At the stated APB clock the reload lands between E + 39 and E + 60,
-inside the start-up time. If the APB domain is in reset, the core starts with
-the defaults.
+reset. At the stated APB clock the reload lands between E + 39 and E + 60
+at 1.0 GHz, and between E + 41 and E + 64 in the speed grade g1100, inside the
+start-up time. If the APB domain is in reset, the core starts with the
+defaults.
 
 A THRESHOLD write during the reset or the start-up is never lost. The reload
 sends the register as it stands when the reload is sent, so it carries every
 write accepted before then. A write accepted after the core has left its
 reset loads through the crossing as in running operation. If that write
 comes just before the reload, the reload waits for its load and lands by
-E + 70 instead, with the same value. A write that
-completes before E + 72 therefore applies from the first accepted vector, and
-a later one follows the crossing rule in `Crossings`_.
+E + 70 instead (E + 75 in the grade g1100), with the same value. The write's
+own load has landed three APB cycles earlier, so a write that completes
+before E + 72 applies from the first accepted vector, and a later one follows
+the crossing rule in `Crossings`_.
 
 The pipeline stages ahead of the first accepted vector are empty. They may
 hold anything, SRAM words from before the reset among them, but only real
@@ -426,8 +430,8 @@ APB reset alone
 
 ``apb_presetn`` low returns every APB register to its default. The core keeps
 running. Its copy of the thresholds returns to the defaults within 4 ``clk``
-cycles of the APB domain entering reset, as if written, and the counters are
-kept. Register and core copy then agree, so no reload follows the APB reset.
+cycles of the APB domain entering reset in both grades, as if written, and
+the counters are kept. Register and core copy then agree, so no reload follows the APB reset.
 ``apb_pready`` stays low while the APB domain is in reset, including the
 start-up cycles after ``apb_presetn`` rises, so a transfer started then
 completes once the logic is out of reset.
@@ -459,22 +463,23 @@ more than 40 ``clk`` cycles before it sees the old value, and one in between
 may see either. A counter read returns the counts as they stood at some edge
 between the read's setup and its completion, so it includes every vector that
 entered more than 40 ``clk`` cycles before the setup edge and none that
-entered after the completing edge. Both bounds assume the vector meets no more
-than 10 invalid cycles on its way.
+entered after the completing edge. Both bounds hold in both speed grades and
+assume the vector meets no more than 10 invalid cycles on its way.
 
 Modes
 ~~~~~
 
-==========  ======================================================  =========
+==========  ======================================================  ===============
 Mode        Setting                                                 Clocks
-==========  ======================================================  =========
-``func``    ``scan_en`` = 0                                         ``clk``
-                                                                    1.0 GHz,
+==========  ======================================================  ===============
+``func``    ``scan_en`` = 0                                         ``clk`` 1.0 GHz
+                                                                    (g1100:
+                                                                    1.1 GHz),
                                                                     ``apb_clk``
                                                                     100 MHz
-``shift``   ``scan_en`` = 1, every clock gate forced open by its    both
-            test enable, SRAM chip enables held off                 100 MHz
-==========  ======================================================  =========
+``shift``   ``scan_en`` = 1, every clock gate forced open by its    both 100 MHz
+            test enable, SRAM chip enables held off
+==========  ======================================================  ===============
 
 Scan is full scan with ``SDFH`` flip-flops, inserted after the floorplan. Each
 tile has two chains. The top has 16 ``clk`` chains, chains ``2t`` and
@@ -599,6 +604,162 @@ estimates price the clock wires on a single layer, and on the routed trunks
 the top's input registers came about 16 ps later against the mean, so hold
 cells sized at the tree stage were sized for the wrong skew. Every hold repair
 pads only the ends that miss its 10 ps margin.
+
+Speed grade g1100
+-----------------
+
+Release 1.3 adds a second speed grade of the block, ``g1100``, for a DSP
+whose core clock runs at 1.1 GHz. At 64 symbols per cycle that is 70.4 GBd
+of capacity, and the grade serves a 65.8 GBd line, which keeps the 1.0 GHz
+grade's share of valid cycles (59.84 of 64). The 400ZR line of 59.84 GBd
+stays with the 1.0 GHz grade. The grade has release 1.2's function,
+pipeline, outline, pins, floorplan, SRAMs and port names, so it drops into
+the same place in the DSP. Its sign-off levels are ``cpr_tile_g1100`` and
+``azalea_cpr_g1100``.
+
+Latency and line
+~~~~~~~~~~~~~~~~
+
+The pipeline is the one in `Pipeline`_, so the latency takes the same number
+of cycles and less time:
+
+==================  ======  =============  ===========
+Latency             Cycles  1.0 GHz grade  Grade g1100
+==================  ======  =============  ===========
+Full rate           21      21.0 ns        19.1 ns
+Line rate, at most  23      23.0 ns        20.9 ns
+Limit               24      24.0 ns        21.8 ns
+==================  ======  =============  ===========
+
+The line-rate figure rests on the assumption stated in `Pipeline`_: invalid
+cycles come singly and at least 15 cycles apart, which needs at least 14
+valid cycles in every 15. On the grade that is a line of at least
+70.4 x 14/15 = 65.7 GBd, and the 65.8 GBd line meets it. A slower line
+brings the invalid cycles closer together. The 400ZR line, for example,
+would keep the grade's input 85% valid, and a vector presented in cycle 0
+with invalid cycles at 1, 8, 15 and 21 leaves in cycle 25. A line below
+65.7 GBd therefore needs the 1.0 GHz grade (design review, DR-23).
+
+The grade adds no register stage (DR-22). The testbench, locked since
+release 1.0 and used unchanged for the grade, expects every vector in
+exactly the cycle that the held-pipeline rule gives, and the four-state
+bench expects 18 vectors inside, so one more stage would fail every run.
+It would also cost at least 1,024 flip-flops wherever it stood, because the
+vector is at least that wide at every point. We close the grade's paths
+within the 1.0 GHz grade's stages instead, by restructuring logic within a
+stage, by moving work between the stages of one unit where the ports see no
+difference, and by placement, sizing and SLVT. So far no RTL differs between
+the grades.
+
+Targets
+~~~~~~~
+
+=============================  ==============================  ==============================
+Item                           1.0 GHz grade                   Grade g1100
+=============================  ==============================  ==============================
+``clk`` in ``func``            1.0 ns                          0.909 ns
+``clk`` in ``shift``,          10 ns                           10 ns
+``apb_clk``
+Line, capacity                 59.84 GBd, 64 GBd               65.8 GBd, 70.4 GBd
+Port budgets at the top        ``eq_`` 400, ``fs_`` 450,       the same
+                               ``fec_`` 500 ps, APB 5 ns
+Tile port budgets, ``func``    600 ps outside, 400 ps inside   545.4 ps outside, 363.6 ps
+                                                               inside
+Crossing bound                 one core period, 1.0 ns         one core period, 0.909 ns
+SRAM power, for power and      2.5 mW each                     2.75 mW each
+drop
+Power, workload at TT, tiles   157.0 mW, 8.46 mW a tile        176.0 mW, 9.5 mW a tile
+included
+Cell area                      top 9,750 um2                   top 10,250 um2, tile
+                                                               2,780 um2
+Setup at SS in sign-off        top at least +25 ps             at least +15 ps at both
+                                                               levels
+Tile clock insertion, own      200 ps                          190 ps
+budget
+Outline                        144,522 and 4,282 um2           the same
+=============================  ==============================  ==============================
+
+Everything else is the same in both grades: uncertainty and OCV, the SLVT
+share, the drop split, delay cells, skew, the top's insertion, flat timing
+through the center at both corners, spine overflow, spares, scan, coverage
+and the mutant bars.
+
+The port budgets at the top stay in picoseconds, because they are the
+neighbours' clock-to-output and channel times. At 1.1 GHz they therefore
+leave the macro less of its cycle, 509 ps of 909 behind the ``eq_`` pins.
+The tile's budgets are the 60/40 split of one cycle from `Tile port
+budgets`_, so they shrink with the period. The crossing bound, one core
+period on the paths between ``apb_clk`` and ``clk`` and from the
+asynchronous pins, takes the grade's period.
+
+We take the SRAMs at the same energy per access, which is 2.75 mW each at
+1.1 GHz, for power and for drop. That is stricter than the 2.5 mW that the
+requirements give. Release 1.2 scaled to 1.1 GHz would draw about 172.4 mW
+at the top and 9.21 mW a tile. The grade's goals allow about 2% more energy
+per symbol than the 1.0 GHz grade's (2.50 against 2.45 pJ at the top), for
+the sizing and SLVT that the shorter cycle needs, and the cell area grows
+with them.
+The tile has the least room. Its goal lies 0.3 mW above release 1.2
+scaled, and release 1.2's tile had +62.8 ps of setup slack at 1.0 ns, about
+-28 ps at 0.909 ns, so the grade's tile must find about 43 ps to reach its
++15 ps.
+
+The tile's clock insertion is held to 190 ps, under release 1.2's 197.2 ps.
+The tile's clock gate is clocked ahead of its registers, so the path from
+``feed_advance`` to the gate's enable loses slack as the tree grows.
+
+Release 1.2's tree grew from 175 to 197 ps when the spares went into the
+tile's rows, and the spares were not the cause. Deleted from the placed
+tile just before the tree is built, they leave the same tree. The tree
+builder's topology swings with small register moves, and legalizing the
+spares moved 229 registers by up to 1.6 um. Restoring only the registers'
+release 1.1 places brings back release 1.1's tree, and a small share of the
+moves changes the latest register by up to 40 ps. In the late trees the
+builder puts the gate's first buffer 15 to 18 um away, so the gate drives a
+long wire, and hangs a wider trunk below it. The builder also keeps back
+its whole 30 ps skew limit as margin for the input registers' 30 ps lead,
+so it had no room to choose. The grade's flow gives it the 47 ps that it
+asks for and leaves of 22 registers, and the registers' own skew stays far
+under our 30 ps budget. The first builds of the grade's tile read 190.2 ps
+of insertion at SS with release 1.2's settings, and 179.2 ps with these.
+
+Risks
+~~~~~
+
+At 0.909 ns the period is 91 ps shorter and the floor is +15 ps, so every
+path with less than about 106 ps of setup slack at 1.0 GHz misses the
+grade's floor. That takes in the top's pilot check derotators, the tile's
+derotator products from the phase index (+62.8 ps in release 1.2) and the
+tile's clock-gate enables. The unwrap carry stays a one-cycle loop. Its flat
+timing through the center had about 210 ps in hand at 1.0 GHz.
+
+Some figures in ``clk`` cycles follow from the APB clock, which lasts 11
+``clk`` cycles on the grade against 10 at 1.0 GHz. `Clocks, resets and
+modes`_ gives them for both grades. The start-up count of E + 72 is fixed in
+``clk`` cycles, so on the grade a reload that a write has delayed can land
+after E + 72, by E + 75. That reload carries the value that the write's own
+load brought three APB cycles earlier, so the core's copy does not change.
+The 40-cycle window of `Crossings`_ keeps a margin on the grade. A vector that
+enters more than one APB cycle and 20 ``clk`` cycles before a threshold write
+completes sees the old value (31 cycles on the grade, 30 at 1.0 GHz), and a
+counter read counts every vector that entered more than 21 ``clk`` cycles
+before its setup edge, both with up to 10 invalid cycles on the way. The
+locked testbench keeps its windows of 72 and 40 cycles at either period, and
+its restart and threshold runs pass on the grade.
+
+One source for both grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both grades are built and signed off from one repository. If a grade ever
+needs RTL of its own, its design file chooses it, and its flow's
+differences are its own settings, read after each level's. The
+1.0 GHz grade thus still builds release 1.2's netlists and layouts byte for
+byte, held to recorded digests, and the grade's LEFs are held to release
+1.2's outline and pins. The grade's tile is placed with release 1.2's pin
+table, because the pin placer would otherwise place its pins by the new
+netlist's wiring. That tile is built and signed off on its own, and the
+grade's top reads only its views and its sign-off report, so that the top's
+power counts the grade's tile and not the 1.0 GHz grade's.
 
 Known limitations
 -----------------
@@ -1039,8 +1200,9 @@ tiles 1 and 3 had no M8 strap and read 34.7 mV of drop on VDD.
 
 The static drop limit is 3% per rail, split 1.5% in each tile and 1.5% in the
 top. Sign-off judges it at the typical corner's 0.7 V, where 1.5% is 10.5 mV,
-with each SRAM taken at 2.5 mW and each tile at the power of its own run. The
-top is fed over its M9 pins, which stand for the DSP's grid above it.
+with each SRAM taken at 2.5 mW (2.75 mW in the speed grade g1100) and each
+tile at the power of its own run. The top is fed over its M9 pins, which
+stand for the DSP's grid above it.
 
 Verification
 ------------

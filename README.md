@@ -301,6 +301,22 @@ compares its figures with the record). `make tile-route-image`, `top-route-image
 `top-spine-image` draw the pictures in runs/.
 Every stage reruns only when the content of its inputs has changed.
 
+The repository builds two speed grades. Every target above builds the
+1.0 GHz grade in `build/`, and `make GRADE=g1100 <target>` builds the 1.1 GHz
+grade in `build/g1100/` from its own design files (`designs/*_g1100.json`),
+functional constraints, flow settings (`flow/tile/g1100.tcl` and
+`flow/top/g1100.tcl`, read after each level's own) and sign-off
+configurations (`signoff/*_g1100.toml`, levels `cpr_tile_g1100` and
+`azalea_cpr_g1100`). The grades' design files list the same RTL.
+`make signoff` builds and signs off the 1.0 GHz grade as before, and also
+holds its final routed layouts to release 1.2's in `eco/final.sha256`
+(`make final-digest`). `make GRADE=g1100 signoff` does the same for the
+grade, which has no metal-only ECO, and holds both levels' LEFs to release
+1.2's outline and pins instead (`make lef-compare`, which
+`make lef-compare-bad` shows failing on a moved `fec_valid`). The grade's
+hand-off set goes to `build/g1100/handoff` under the same file names. CI runs
+the grade's function and layout lanes beside the 1.0 GHz grade's.
+
 The project needs the machine's sign-off command, `signoff`, and the tools
 that tools/README.rst lists with their versions. The ASAP7 platform is read
 where it is installed (`$FLOW_HOME/platforms/asap7`), and none of its files
