@@ -109,6 +109,15 @@ $(BUILD)/%/1_synth.stamp: $$($$*_BLOCK_VIEWS) FORCE
 $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp
 	$(run_synth)
 
+# The 1.1 GHz grade's tile is synthesized against the 1.0 GHz grade's
+# constraints, and its layout closes the shorter cycle. Synthesized against
+# 0.909 ns it came out 3.6% larger, 60.8% of the frozen core against the
+# specification's starting utilization of 58%, and its routed tile read
+# 4 ps less setup slack than the layout's own repair of the smaller netlist.
+ifdef GRADE
+$(BUILD)/cpr_tile/1_synth.v $(BUILD)/cpr_tile/1_synth.stamp: cpr_tile_SDC_FUNC := constraints/cpr_tile.func.sdc
+endif
+
 # Floorplan, with the scan flops swapped in
 # A level that holds hardened blocks waits for their views, and reruns when they change.
 $(BUILD)/%/2_floorplan.stamp: $(BUILD)/%/1_synth.v $$($$*_BLOCK_VIEWS) FORCE
