@@ -781,7 +781,7 @@ check-spares-bad:
 $(BUILD)/%/check_ir_share.log: FORCE
 	@mkdir -p $(@D)
 	python3 scripts/ir_share.py --share $(IR_SHARE_PCT) --limit $(IR_LIMIT_PCT) \
-	    $(foreach level,$(CHECK_LEVELS),--level $(level) $(call signoff_report,$(level))) \
+	    $(foreach level,$(CHECK_LEVELS),--level $(level)$(grade_suffix) $(call signoff_report,$(level))) \
 	    > $@ || { cat $@; exit 1; }
 	@cat $@
 
