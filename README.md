@@ -8,7 +8,9 @@ delay line held meanwhile, and hands the FEC the derotated symbols, their
 decoded quadrants and a slip likelihood. It is hardened on ASAP7 as an
 L-shaped macro: eight identical tiles (`cpr_tile`) under a top (`azalea_cpr`)
 with eight SRAMs, in a 380.16 um box whose north-east quarter is left to the
-frame synchronizer.
+frame synchronizer. A second speed grade of the same macro, `g1100`, runs
+its core clock at 1.1 GHz for a 65.8 GBd line, with the same function,
+pipeline, outline and pins, and both grades are built from this repository.
 
 ![Routed top: tiles and SRAMs in cyan, the units highlighted, the notch in grey](runs/azalea_cpr_route.png)
 
@@ -240,15 +242,19 @@ supply, clock, reset, scan and timing rules for the DSP.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
-needs. It runs three lanes side by side, at 12 threads in all:
+needs. It runs six lanes side by side, three for each grade, at 20 threads
+in all on the machine's 15 cores:
 
-* the top's testbench with coverage and mutants (6 cores),
-* the tile's testbench with coverage and mutants, the model's self-check and
-  the four-state simulation (2 cores),
-* the layout (4 threads): the tile through placement, then the top through
+* the top's testbench with coverage and mutants (5 cores),
+* the tile's testbench with coverage and mutants (2 cores), with the model's
+  self-check and the four-state simulation in the 1.0 GHz grade's lane,
+* the layout (3 threads): the tile through placement, then the top through
   placement, each level with its equivalence proof of the placed netlist
   against the RTL, its floorplan and scan check, its early sign-off and its
   scan shift simulation.
+
+The 1.1 GHz grade's lanes run the same steps with `GRADE=g1100`, in
+`build/g1100/`, at 0.909 ns.
 
 The tile is not routed in CI. The top is placed against views written from
 the placed tile (`4_place_abstract.*`), since the tile's pins are fixed at
