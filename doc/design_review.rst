@@ -271,10 +271,12 @@ SRAMs' power.
      - The grade keeps the 1.0 GHz grade's stages and closes its paths
        within them, by restructuring logic within a stage, moving work
        between the stages of one unit, placement, sizing and SLVT. No RTL
-       differs between the grades so far.
+       differs between the grades.
      - The locked testbench, unchanged, on the grade at 0.909 ns on RTL and
        netlists, with ``signoff lock``, in the grade's CI lanes and its
-       first sign-off runs ("tile g1100 signoff 1", "top g1100 signoff 1")
+       first sign-off runs ("tile g1100 signoff 1", "top g1100 signoff 1"):
+       the bench 16 of 16 on the RTL and 24 of 24 gate-level runs at the
+       top, ``lock`` 3 of 3
    * - DR-23
      - The first plan served a line of up to 65.8 GBd. The 24-cycle bound
        needs invalid cycles singly and at least 15 apart, at least 14 valid
@@ -288,14 +290,14 @@ SRAMs' power.
        the 1.0 GHz grade.
      - The specification's and the integration notes' sections "Speed grade
        g1100", and the grade's line-rate run, ``FIGURE latency_cycles``
-       against the locked goal of 24 ("top g1100 signoff 1")
+       against the locked goal of 24: 23 cycles ("top g1100 signoff 1")
    * - DR-24
      - The first plan scaled both power goals by 1.1 and nothing else.
        Release 1.2's tile scaled to 1.1 GHz draws about 9.21 mW, 0.1 mW
        under 8.46 x 1.1, while the grade's tile needs about 43 ps more setup
        slack than 1.2's (+62.8 ps at 1.0 ns against +15 ps at 0.909 ns), and
-       SLVT cost about 0.1 mW a thousand cells in the first 1.2 base. An added stage would cost at
-       least 1,024 flip-flops at the top, or 128 to 272 a tile in the
+       SLVT cost about 0.1 mW a thousand cells in the first 1.2 base. An
+       added stage would cost at least 1,024 flip-flops at the top, or 128 to 272 a tile in the
        derotator. The SRAMs were still taken at 2.5 mW, though the same
        energy per access is 2.75 mW at 1.1 GHz.
      - medium
@@ -305,5 +307,7 @@ SRAMs' power.
        SRAM is taken at 2.75 mW in the grade's locked limits, for power and
        drop.
      - The grade's power goals and drop in its sign-off ("tile g1100 signoff
-       1", "top g1100 signoff 1"), against release 1.2 scaled to 1.1 GHz
-       (172.4 mW, 9.21 mW) in their record
+       1", "top g1100 signoff 1"): 171.16 mW at the top and 9.150 mW a tile,
+       against release 1.2 scaled to 1.1 GHz (172.4 mW, 9.21 mW), and a drop
+       of 0.87% and 0.25% with the SRAMs at 2.75 mW
+       (runs/azalea_cpr_release_4.rst)

@@ -548,10 +548,15 @@ run checks the rule on the grade.
 The grade's power goal is 176.0 mW at the top, tiles included, about
 0.25 A at 0.7 V, and 9.5 mW a tile. The static drop keeps the split of
 `Supply`_, 1.5% in the top and 1.5% in each tile, with the SRAMs taken at
-2.75 mW. The grade's measured power, drop, timing, clock arrivals, scan
-chains and timing models will come from its first sign-off runs ("tile
-g1100 signoff 1" and "top g1100 signoff 1"). Until then only the goals are
-given.
+2.75 mW. In the release build ("tile g1100 signoff 1", "top g1100 signoff
+1") the grade drew 171.16 mW at the top, tiles included, and 9.150 mW a
+tile, with a static drop of 0.87% in the top and 0.25% in a tile (1.12%
+together). Its setup at SS is +39.2 ps at the top and +40.8 ps in the tile,
+its hold at FF +7.3 and +8.3 ps. The top's timing model puts the earliest
+clock arrival behind ``clk`` at 305.0 ps at SS and 189.4 ps at FF, and the
+routed top's earliest sink, a tile's register, comes 1.6 and 0.9 ps before
+it. The scan chains are the 1.0 GHz grade's: 17 at the top, chains
+``2t`` and ``2t+1`` through tile ``t``.
 
 Take the grade's own hand-off set, which ``make GRADE=g1100 handoff``
 gathers into ``build/g1100/handoff`` under the same file names as the

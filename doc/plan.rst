@@ -648,8 +648,8 @@ It would also cost at least 1,024 flip-flops wherever it stood, because the
 vector is at least that wide at every point. We close the grade's paths
 within the 1.0 GHz grade's stages instead, by restructuring logic within a
 stage, by moving work between the stages of one unit where the ports see no
-difference, and by placement, sizing and SLVT. So far no RTL differs between
-the grades.
+difference, and by placement, sizing and SLVT. No RTL differs between the
+grades: every class of path met the grade's floor without a change.
 
 Targets
 ~~~~~~~
@@ -722,6 +722,8 @@ so it had no room to choose. The grade's flow gives it the 47 ps that it
 asks for and leaves of 22 registers, and the registers' own skew stays far
 under our 30 ps budget. The first builds of the grade's tile read 190.2 ps
 of insertion at SS with release 1.2's settings, and 179.2 ps with these.
+The released tile, synthesized against the 1.0 GHz constraints, reads
+182.5 ps.
 
 Risks
 ~~~~~

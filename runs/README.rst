@@ -73,6 +73,8 @@ tile signoff 10       cpr_tile    sign-off     +62.8     0         +7.2      0  
 top signoff 10        azalea_cpr  sign-off     +38.1     0         +4.9      0         0      9,555      azalea_cpr_release_4.rst
 tile g1100 signoff 1  cpr_tile    sign-off     +40.8     0         +8.3      0         0      2,661      azalea_cpr_release_4.rst
 top g1100 signoff 1   azalea_cpr  sign-off     +39.2     0         +7.3      0         0      9,655      azalea_cpr_release_4.rst
+tile g1100 release 1  cpr_tile    release      +40.8     0         +8.3      0         0      2,661      azalea_cpr_release_4.rst
+top g1100 release 1   azalea_cpr  release      +39.2     0         +7.3      0         0      9,655      azalea_cpr_release_4.rst
 ====================  ==========  ===========  ========  ========  ========  ========  =====  =========  ==============================
 
 Runs 1 are at ``NUM_PHASES`` = 16 and runs 2 at 20. The synthesis slacks come

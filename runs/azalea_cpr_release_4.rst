@@ -119,6 +119,20 @@ The grade's top power is under release 1.2 scaled, and the SRAMs, taken at
 2.75 mW, give 22.0 of it. The tile draws 9.150 mW, 0.35 mW under its goal.
 The drop is the first estimate that takes the SRAMs at 2.75 mW.
 
+``signoff run --release`` then ran at both grade levels on the same build
+from ``ca5107e``, the commit that carries this record, each with its own
+output folder, side by side, and passed, its record check included::
+
+    SIGNOFF PASS cpr_tile_g1100: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS azalea_cpr_g1100: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Those are runs "tile g1100 release 1" (1,685 s at 4 cores) and "top g1100
+release 1" (4,200 s at 10 cores).
+
+runs/azalea_cpr_g1100_route.png is the grade's routed top from this build
+(``make GRADE=g1100 top-route-image``), drawn as runs/azalea_cpr_route.png
+draws the 1.0 GHz grade's.
+
 Path classes and RTL
 --------------------
 

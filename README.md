@@ -29,6 +29,16 @@ on both levels from the release commit on that build.
 | 1.2 first build, not signed off | `39a5d74` | `8dbead0` | "tile signoff 7", "top signoff 7"; no release run | runs/azalea_cpr_release_2.rst |
 | 1.2 base | `528c5b1` | `ee76313` | "tile base 2", "top base 2" | runs/azalea_cpr_base_2.rst |
 | 1.2 | `e26393d` | `02fccc6` | "tile signoff 8", "top signoff 8"; "tile release 3", "top release 3" | runs/azalea_cpr_release_3.rst |
+| 1.3, grade g1100 beside 1.2 | `ca5107e` | `8ab7a9e` | "tile g1100 signoff 1", "top g1100 signoff 1"; "tile g1100 release 1", "top g1100 release 1"; 1.0 GHz grade "tile signoff 10", "top signoff 10" | runs/azalea_cpr_release_4.rst |
+
+Release 1.3 adds the speed grade g1100 at 1.1 GHz and keeps the 1.0 GHz
+grade as release 1.2 built it, byte for byte. The grade has no RTL of its
+own; its paths close by placement, sizing and SLVT, with flow settings of
+its own (runs/azalea_cpr_g1100_closure_1.rst): the tile synthesized
+against the 1.0 GHz constraints, the tile's pins placed from release 1.2's
+LEF, a tile clock tree with the skew room that the tree builder asks for
+(F-8: 182.5 ps of insertion against 197.2 ps), M3 taken as it is in the
+top's global route, and the spine bands counted for the spares' reach.
 
 Release 1.2 is a base with spare cells in both levels and a floor of setup
 slack under the top's power recovery, signed off at its own commit
@@ -55,40 +65,45 @@ in runs/signoff.csv.
 
 ## Targets and results
 
-Figures come from the clean build of release 1.2 (`02fccc6`, runs "tile
-signoff 8" and "top signoff 8") at the slow corner (SS, 0.63 V, 100 C)
-unless marked, with release 1.1's beside them. The tile is the base's tile,
-byte for byte; the top is the base with the ECO. "Sign-off" is the machine's
-`signoff` command. The SRAM-bound figures rest on the SRAM's typical-only
-timing view, and power and drop on the assumed 2.5 mW of each SRAM, so they
-are estimates.
+Figures come from one clean build of `8ab7a9e` with both grades side by
+side (runs "tile signoff 10" and "top signoff 10" for the 1.0 GHz grade,
+which gave release 1.2's layouts and figures again, and "tile g1100
+signoff 1" and "top g1100 signoff 1" for the grade), at the slow corner
+(SS, 0.63 V, 100 C) unless marked. Release 1.1's figures are in
+runs/azalea_cpr_release_1.rst. "Sign-off" is the machine's `signoff`
+command. The SRAM-bound figures rest on the SRAM's typical-only timing
+view, and power and drop on the assumed power of each SRAM (2.5 mW in the
+1.0 GHz grade, 2.75 mW in the grade g1100), so they are estimates.
 
-| Target | Limit | Tile 1.2 | Top 1.2 | 1.1, tile and top | Source |
-|---|---|---|---|---|---|
-| Setup slack at SS after the ECO | at least +20 ps at the top (the base: +25 ps) | +62.8 ps | +38.1 ps (base +38.1 ps) | +89.7; +8.3 ps | sign-off, routed |
-| Setup at SS, flow and flat | at least +15 ps at the top | +55.5 ps flow | +29.7 ps flow, +29.7 ps flat through the whole top | +80.2; +0.03 and 0.0 ps | flow's final report; own check |
-| Hold slack at FF | 8 ps uncertainty | +7.2 ps | +4.9 ps | +8.3; +7.4 ps | sign-off, routed |
-| Power, workload at TT | at most 8.46 mW a tile, 157.0 mW at the top | 8.368 mW | 156.68 mW, tiles included (base 156.68 mW) | 8.375; 156.47 mW | sign-off goal (estimate) |
-| Top cell area | at most 9,750 um2 | 2,643.0 um2 | 9,555.1 um2 | 2,621.8; 9,431.6 um2 | sign-off goal |
-| Electrical limits | slew 320 ps, capacitance | met | met; the patch's inputs at most 214.0 ps | met | sign-off electrical |
-| Delay cells (HB cells and hold buffers) | at most 230 a tile, 7,289 at the top | 176 | 4,529 | 171; 3,994 | own check |
-| Clock skew, own budget | 30 ps at SS and FF | 7.5 and 7.0 ps, input registers 24.4 to 29.0 ps ahead at SS by design | 21.6 and 22.3 ps | 5.7 and 5.9; 28.3 and 28.6 ps | own check |
-| Clock insertion, own budget | 200 ps tile, 400 ps top | 197.2 ps | 368.4 ps | 175.4; 348.9 ps | own check |
-| Flat timing through the center, each tile | met at SS and FF | | setup at least 211.9 ps at SS and 578.7 ps at FF, hold at least 50.6 ps at SS and 15.1 ps at FF | setup 260.7 and 585.4, hold 47.3 and 16.1 ps | own check |
-| Spare cells | within 25 um of every cell at the top, 15 um in the tile, about 1% | 202 (1.04%), 11.1 um | 1,040 (1.61%), 24.6 um; 16 used, 1,024 left | none | own check |
-| Metal-only change | no cell added, removed, moved or resized; masks from V3 up kept | | 0 cells added, removed, resized or moved; 33 nets rerouted; M1 (V1 landings only), V1, M2, V2 and M3 changed | | sign-off frozen |
-| Equivalence of the patched top | with rtl/ | | proved (sign-off equiv, rtl; final netlist proof) | | sign-off equiv and rtl; own proof |
-| Port budgets | eq 400, fs 450, fec 500 ps; APB 5 ns | met | met | met | sign-off sdc and slack |
-| Throughput | 64 symbols per cycle | 64.0 | 64.0 | 64.0 | testbench, workload run |
-| Latency, line rate | at most 24 cycles | 23 | 23 | 23 | testbench, line-rate run |
-| Outline | 4,282 and 144,522 um2 | 63.936 x 66.960 um | 380.16 um box, 144,521.6 um2 | the same | sign-off goals |
-| SLVT share | at most 32% | 6.0% | 2.9% (5.1% in all) | 7.2%; 2.1% (5.7%) | own check |
-| Static IR drop | 1.5% per level, 3% per rail | 0.20% | 0.80% (0.99% both levels) | 0.20%; 0.80% (0.99%) | sign-off; own check for the sum |
-| Spine global-route overflow | 0 | | 0 and 0 | 0 and 0 | own check |
-| Router and DRC violations | 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off (DRC on a fifth of the windows) |
-| Cells | plan: 24,000 a tile, 18,000 at the top | 17,962 synthesized, 19,361 placed with 202 spares | 45,058 synthesized (base), 64,529 placed with 1,040 spares | 19,170; 62,934 | sign-off size and placement |
-| Coverage, lines and branches | 90% | 100%, 100% | 100%, 97.7% | 100%; 100%, 97.0% | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 30 of 30 | 30 of 30, 20 of 20 | the same | sign-off mutants |
+| Target | Limit, 1.0 GHz; g1100 where it differs | Tile 1.2 | Top 1.2 | Tile g1100 | Top g1100 | Source |
+|---|---|---|---|---|---|---|
+| Clock period in func | 1.0 ns; 0.909 ns | 1.0 ns | 1.0 ns | 0.909 ns | 0.909 ns | locked limits |
+| Setup slack at SS | 1.2: at least +20 ps at the top after the ECO (the base: +25 ps); g1100: at least +15 ps at both levels | +62.8 ps | +38.1 ps (base +38.1 ps) | +40.8 ps | +39.2 ps | sign-off, routed |
+| Setup at SS, flow and flat | at least +15 ps at the top | +55.5 ps flow | +29.7 ps flow, +29.7 ps flat through the whole top | +34.7 ps flow | +30.1 ps flow, +30.1 ps flat through the whole top | flow's final report; own check |
+| Hold slack at FF | 8 ps uncertainty | +7.2 ps | +4.9 ps | +8.3 ps | +7.3 ps | sign-off, routed |
+| Power, workload at TT | 8.46 mW a tile, 157.0 mW at the top; 9.5 and 176.0 mW | 8.368 mW | 156.68 mW, tiles included | 9.150 mW | 171.16 mW, tiles included | sign-off goal (estimate) |
+| Cell area | 9,750 um2 at the top; 2,780 a tile and 10,250 at the top | 2,643.0 um2 | 9,555.1 um2 | 2,661.1 um2 | 9,654.6 um2 | sign-off goal |
+| Electrical limits | slew 320 ps, capacitance | met | met; the patch's inputs at most 214.0 ps | met | met | sign-off electrical |
+| Delay cells (HB cells and hold buffers) | at most 230 a tile, 7,289 at the top | 176 | 4,529 | 189 | 3,292 | own check |
+| Clock skew, own budget | 30 ps at SS and FF | 7.5 and 7.0 ps, input registers 24.4 to 29.0 ps ahead at SS by design | 21.6 and 22.3 ps | 14.1 and 9.2 ps, input registers 24.5 to 27.6 ps ahead at SS | 22.8 and 22.5 ps | own check |
+| Clock insertion, own budget | 200 ps tile, 400 ps top; 190 ps tile (F-8) | 197.2 ps | 368.4 ps | 182.5 ps | 344.7 ps | own check |
+| Flat timing through the center, each tile | met at SS and FF | | setup at least 211.9 ps at SS and 578.7 ps at FF, hold at least 50.6 ps at SS and 15.1 ps at FF | | setup at least 246.1 ps at SS and 508.3 ps at FF, hold at least 45.8 ps at SS and 15.4 ps at FF | own check |
+| Spare cells | within 25 um of every cell at the top, 15 um in the tile, about 1% | 202 (1.04%), 11.1 um | 1,040 (1.61%), 24.6 um; 16 used, 1,024 left | 202 (1.03%), 11.0 um | 1,214 (1.92%), 23.3 um | own check |
+| Metal-only change | 1.2: no cell added, removed, moved or resized; masks from V3 up kept | | 0 cells added, removed, resized or moved; 33 nets rerouted; M1 (V1 landings only), V1, M2, V2 and M3 changed | | none (laid out from rtl/) | sign-off frozen |
+| 1.0 GHz layouts kept | release 1.2's bases and final layouts, byte for byte | equal | equal | | | own digests |
+| Outline and pins | release 1.2's, the grade's LEFs compared | | | 0 of 521 pins differ | 0 of 2,323 pins differ | own check (fails on a moved pin) |
+| Equivalence | with rtl/ | proved | proved (sign-off equiv, rtl; final netlist proof) | proved | proved | sign-off equiv and rtl; own proof |
+| Port budgets | eq 400, fs 450, fec 500 ps; APB 5 ns | met | met | met | met | sign-off sdc and slack |
+| Throughput | 64 symbols per cycle | 64.0 | 64.0 | 64.0 | 64.0 | testbench, workload run |
+| Latency, line rate | at most 24 cycles | 23 | 23 | 23 (20.9 ns) | 23 (20.9 ns) | testbench, line-rate run |
+| Outline | 4,282 and 144,522 um2 | 63.936 x 66.960 um | 380.16 um box, 144,521.6 um2 | the same | the same | sign-off goals |
+| SLVT share | at most 32% | 6.0% | 2.9% (5.1% in all) | 8.4% | 6.3% (7.8% in all) | own check |
+| Static IR drop | 1.5% per level, 3% per rail | 0.20% | 0.80% (0.99% both levels) | 0.25% | 0.87% (1.12% both levels) | sign-off; own check for the sum |
+| Spine global-route overflow | 0 | | 0 and 0 | | 0 and 0 | own check |
+| Router and DRC violations | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off (DRC on a fifth of the windows) |
+| Cells | plan: 24,000 a tile, 18,000 at the top | 17,962 synthesized, 19,361 placed with 202 spares | 45,058 synthesized (base), 64,529 placed with 1,040 spares | 17,962 synthesized, 19,620 placed with 202 spares | 45,168 synthesized, 63,257 placed with 1,214 spares | sign-off size and placement |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, 97.7% | 100%, 100% | 100%, 97.7% | sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 30 of 30 | 30 of 30, 20 of 20 | 30 of 30 | 30 of 30, 20 of 20 | sign-off mutants |
 
 The unwrapped phase carry closes in one cycle by construction (a 2-bit select
 and add at R14) and meets timing with the rest of the top. The sign-off's own
@@ -97,6 +112,43 @@ tile, with its input registers 30 ps ahead by design, and 28.7 ps at the
 top.
 
 ## Status
+
+Release 1.3 is signed off at both grades' levels. One fresh clone of
+`8ab7a9e` with one empty build folder built both grades side by side
+(`THREADS=4 SIGNOFF_CORES=8`). The 1.0 GHz grade's `make signoff` passed all
+19 steps in 8,056 s, its routed bases and final layouts equal to release
+1.2's digests, with SIGNOFF PASS for `cpr_tile` (28 checks) and
+`azalea_cpr` (32), record checks included. The grade's `make GRADE=g1100
+signoff --record` signed both levels off, SIGNOFF PASS for
+`cpr_tile_g1100` (27 checks) and `azalea_cpr_g1100` (30): setup at SS
++40.8 and +39.2 ps, hold at FF +8.3 and +7.3 ps, power 9.150 and
+171.16 mW, cell area 2,661.1 and 9,654.6 um2. 17 of its 18 steps passed the
+first time. `final-checks` failed on the IR-drop share check, which matched
+the reports to the 1.0 GHz level names; with the grade's names (`29b0e3f`)
+it passed all seven checks on the same build. `signoff run --release` then passed at both
+grade levels from the release commit `ca5107e` on that build, each with its
+own output folder ("tile g1100 release 1", SIGNOFF PASS `cpr_tile_g1100`
+with 28 checks in 1,685 s at 4 cores; "top g1100 release 1", SIGNOFF PASS
+`azalea_cpr_g1100` with 31 checks in 4,200 s at 10 cores; the record
+checks included).
+
+Open, weak or unchecked in 1.3:
+
+* The grade's top spares are 1.92% of its cells, more than the 1.2 top's
+  1.61% and close to the check's 2%, because the spine bands now count for
+  the reach on a 3 um grid.
+* The tile's tree settings were chosen on one placement each. The leaf
+  size still moves the insertion by a few picoseconds from one placement to
+  the next, so a later placement change must be held to the 190 ps again.
+* On the grade a reload of the thresholds that a write has delayed can land
+  after the core's start, by E + 75, with the value that the write's own
+  load has already brought.
+* The spare flip-flops stay on clock leaves and off the scan chains in both
+  grades, so a spare flip-flop that a later change uses is an unscanned
+  register (integration notes, "Spare cells and metal-only changes").
+* As in 1.2, the DRC reads a fifth of the die's windows in each draw,
+  SRAM-bound figures are estimates on the SRAM's typical-only view, and no
+  design above has placed either grade's LEF.
 
 Release 1.2 is signed off. Its base was built clean at its own commit
 `ee76313` ("tile base 2", "top base 2", 5,436 s, 15 of 15 steps): SIGNOFF
@@ -139,9 +191,11 @@ Open, weak or unchecked in 1.2:
   tile's +7.2 ps (1.1: +8.3 ps), and flat timing through the center keeps
   15.1 ps of hold at FF.
 * The tile's clock insertion is 197.2 ps against our 200 ps; release 1.1
-  had 175.4 ps. With the spares in its rows the tree builder made larger
-  leaves, and we did not find why; leaves of at most 20 registers bring it
-  under the budget.
+  had 175.4 ps. Release 1.3 found the cause: the tree builder's topology
+  swings with the small register moves that the spares' legalization made,
+  and its skew limit was all kept back as margin for the input registers'
+  lead (runs/azalea_cpr_g1100_closure_1.rst). The 1.0 GHz grade keeps its
+  layout, so the fix is the grade's alone.
 * The top's spares are 1.61% of its cells, above the 1% first planned,
   since every cluster carries an AND2 and an XOR2 for patches like 1.2's.
   The farthest cell lies 24.6 um from a spare, under the 25 um limit by
@@ -276,8 +330,13 @@ one of `e4cc771` in 9.8 minutes (589 s, 15 of 15 steps), and one of `02fccc6`
 in 11.2 minutes (672 s, 15 of 15 steps, beside the clean builds of the
 second 1.2 base and release), and one of `073fdd8` in 8.6 minutes (515 s,
 15 of 15 steps, beside the rebuild of release 1.2 on a replaced machine). The top's function run
-sets that time, with the layout lane close behind. Other work loaded the
-machine during these runs, so they are upper figures. runs/ci_1.rst gives
+sets that time, with the layout lane close behind. With the grade's three
+lanes, a clone of `af587f9` ran all 28 steps in 15.5 minutes (932 s, beside
+a layout run of four threads; its one failure, the grade's starting
+utilization, is mended since), and a clone of `ca5107e` passed 28 of 28 in
+37.7 minutes (2,261 s) at a lower priority beside the grade's release
+sign-off runs. Other work loaded the machine during these runs, so they are
+upper figures. runs/ci_1.rst gives
 the time of each step.
 
 `make tile-gds` and `make top-gds` build a level to GDS, `make tile-signoff`
