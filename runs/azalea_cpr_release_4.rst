@@ -65,7 +65,7 @@ build passed all seven checks::
     PASS ir_drop all levels: 1.12%, limit 3% per rail
 
 The other steps passed on the first run: both final netlists proved equal
-to the RTL (eqcheck, EQUIVALENT), the scan shift through the tile's 2 chains
+to the RTL (verdict EQUIVALENT), the scan shift through the tile's 2 chains
 and the top's 17 (SCAN PASS, 0 mismatches), the four-state runs of the RTL
 and of the final netlists (FOUR-STATE PASS), the spares' power and the
 spare check's bad case, and the hand-off set with its read-back and its bad
