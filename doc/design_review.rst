@@ -117,8 +117,8 @@ SRAMs' power.
      - First synthesis of each level, recorded in runs/
    * - DR-10
      - A clipped burst over lanes 16 to 39 saturates group 3's costs. Its
-       window is flat, the tie rule gives index 0, and the step from index 9
-       looks like a quadrant step.
+       window is flat, the tie rule gives index 0, and the step from a
+       neighbor above index N/2 looks like a quadrant step.
      - medium
      - The tie rule stays, any step into or out of a flat window counts as
        ambiguous for the estimator, and the specification lists the case as a

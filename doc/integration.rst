@@ -155,8 +155,11 @@ minus that of the previous data lane, mod 4, skipping the pilot lane and
 running on across vectors. In a differential vector the FEC takes the data as
 it comes. To decode the first data lane of a coherent vector, the FEC keeps a
 reference, the quadrant of the last data lane of the previous vector. After a
-coherent vector that is the last data lane's quadrant. After a differential
-vector it is the old reference plus every data value of the vector, mod 4.
+coherent vector that is the last data lane's ``fec_quadrant``. After a
+differential vector it is the quadrant of that lane's derotated symbol
+(``fec_symbol_i``, ``fec_symbol_q``) by the decision regions of the
+*Azalea-CPR specification*, "Derotation, rounding and decision", since a
+re-anchor turns the vector's data by ``delta``, which the FEC does not see.
 After a core reset the reference is 0 at the macro's side, and the FEC should
 start from 0 as well.
 
@@ -179,9 +182,11 @@ Lane   Sent    Coherent output  FEC, coherent          Differential
 63     2       2                2 - 0 = 2              2
 =====  ======  ===============  =====================  ================
 
-Both ways the next vector's reference is 2. A slip detected at a pilot
-re-anchors its whole vector and costs one symbol in differential mode
-(*Azalea-CPR specification*, "Differential decoding").
+Both ways the next vector's reference is 2, the quadrant of lane 63's
+derotated symbol. A slip detected at a pilot re-anchors its whole vector and
+costs one symbol in differential mode. The first valid pilot after a core
+reset, if its vector is differential, costs none (*Azalea-CPR
+specification*, "Differential decoding").
 
 Release 1.2 changes one rule of the slip estimator (*Azalea-CPR
 specification*, "Slip estimator and decoding mode"). A missing pilot now also
@@ -227,7 +232,10 @@ The first APB access can come at any time after either reset:
 
 * While the APB domain is in reset or in its start-up cycles, ``apb_pready``
   stays low, and the access completes once the APB logic is out of reset.
-* While the core is in reset or start-up (``STATUS[0]`` = 1), ``ID``,
+  The one exception is a transfer answered at the edge where the domain
+  enters reset (*Azalea-CPR interface*, "Access rules").
+* While ``STATUS[0]`` reads 1, which follows the core's reset and start-up
+  a few APB cycles late (*Azalea-CPR interface*, "APB registers"), ``ID``,
   ``STATUS`` and ``THRESHOLD`` answer at once, and a ``THRESHOLD`` write is
   kept and loaded. A write that completes before edge E + 72 applies from the
   first accepted vector. A counter read completes at once with
@@ -519,8 +527,8 @@ Latency bound                   24 cycles, 24.0 ns              24 cycles, 21.8 
 Port budgets outside            ``eq_`` 400, ``fs_`` 450,       the same
                                 ``fec_`` 500 ps, APB 5 ns
 Crossing bound inside           one core period, 1.0 ns         one core period, 0.909 ns
-Power, workload at TT           goal 157.0 mW, 156.68 mW        goal 176.0 mW, not yet
-                                delivered                       measured
+Power, workload at TT           goal 157.0 mW, 156.68 mW        goal 176.0 mW, 171.16 mW
+                                delivered                       delivered
 SRAMs, for power and drop       2.5 mW each                     2.75 mW each
 Sign-off levels                 ``cpr_tile``, ``azalea_cpr``    ``cpr_tile_g1100``,
                                                                 ``azalea_cpr_g1100``

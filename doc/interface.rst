@@ -123,7 +123,17 @@ are decoded (``apb_paddr[1:0]`` ignored).
 Offset   Register                     Access  Fields (reset value)
 =======  ===========================  ======  ===========================================
 0x000    ``ID``                       RO      ``[31:8]`` 0x435052, ``[7:0]`` ``N``
-0x004    ``STATUS``                   RO      ``[0]`` core in reset or start-up,
+0x004    ``STATUS``                   RO      ``[0]`` core in reset or start-up:
+                                              the core's running flag,
+                                              inverted, through a two-stage
+                                              synchronizer into ``apb_pclk``.
+                                              The flag is cleared at ``clk``
+                                              edge R + 3 and set at E + 71. A
+                                              read answered at the third
+                                              ``apb_pclk`` edge after the
+                                              change or later sees it (the
+                                              fourth if the first stage
+                                              resolves late).
                                               ``[1]`` threshold load or reload
                                               in flight
 0x008    ``THRESHOLD``                RW      ``[3:0]`` threshold (8),
@@ -135,6 +145,8 @@ Offset   Register                     Access  Fields (reset value)
 0x018    ``AMBIGUOUS_COUNT``          RO      ``[15:0]`` ambiguous steps
 =======  ===========================  ======  ===========================================
 
+R is the first rising edge of ``clk`` that samples ``rst_n`` low and E the
+first that samples it high (*Azalea-CPR specification*, "Core reset alone").
 Unused bits read as zero and ignore writes. ``MISSING_PILOT_COUNT`` adds one
 for each missing pilot. ``AMBIGUOUS_COUNT`` adds the ambiguous steps of each
 real vector (0 to 8) and leaves out the step that a missing pilot adds to
@@ -154,15 +166,37 @@ Write of ``THRESHOLD`` during a load          Wait states until the previous loa
                                               reads back the new value from then on.
 Read of a counter, core running               3 wait states while a snapshot of all three
                                               counters is taken, then its value
-Read of a counter, core in reset or start-up  Completes at once with ``apb_pslverr`` and zero data
-Core enters reset during a counter read       Completes after 1 to 3 wait states with
-                                              ``apb_pslverr`` and zero data, or with
-                                              the count if the snapshot landed
-                                              before the reset was seen
+Read of a counter, core in reset or start-up  Completes at once with ``apb_pslverr`` and zero data.
+                                              A counter read is answered with
+                                              ``apb_pslverr`` exactly when a ``STATUS``
+                                              read answered at the same edge would
+                                              read ``STATUS[0]`` = 1.
+Core enters reset during a counter read       Completes after 1 to 3 wait states in one
+                                              of three ways: with ``apb_pslverr`` and
+                                              zero data; with the count if the
+                                              snapshot landed before the reset
+                                              cleared the counters; or with zero data
+                                              and no ``apb_pslverr`` if the snapshot
+                                              landed after the reset cleared the
+                                              counters but before the APB side saw
+                                              the reset
 Write of a read-only register                 No wait state, ``apb_pslverr``, no effect
 Any unmapped offset                           No wait state, ``apb_pslverr``, zero data
-Any access while the APB domain is in reset   ``apb_pready`` low until the reset has ended
+Any access while the APB domain is in reset   ``apb_pready`` low until the reset has ended.
+                                              The domain is in reset from the third
+                                              ``apb_pclk`` edge after ``apb_presetn``
+                                              falls. A transfer whose setup phase ends
+                                              at that edge is answered there and
+                                              completes at the next edge; a write
+                                              answered so has no effect.
 ============================================  ====================================================
+
+A threshold load is in flight from the ``apb_pclk`` edge that writes the
+register until its acknowledge returns, at the second ``apb_pclk`` edge after
+it. A ``STATUS`` read or ``THRESHOLD`` write answered at that edge or before
+still sees the load: ``STATUS[1]`` reads 1 and the write waits. A write whose
+setup phase directly follows the completion of the previous write therefore
+gets one wait state, and a later one none.
 
 A threshold write during a core reset is kept in the APB register and loaded
 when the core leaves reset. A write during the start-up can meet that reload.

@@ -254,7 +254,8 @@ lane of the previous real vector, held in a register of the top on the link
 from tile 7 to tile 0. A re-anchor adds ``delta`` to every count of the
 vector, which turns each decided quadrant by ``-delta``. The reference is
 turned alike, to ``(reference - delta) mod 4``, so a slip costs one symbol.
-After reset the reference is 0. The
+Every valid pilot with a nonzero delta turns the reference, including the one
+that acquires the count after reset. After reset the reference is 0. The
 pilot lane is skipped whenever ``fs_pilot_valid`` is high, valid pilot or
 missing, because it never carries data.
 
@@ -432,9 +433,16 @@ APB reset alone
 running. Its copy of the thresholds returns to the defaults within 4 ``clk``
 cycles of the APB domain entering reset in both grades, as if written, and
 the counters are kept. Register and core copy then agree, so no reload follows the APB reset.
-``apb_pready`` stays low while the APB domain is in reset, including the
-start-up cycles after ``apb_presetn`` rises, so a transfer started then
-completes once the logic is out of reset.
+The APB domain is in reset from the third ``apb_pclk`` edge after
+``apb_presetn`` falls (two synchronizer stages and the root register), and
+its registers take their reset values at the next edge. ``apb_pready`` stays
+low while the APB domain is in reset, including the start-up cycles after
+``apb_presetn`` rises, so a transfer started then completes once the logic
+is out of reset. One transfer is the exception: a transfer whose setup phase
+ends at that third edge is still answered there, ``apb_pready`` is high in
+the next cycle while the domain is in reset, and the transfer completes at
+the next edge. A ``THRESHOLD`` write answered in this way has no effect: the
+register and the core's copy both end at the defaults.
 
 Crossings
 ~~~~~~~~~
@@ -461,10 +469,12 @@ the pipeline holds. Counted at the input, a vector that enters at or after
 the APB edge that completes the write sees the new value, one that enters
 more than 40 ``clk`` cycles before it sees the old value, and one in between
 may see either. A counter read returns the counts as they stood at some edge
-between the read's setup and its completion, so it includes every vector that
-entered more than 40 ``clk`` cycles before the setup edge and none that
-entered after the completing edge. Both bounds hold in both speed grades and
-assume the vector meets no more than 10 invalid cycles on its way.
+between the read's setup and its completion, so it includes none that entered
+after the completing edge and, between core resets, every vector that entered
+more than 40 ``clk`` cycles before the setup edge. A read that meets a core
+reset may return the cleared counts instead (*Azalea-CPR interface*, "Access
+rules"). The bounds hold in both speed grades and assume the vector meets no
+more than 10 invalid cycles on its way.
 
 Modes
 ~~~~~
@@ -767,8 +777,8 @@ Known limitations
 -----------------
 
 A clipped burst can saturate every cost of a group. Its window is then flat,
-the tie rule gives index 0, and the step from a neighbor at index 9 looks like
-a quadrant step. We keep the tie rule as it is and count every step into or
+the tie rule gives index 0, and the step from a neighbor above index N/2 looks
+like a quadrant step. We keep the tie rule as it is and count every step into or
 out of a flat window as ambiguous, so the estimator raises the slip
 likelihood and, past the threshold, the following pilot intervals are decoded
 differentially. A false step that a pilot then re-anchors costs one symbol.
