@@ -75,6 +75,8 @@ tile g1100 signoff 1  cpr_tile    sign-off     +40.8     0         +8.3      0  
 top g1100 signoff 1   azalea_cpr  sign-off     +39.2     0         +7.3      0         0      9,655      azalea_cpr_release_4.rst
 tile g1100 release 1  cpr_tile    release      +40.8     0         +8.3      0         0      2,661      azalea_cpr_release_4.rst
 top g1100 release 1   azalea_cpr  release      +39.2     0         +7.3      0         0      9,655      azalea_cpr_release_4.rst
+top flat 1            azalea_cpr  flat         +29.7     0         +10.3     -         -      -          azalea_cpr_release_4.rst
+top g1100 flat 1      azalea_cpr  flat         +30.1     0         +10.1     -         -      -          azalea_cpr_release_4.rst
 ====================  ==========  ===========  ========  ========  ========  ========  =====  =========  ==============================
 
 Runs 1 are at ``NUM_PHASES`` = 16 and runs 2 at 20. The synthesis slacks come
@@ -142,3 +144,9 @@ builds and closure in development builds (runs/azalea_cpr_g1100_closure_1.rst)
 and its release build. Runs "tile signoff 10" and "top signoff 10" are the
 1.0 GHz grade's part of the same clean build of ``8ab7a9e``, which gave
 release 1.2's layouts and figures again.
+
+Runs "top flat 1" and "top g1100 flat 1" are the flat timing check of both
+grades' released final layouts, rebuilt from an empty build folder on commit
+``26952e9``, whose layout inputs are ``8ab7a9e``'s; the 1.0 GHz grade's
+final layouts matched their digests. They give each tile's slack through
+the center.

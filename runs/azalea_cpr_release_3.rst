@@ -55,6 +55,11 @@ Branch coverage                97.7%               97.0% (1.1 bench)   97.0%
 Electrical limits              met                 met                 met
 =============================  ==================  ==================  ===================
 
+Each tile's flat timing through the center on these final layouts, at SS and
+FF, is tabled in runs/azalea_cpr_release_4.rst ("Flat timing through the
+center, each tile"), from a later build whose final tile and top match this
+release's digests.
+
 The patch's paths lie off the worst list: the ambiguity count's D pins keep
 168.3 ps of setup or more at SS on the flow's extraction of the final
 layout, and the patch's inputs read at most 214.0 ps of slew at SS

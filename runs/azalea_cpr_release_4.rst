@@ -133,6 +133,46 @@ runs/azalea_cpr_g1100_route.png is the grade's routed top from this build
 (``make GRADE=g1100 top-route-image``), drawn as runs/azalea_cpr_route.png
 draws the 1.0 GHz grade's.
 
+Flat timing through the center, each tile
+-----------------------------------------
+
+The figures above give the least slack over the eight tiles. Each tile's
+own figures come from the project's flat timing check on the released
+layouts of both grades, rebuilt in one fresh clone of ``26952e9`` in
+``/work`` with one empty build folder and ``THREADS=4``, both grades side by
+side (``make final-digest``, then ``make CHECK_STAGE=7_final check-flat``,
+and the grade's routed levels with ``make GRADE=g1100 CHECK_STAGE=7_final
+check-flat``; 12 minutes each; runs "top flat 1" and "top g1100 flat 1"). The layout inputs of ``26952e9`` are those
+of ``8ab7a9e``. The 1.0 GHz grade's final tile and top matched
+eco/final.sha256, so they are release 1.2's byte for byte; the grade has no
+digest of its own, and its least slacks equal those that the release
+build's final checks gave (above). Each row is the tile's worst path into the center or out of it
+(``cost_out`` to the center's registers, the center's registers to the
+tile's ``phase_`` input registers), slack in ps, all passing:
+
+========  =======  =======  =======  =======  =======  =======  =======  =======
+Tile      1.0 GHz  1.0 GHz  1.0 GHz  1.0 GHz  g1100    g1100    g1100    g1100
+          setup    hold     setup    hold     setup    hold     setup    hold
+          SS       SS       FF       FF       SS       SS       FF       FF
+========  =======  =======  =======  =======  =======  =======  =======  =======
+u_tile_0  211.9    157.3    578.7    95.7     246.1    130.3    523.5    65.5
+u_tile_1  463.9    64.3     704.4    24.3     385.7    68.7     609.1    38.1
+u_tile_2  429.1    69.1     680.6    21.0     375.1    51.7     605.6    21.0
+u_tile_3  519.1    72.6     719.0    23.6     413.9    45.8     638.3    15.4
+u_tile_4  393.7    69.1     664.3    20.3     335.9    79.6     560.2    31.1
+u_tile_5  413.9    79.8     663.8    27.7     274.0    53.4     545.3    19.3
+u_tile_6  622.0    50.6     795.8    15.1     476.6    51.7     658.3    25.7
+u_tile_7  294.9    72.1     594.6    27.4     262.7    46.9     508.3    20.7
+========  =======  =======  =======  =======  =======  =======  =======  =======
+
+Over the whole flat design the 1.0 GHz grade's worst setup is 29.7 ps at SS
+and its worst hold 10.3 ps at FF; the grade's are 30.1 ps and 10.1 ps. The
+check's report, ``checks/7_final_flat_timing.rpt`` of the top, also gives
+the links from tile to tile and the path behind each worst slack. The
+drivers that it finds without parasitics (3,069 in the 1.0 GHz grade, 3,220
+in the grade) are outputs that drive nothing: the spare cells' outputs, the
+adders' unused carry and sum outputs, and two tie cells of the top's spares.
+
 Path classes and RTL
 --------------------
 

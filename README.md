@@ -69,7 +69,9 @@ Figures come from one clean build of `8ab7a9e` with both grades side by
 side (runs "tile signoff 10" and "top signoff 10" for the 1.0 GHz grade,
 which gave release 1.2's layouts and figures again, and "tile g1100
 signoff 1" and "top g1100 signoff 1" for the grade), at the slow corner
-(SS, 0.63 V, 100 C) unless marked. Release 1.1's figures are in
+(SS, 0.63 V, 100 C) unless marked. Each tile's flat timing through the
+center comes from runs "top flat 1" and "top g1100 flat 1", the flat check
+of the same layouts rebuilt from `26952e9`. Release 1.1's figures are in
 runs/azalea_cpr_release_1.rst. "Sign-off" is the machine's `signoff`
 command. The SRAM-bound figures rest on the SRAM's typical-only timing
 view, and power and drop on the assumed power of each SRAM (2.5 mW in the
@@ -87,7 +89,7 @@ view, and power and drop on the assumed power of each SRAM (2.5 mW in the
 | Delay cells (HB cells and hold buffers) | at most 230 a tile, 7,289 at the top | 176 | 4,529 | 189 | 3,292 | own check |
 | Clock skew, own budget | 30 ps at SS and FF | 7.5 and 7.0 ps, input registers 24.4 to 29.0 ps ahead at SS by design | 21.6 and 22.3 ps | 14.1 and 9.2 ps, input registers 24.5 to 27.6 ps ahead at SS | 22.8 and 22.5 ps | own check |
 | Clock insertion, own budget | 200 ps tile, 400 ps top; 190 ps tile (F-8) | 197.2 ps | 368.4 ps | 182.5 ps | 344.7 ps | own check |
-| Flat timing through the center, each tile | met at SS and FF | | setup at least 211.9 ps at SS and 578.7 ps at FF, hold at least 50.6 ps at SS and 15.1 ps at FF | | setup at least 246.1 ps at SS and 508.3 ps at FF, hold at least 45.8 ps at SS and 15.4 ps at FF | own check |
+| Flat timing through the center, each tile | met at SS and FF | | setup at least 211.9 ps at SS and 578.7 ps at FF, hold at least 50.6 ps at SS and 15.1 ps at FF | | setup at least 246.1 ps at SS and 508.3 ps at FF, hold at least 45.8 ps at SS and 15.4 ps at FF | own check; each tile at both corners in runs/azalea_cpr_release_4.rst, "Flat timing through the center, each tile" |
 | Spare cells | within 25 um of every cell at the top, 15 um in the tile, about 1% | 202 (1.04%), 11.1 um | 1,040 (1.61%), 24.6 um; 16 used, 1,024 left | 202 (1.03%), 11.0 um | 1,214 (1.92%), 23.3 um | own check |
 | Metal-only change | 1.2: no cell added, removed, moved or resized; masks from V3 up kept | | 0 cells added, removed, resized or moved; 33 nets rerouted; M1 (V1 landings only), V1, M2, V2 and M3 changed | | none (laid out from rtl/) | sign-off frozen |
 | 1.0 GHz layouts kept | release 1.2's bases and final layouts, byte for byte | equal | equal | | | own digests |
