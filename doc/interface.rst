@@ -185,10 +185,13 @@ Any unmapped offset                           No wait state, ``apb_pslverr``, ze
 Any access while the APB domain is in reset   ``apb_pready`` low until the reset has ended.
                                               The domain is in reset from the third
                                               ``apb_pclk`` edge after ``apb_presetn``
-                                              falls. A transfer whose setup phase ends
-                                              at that edge is answered there and
-                                              completes at the next edge; a write
-                                              answered so has no effect.
+                                              falls. A transfer answered at that edge,
+                                              whether its setup phase or its last wait
+                                              state ends there, completes at the next
+                                              edge; a write answered so has no effect.
+                                              A transfer still waiting at that edge (a
+                                              counter read, or a write during a load)
+                                              is held until the reset has ended.
 ============================================  ====================================================
 
 A threshold load is in flight from the ``apb_pclk`` edge that writes the

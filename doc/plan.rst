@@ -438,11 +438,13 @@ The APB domain is in reset from the third ``apb_pclk`` edge after
 its registers take their reset values at the next edge. ``apb_pready`` stays
 low while the APB domain is in reset, including the start-up cycles after
 ``apb_presetn`` rises, so a transfer started then completes once the logic
-is out of reset. One transfer is the exception: a transfer whose setup phase
-ends at that third edge is still answered there, ``apb_pready`` is high in
-the next cycle while the domain is in reset, and the transfer completes at
-the next edge. A ``THRESHOLD`` write answered in this way has no effect: the
-register and the core's copy both end at the defaults.
+is out of reset. The exception is a transfer answered at that third edge,
+whether its setup phase or its last wait state ends there: ``apb_pready`` is
+high in the next cycle while the domain is in reset, and the transfer
+completes at the next edge. A ``THRESHOLD`` write answered in this way has no
+effect: the register and the core's copy both end at the defaults. A
+transfer still waiting at that edge (a counter read, or a write during a
+load) is held until the reset has ended.
 
 Crossings
 ~~~~~~~~~
